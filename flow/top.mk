@@ -1,5 +1,6 @@
 TOP ?= build/tsa_top
-TOP_THREADS ?= 4
+# Pinned, since placement and routing repeat exactly only at one thread count.
+TOP_THREADS ?= 12
 TILE_VIEWS ?= $(TILE)/views
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv)) rtl/lib/tsa_clock_gate.sv rtl/lib/tsa_reset_sync.sv \
   rtl/lib/tsa_sram_256x128.sv rtl/lib/tsa_sync.sv
@@ -24,7 +25,7 @@ $(TOP)/%: export DESIGN_TOP := tsa_top
 $(TOP)/%: export BUILD := $(TOP)
 $(TOP)/%: export REPORT_DIR := $(TOP)/reports
 $(TOP)/%: export SDC_FILE := $(TOP_SDC)
-$(TOP)/%: export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_VIEWS)/tsa_tile.lef
+$(TOP)/%: export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP)/abstract/tsa_tile.lef
 $(TOP)/%: export MACRO_LIBS := $(NLDM)/fakeram_256x128.lib $(TILE_VIEWS)/tsa_tile_SS.lib
 
 # From the clock tree on, each corner reads the tile's own view for it
@@ -65,8 +66,15 @@ $(TOP)/1_synth.v: $(TOP_RTL) $(TOP_TILE_VIEWS) flow/common/synth.tcl flow/common
 	echo "1_synth $$(( $$(date +%s) - start )) s" >> $(TOP)/reports/runtime.txt
 	tclsh flow/common/cell_count.tcl $(TOP)/1_synth.v | tee $(TOP)/reports/1_synth_cells.txt
 
+# TILE ABSTRACT
+# A run-time copy of the tile's LEF whose M3 pins have the kit's M3 width
+# (flow/top/tile_abstract.py), so that the router can reach them.
+$(TOP)/abstract/tsa_tile.lef: $(TILE_VIEWS)/tsa_tile.lef flow/top/tile_abstract.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) flow/top/tile_abstract.py $< $@
+
 # FLOORPLAN, POWER GRID, PLACEMENT
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP_TILE_VIEWS) flow/top/floorplan.tcl flow/common/scan.tcl $(TOP_SDC) $(TOP_SCRIPTS)
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP_TILE_VIEWS) $(TOP)/abstract/tsa_tile.lef flow/top/floorplan.tcl flow/common/scan.tcl $(TOP_SDC) $(TOP_SCRIPTS)
 	$(call top_openroad,flow/top/floorplan.tcl,2_floorplan)
 
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/top/pdn.tcl $(TOP_SCRIPTS)
@@ -89,10 +97,10 @@ $(TOP)/5_groute.odb: $(TOP)/4_place.odb flow/top/groute.tcl $(TOP_SDC) $(TOP_SCR
 TOP_CORNERS := CORNERS="SS FF"
 TOP_LATE_SCRIPTS := flow/top/load.tcl flow/common/report.tcl $(TILE_VIEWS)/tsa_tile_SS.lib $(TILE_VIEWS)/tsa_tile_FF.lib
 
-$(TOP)/5_cts.odb: $(TOP)/4_place.odb flow/top/cts.tcl flow/top/clock_arrivals.tcl $(TOP_SDC) $(TOP_LATE_SCRIPTS)
+$(TOP)/5_cts.odb: $(TOP)/4_place.odb flow/top/cts.tcl flow/top/clock_tree.tcl $(TOP_SDC) $(TOP_LATE_SCRIPTS)
 	$(call top_openroad,flow/top/cts.tcl,5_cts,$(TOP_CORNERS))
 
-$(TOP)/reports/5_cts_clock_%.txt: $(TOP)/5_cts.odb flow/top/clock_report.tcl flow/top/clock_arrivals.tcl
+$(TOP)/reports/5_cts_clock_%.txt: $(TOP)/5_cts.odb flow/top/clock_report.tcl flow/top/clock_tree.tcl
 	$(call top_openroad,flow/top/clock_report.tcl,5_cts_clock_$*,STAGE=5_cts CORNER=$*)
 
 # ROUTING
@@ -105,7 +113,7 @@ $(TOP)/6_2_route.odb: $(TOP)/6_1_grt.odb flow/top/detail_route.tcl flow/top/load
 $(TOP)/6_final.odb: $(TOP)/6_2_route.odb flow/top/finish.tcl $(TOP_SDC) $(TOP_LATE_SCRIPTS)
 	$(call top_openroad,flow/top/finish.tcl,6_final,$(TOP_CORNERS))
 
-$(TOP)/reports/6_final_clock_%.txt: $(TOP)/6_final.odb flow/top/clock_report.tcl flow/top/clock_arrivals.tcl
+$(TOP)/reports/6_final_clock_%.txt: $(TOP)/6_final.odb flow/top/clock_report.tcl flow/top/clock_tree.tcl
 	$(call top_openroad,flow/top/clock_report.tcl,6_final_clock_$*,STAGE=6_final CORNER=$* SPEF=$(TOP)/6_final.spef)
 
 # GDS

@@ -1,5 +1,5 @@
 source flow/top/load.tcl
-source flow/top/clock_arrivals.tcl
+source flow/top/clock_tree.tcl
 
 set stage $::env(STAGE)
 read_db $build/$stage.odb

@@ -1,6 +1,6 @@
 source flow/top/load.tcl
 source flow/common/report.tcl
-source flow/top/clock_arrivals.tcl
+source flow/top/clock_tree.tcl
 source flow/top/scan_stitch.tcl
 
 read_db $build/4_place.odb
@@ -13,7 +13,6 @@ set_dont_use $::env(RESIZE_DONT_USE)
 # routes on M4 to M7, so it is estimated as M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -35,90 +34,14 @@ foreach inst [$block getInsts] {
   [$inst findITerm clk] disconnect
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-proc pin_arrival {inst pin} {
-  return [clock_arrival [get_pins "[$inst getName]/$pin"]]
-}
-
-proc is_flop {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match SDF* $master] || [string match DFF* $master]}]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-proc clock_buffer {name input x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_$name]
-  set net [odb::dbNet_create $block clknet_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  return $net
-}
-
-# The nets of the tree from a net up to the first net without a buffer
-# driving it, nearest first, each with the arrival at its buffer's output
-proc tree_above {net} {
-  set above {}
-  while {[set driver [net_driver $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-    lappend above [list $net [pin_arrival $driver Y]]
-    set net [[$driver findITerm A] getNet]
-  }
-  return $above
-}
-
-# A clock pin joins the net above START whose arrival is nearest TARGET.
-proc hang {iterm start target} {
-  set best ""
-  foreach entry [tree_above $start] {
-    if {$best eq "" || abs([lindex $entry 1] - $target) < abs([lindex $best 1] - $target)} {
-      set best $entry
-    }
-  }
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
-  }
-  $iterm connect [lindex $best 0]
-  return $best
-}
-
-# Flops below a clock net, through the tree's buffers
-proc tree_flops {net} {
-  set flops {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && [string match clkbuf* [$inst getName]]} {
-      set flops [concat $flops [tree_flops [[$inst findITerm Y] getNet]]]
-    } elseif {[is_flop $inst]} {
-      lappend flops $inst
-    }
-  }
-  return $flops
-}
-
 # TRUNK AND BRANCHES
 # clk enters at the south edge under the keep-out. A buffer beside the port
 # drives one just south of the keep-out, and that one drives a buffer in the
 # middle of the spine, where three branches start: the free-running
-# registers, the clock gates and the tiles. A gated register sits a gate and
-# two or three buffers below its gate (70 to 135 ps at SS), so with the gates
-# and the free-running registers on one tree the gated ones came 100 ps late.
+# registers, the clock gates and the tiles. A gated register is clocked
+# through its gate and two or three more buffers (70 to 135 ps at SS), so with
+# the gates and the free-running registers on one tree the gated ones came
+# 100 ps late.
 # On a tree of their own the gates are clocked early by that much. The tree
 # builder moves the first two branch buffers to the roots of their trees.
 proc clock_pin_xy {inst} {

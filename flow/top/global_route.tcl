@@ -23,10 +23,15 @@ estimate_parasitics -global_routing
 report_stage 6_1_grt_unrepaired
 
 # TIMING REPAIR
+# The tiles' command inputs are broadcast over the die. With the routed
+# lengths the driver of seq_k_strips[6] reached 328 ps of slew against the
+# 320 ps limit after a plain repair (run top-cts), so electrical repair keeps
+# a margin, and runs again after the hold buffers.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 6
+repair_design -slew_margin 15 -cap_margin 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/6_1_grt_incremental.rpt
