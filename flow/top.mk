@@ -147,6 +147,12 @@ $(TOP)/reports/flat_%.txt: $(TOP)/6_final.odb $(TILE)/6_final.odb flow/top/flat_
 	  sta -no_init -no_splash -threads $(TOP_THREADS) -exit flow/top/flat_timing.tcl 2>&1 | tee $(TOP)/logs/flat_$*.log && \
 	  echo "flat_$* $$(( $$(date +%s) - start )) s" >> $(TOP)/reports/runtime.txt
 
+# BUMP SOURCES
+# The [power] sources of signoff/tsa_top.toml follow the M9 straps.
+.PHONY: top-bump-sources
+top-bump-sources: $(TOP)/3_pdn.odb flow/top/bump_sources.tcl
+	BUILD=$(TOP) openroad -exit -no_init -no_splash flow/top/bump_sources.tcl
+
 # CHECKS
 # Constraints in both sign-off modes, macros, keep-out, supplies and scan on
 # the placed top.
