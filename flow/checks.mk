@@ -4,3 +4,54 @@
 four-state:
 	scripts/four_state.sh
 	scripts/four_state.sh --bad
+
+# The same on the routed netlists of both levels
+.PHONY: four-state-final
+four-state-final: $(TOP)/6_final.odb $(TILE)/6_final.odb
+	FOUR_STATE_BUILD=build/four_state_final FOUR_STATE_NETLIST=$(TOP)/6_final.v \
+	  FOUR_STATE_TILE_NETLIST=$(TILE)/6_final.v scripts/four_state.sh
+
+# FLOORPLAN AND SCAN OF THE ROUTED LEVELS
+FINAL_CHECKS := build/final_checks
+$(FINAL_CHECKS)/floorplan_tsa_tile.txt: $(TILE)/6_final.odb $(TILE)/2_floorplan.odb scripts/check_floorplan.tcl
+	mkdir -p $(@D)
+	CHECK_LEVEL=tsa_tile CHECK_DB=$< CHECK_FLOORPLAN_DB=$(TILE)/2_floorplan.odb \
+	  CHECK_FLOW="$(wildcard flow/tile/*.tcl)" CHECK_LIMITS=signoff/tsa_tile.limits.toml \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $@.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $@.log > $@; cat $@; exit $$status
+
+$(FINAL_CHECKS)/floorplan_tsa_top.txt: $(TOP)/6_final.odb $(TOP)/2_floorplan.odb scripts/check_floorplan.tcl
+	mkdir -p $(@D)
+	CHECK_LEVEL=tsa_top CHECK_DB=$< CHECK_FLOORPLAN_DB=$(TOP)/2_floorplan.odb \
+	  CHECK_FLOW="$(wildcard flow/top/*.tcl)" CHECK_LIMITS=signoff/tsa_top.limits.toml \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $@.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $@.log > $@; cat $@; exit $$status
+
+# WHOLE SIGN-OFF
+# Every level from synthesis to GDS, then signoff and the own checks at both
+# levels. Each step runs whatever the ones before it gave; the summary lists
+# every step's verdict, and make fails when any step failed. Not part of CI.
+SIGNOFF_STEPS := \
+  "tile build:$(MAKE) tile" \
+  "top build:$(MAKE) top-gds" \
+  "tile signoff:signoff run signoff/tsa_tile.toml -j $(THREADS)" \
+  "top signoff:signoff run signoff/tsa_top.toml -j $(THREADS)" \
+  "tile floorplan and scan:$(MAKE) $(FINAL_CHECKS)/floorplan_tsa_tile.txt" \
+  "top floorplan and scan:$(MAKE) $(FINAL_CHECKS)/floorplan_tsa_top.txt" \
+  "clock trees:$(MAKE) $(foreach level,$(TILE) $(TOP),$(foreach corner,SS FF,$(level)/reports/6_final_clock_$(corner).txt))" \
+  "flat timing:$(MAKE) top-flat" \
+  "four-state:$(MAKE) four-state four-state-final" \
+  "scan shift:$(MAKE) scan-shift"
+
+.PHONY: signoff
+signoff:
+	mkdir -p $(FINAL_CHECKS)
+	: > $(FINAL_CHECKS)/summary.txt
+	for step in $(SIGNOFF_STEPS); do \
+	  name=$${step%%:*}; command=$${step#*:}; \
+	  echo "== $$name: $$command"; \
+	  if $$command 2>&1 | tee $(FINAL_CHECKS)/"$$name".log; then verdict=PASS; else verdict=FAIL; fi; \
+	  case $$command in signoff*) tail -n 1 $(FINAL_CHECKS)/"$$name".log | grep -q '^SIGNOFF PASS' || verdict=FAIL;; esac; \
+	  echo "$$verdict $$name" | tee -a $(FINAL_CHECKS)/summary.txt; \
+	done
+	! grep -q '^FAIL' $(FINAL_CHECKS)/summary.txt

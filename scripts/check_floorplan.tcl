@@ -17,6 +17,7 @@ set aspect_limit 1.3
 set chain_count [dict get {tsa_tile 4 tsa_top 17} $level]
 set tile_channel_limit 12.0
 set keepout_size 20.0
+set slvt_limit 0.25
 
 proc um {value} {
   return [format %.3f [expr {$value / double($::dbu)}]]
@@ -277,6 +278,24 @@ if {$level eq "tsa_tile"} {
   item "aspect ratio" [expr {$aspect > $aspect_limit}] \
     [format "core %s x %s um, %.2f (at most %.1f)" [um [$core dx]] [um [$core dy]] $aspect $aspect_limit]
 }
+
+# SLVT SHARE
+# Standard cells only, fill and taps aside.
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {$logic_cells ? double($slvt_cells) / $logic_cells : 1.0}]
+item "SLVT share" [expr {$logic_cells == 0 || $slvt_share > $slvt_limit}] \
+  [format "%d of %d cells, %.1f%% (at most %.0f%%)" $slvt_cells $logic_cells [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}]]
 
 # TOP ARRANGEMENT
 if {$level eq "tsa_top"} {

@@ -2,7 +2,8 @@
 # Usage: scripts/four_state.sh [--bad]
 set -u
 out=${FOUR_STATE_BUILD:-build/four_state}
-netlist=${TOP:-build/tsa_top}/1_synth.v
+netlist=${FOUR_STATE_NETLIST:-${TOP:-build/tsa_top}/1_synth.v}
+tile_netlist=${FOUR_STATE_TILE_NETLIST:-}
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
 testbench=tb/tsa_four_state_tb.sv
 bad_edit=tests/cases/four_state_bad/valid_without_reset.sed
@@ -72,9 +73,15 @@ report RTL "$(simulate rtl $rtl_files sim/*.sv)"
 # The kit has Verilog for its RVT cells only. Each LVT cell of the netlist is
 # simulated as a thin wrapper around the RVT model with the same function,
 # written to the build folder, and the kit files are read in place. The tiles
-# are black boxes here, so their RTL is compiled with the netlist.
+# are black boxes in the synthesized top, so their RTL is compiled with it;
+# a routed top is compiled with the routed tile.
+tile_sources="rtl/tile/*.sv rtl/lib/*.sv"
+[ -n "$tile_netlist" ] && tile_sources=$tile_netlist
 if [ ! -f $netlist ]; then
   echo "four-state netlist: FAIL: $netlist does not exist"
+  failed=1
+elif [ -n "$tile_netlist" ] && [ ! -f $tile_netlist ]; then
+  echo "four-state netlist: FAIL: $tile_netlist does not exist"
   failed=1
 else
   mkdir -p $out/netlist
@@ -102,7 +109,7 @@ for path in sys.argv[1:]:
         print(f"  {cell}_ASAP7_75t_R rvt ({connections});")
         print("endmodule")
 PYTHON
-  report netlist "$(simulate netlist $netlist rtl/tile/*.sv rtl/lib/*.sv sim/fakeram*.sv \
+  report netlist "$(simulate netlist $netlist $tile_sources sim/fakeram*.sv \
     $out/netlist/lvt_wrappers.v $kit_files)"
 fi
 
