@@ -30,7 +30,7 @@ tile-cts: $(TILE)/5_cts.odb $(TILE)/reports/5_cts_clock_SS.txt $(TILE)/reports/5
 tile-grt: $(TILE)/6_1_grt.odb
 tile-route: $(TILE)/6_final.odb $(TILE)/6_final.png $(TILE)/6_final_clock.png $(TILE)/reports/6_final_clock_SS.txt $(TILE)/reports/6_final_clock_FF.txt
 tile-gds: $(TILE)/6_final.gds
-tile-views: $(TILE)/views/tsa_tile.lef $(foreach corner,SS TT FF,$(TILE)/views/tsa_tile_$(corner).lib)
+tile-views: $(TILE)/views/tsa_tile.lef $(TILE)/views/tsa_tile.sdc $(foreach corner,SS TT FF,$(TILE)/views/tsa_tile_$(corner).lib)
 
 # SYNTHESIS
 $(TILE)/1_synth.v: export RTL_FILES := $(TILE_RTL)
@@ -107,6 +107,9 @@ $(TILE)/6_final_clock.png: $(TILE)/6_final.odb flow/common/picture.tcl
 # One session a corner, from the SDC without the driving cell (TILE_VIEW).
 $(TILE)/views/tsa_tile.lef: $(TILE)/6_final.odb flow/tile/abstract.tcl $(TILE_SCRIPTS)
 	$(call tile_openroad,flow/tile/abstract.tcl,7_abstract)
+
+$(TILE)/views/tsa_tile.sdc: $(TILE)/6_final.odb flow/tile/view_sdc.tcl $(TILE_SDC) $(TILE_SCRIPTS)
+	$(call tile_openroad,flow/tile/view_sdc.tcl,7_sdc,TILE_VIEW=1)
 
 $(TILE)/views/tsa_tile_%.lib: $(TILE)/6_final.odb flow/tile/timing_model.tcl $(TILE_SDC) $(TILE_SCRIPTS)
 	$(call tile_openroad,flow/tile/timing_model.tcl,7_timing_$*,CORNER=$* TILE_VIEW=1)
