@@ -1,6 +1,6 @@
 CI_BUILD ?= build/ci
 TOP ?= build/tsa_top
-CI_FUNCTION := lock,design,bench,mutants
+CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_STEPS := top-function tile-function tile-flow tile-early top-early tile-floorplan bad-cases
 
 # Every step runs, whatever the ones before it gave, and its verdict goes to
