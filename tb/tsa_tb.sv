@@ -1091,10 +1091,14 @@ module tsa_tb;
 
     // reset at power-up, with a falling edge so that the asynchronous resets act at once; outputs are
     // judged from the second pclk edge on
+    // A netlist run starts from random register values, and a tile's reset is registered at the top, so
+    // the design's assertions are held off until the reset has reached every register.
+    $assertoff;
     #0.1;
     rst_n = 1'b0;
     presetn = 1'b0;
     repeat (2) @(posedge pclk);
+    $asserton;
     reset_checks = 1'b1;
     repeat (2) @(posedge pclk);
     #1.0;
