@@ -52,6 +52,37 @@ for instance in tiles:
 layout.delete_cell(abstract.cell_index())
 print(f"tsa_tile from {os.environ['TILE_GDS']}: {len(tiles)} instances")
 
+# TILE PLACES
+# The DEF reader gave the flipped tiles (FS) an origin that left them a tile's
+# height off, so each tile is placed again from its DEF component: the
+# orientation about the origin, then a shift that puts the tile's lower left
+# corner on the DEF location. Tiles are matched to components by x and
+# orientation, which the floorplan keeps unique.
+orientations = {"N": db.Trans.R0, "FS": db.Trans.M0}
+places = {}
+microns = None
+with open(def_file) as file:
+    for line in file:
+        words = line.split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            microns = int(words[3])
+        if len(words) >= 10 and words[0] == "-" and words[2] == "tsa_tile" and words[4] in ("PLACED", "FIXED"):
+            if words[9] not in orientations or microns is None:
+                sys.exit(f"{words[1]}: orientation {words[9]} or the DEF units are not handled")
+            scale = 1.0 / (microns * layout.dbu)
+            x, y = round(int(words[6]) * scale), round(int(words[7]) * scale)
+            places[(x, words[9] == "FS")] = (x, y, orientations[words[9]])
+for instance in tiles:
+    key = (instance.trans.disp.x, instance.trans.is_mirror())
+    if key not in places:
+        sys.exit(f"a tile instance at x {key[0]} matches no DEF component")
+    x, y, code = places.pop(key)
+    rotation = db.Trans(code, 0, 0)
+    corner = tile.bbox().transformed(rotation).p1
+    instance.trans = db.Trans(code, x - corner.x, y - corner.y)
+if places:
+    sys.exit(f"tile components without a layout instance: {sorted(places)}")
+
 # TOP CELL ALONE
 # The SRAMs have no layout in the platform and stay empty black boxes.
 result = db.Layout()
