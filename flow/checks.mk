@@ -11,6 +11,13 @@ four-state-final: $(TOP)/6_final.odb $(TILE)/6_final.odb
 	FOUR_STATE_BUILD=build/four_state_final FOUR_STATE_NETLIST=$(TOP)/6_final.v \
 	  FOUR_STATE_TILE_NETLIST=$(TILE)/6_final.v scripts/four_state.sh
 
+# SCAN SHIFT SIMULATION
+# The spoiled tile netlists must be rejected for the step to pass.
+.PHONY: scan-shift
+scan-shift: $(TOP)/6_final.odb $(TILE)/6_final.odb
+	scripts/scan_shift.sh
+	scripts/scan_shift.sh --bad
+
 # FLOORPLAN AND SCAN OF THE ROUTED LEVELS
 FINAL_CHECKS := build/final_checks
 $(FINAL_CHECKS)/floorplan_tsa_tile.txt: $(TILE)/6_final.odb $(TILE)/2_floorplan.odb scripts/check_floorplan.tcl

@@ -40,3 +40,7 @@ report_parasitic_annotation
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 sta::redirect_file_end
+
+sta::redirect_file_begin $::env(REPORT_DIR)/flat_${mode}_${corner}_unannotated.txt
+report_parasitic_annotation -report_unannotated
+sta::redirect_file_end
