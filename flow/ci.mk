@@ -51,7 +51,7 @@ $(CI_TILE_VIEWS)/tsa_tile.lef: $(CI_TILE_VIEWS)/tsa_tile_SS.lib
 
 ci-top-early: $(foreach corner,SS TT FF,$(CI_TILE_VIEWS)/tsa_tile_$(corner).lib)
 	$(MAKE) --no-print-directory TOP=$(CI_BUILD)/tsa_top TILE_VIEWS=$(CI_TILE_VIEWS) $(CI_BUILD)/tsa_top/1_synth.v
-	$(call ci_signoff,signoff/tsa_top.toml,top_early,-D tile_views=$(CI_TILE_VIEWS) --early $(CI_BUILD)/tsa_top/1_synth.v)
+	$(call ci_signoff,signoff/tsa_top.toml,top_early,-D tile_views=$(CI_TILE_VIEWS) -D tile_abstract=$(CI_TILE_VIEWS) --early $(CI_BUILD)/tsa_top/1_synth.v)
 
 # FLOORPLAN AND SCAN
 ci-tile-floorplan: $(TILE)/4_1_global.odb $(TILE)/2_floorplan.odb

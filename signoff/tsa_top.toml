@@ -2,8 +2,11 @@ include = "signoff/tsa_top.limits.toml"
 design = "design.json"
 
 # CI times the top's synthesized netlist against views of the placed tile.
+# The top is routed to a copy of the tile's LEF whose M3 pins have the kit's
+# M3 width (flow/top/tile_abstract.py), so that copy is the macro's LEF.
 [vars]
 tile_views = "build/tsa_tile/views"
+tile_abstract = "build/tsa_top/abstract"
 
 [files]
 synth = "build/tsa_top/1_synth.v"
@@ -28,15 +31,79 @@ model = ["sim/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "tsa_tile"
-lef = "$tile_views/tsa_tile.lef"
+lef = "$tile_abstract/tsa_tile.lef"
 gds = "build/tsa_tile/6_final.gds"
 lib = { slow = "$tile_views/tsa_tile_SS.lib", fast = "$tile_views/tsa_tile_FF.lib", typical = "$tile_views/tsa_tile_TT.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
 stage = "layout"
-reason = "scan chains are stitched by location after global placement"
+reason = "scan chains are stitched by location after global placement, and each tile's chains now follow the top's flops"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so byte address bits 1 and 0 select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave starts on apb_psel in the setup phase and raises apb_pready no earlier than the next cycle, which the protocol makes the access phase; an RTL assertion holds apb_penable high there"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every register field lies in bits 4:0"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]", "cmd_data[63]"]
+reason = "command fields end at bit 51 (MATMUL wait); bits 63:52 are reserved"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[5]", "apb_prdata[6]", "apb_prdata[7]", "apb_prdata[8]", "apb_prdata[9]", "apb_prdata[10]", "apb_prdata[11]", "apb_prdata[12]", "apb_prdata[13]", "apb_prdata[14]", "apb_prdata[15]", "apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "every register field lies in bits 4:0, and the other bits read 0"
+
+[[allow]]
+what = "constant_output"
+names = ["cmd_rsp_data[12]", "cmd_rsp_data[13]", "cmd_rsp_data[14]", "cmd_rsp_data[15]"]
+reason = "the completion record ends at bit 11 (framing error); bits 15:12 are 0"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_first_stage", "u_core_reset_sync.u_second_stage"]
+reason = "core reset, asserted asynchronously and released through two clk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.u_first_stage", "u_apb_reset_sync.u_second_stage"]
+reason = "APB reset, asserted asynchronously and released through two pclk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset_sync.u_second_stage"]
+reason = "the APB side's reset, seen in the core clock domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_cdc.request_reg", "u_apb.u_cdc.acknowledge_reg", "u_apb.u_cdc.notice_reg", "u_apb.u_cdc.notice_echo_reg"]
+reason = "four-phase request and acknowledge, and the core reset notice with its echo, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_cdc.launch_address[*]_reg", "u_apb.u_cdc.launch_data[*]_reg", "u_apb.u_cdc.launch_write_reg"]
+reason = "held from the launch until the acknowledge falls; the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_cdc.acknowledge_data[*]_reg"]
+reason = "held while the acknowledge is high; the APB side captures it through a clock gate enabled by the synchronized acknowledge"
 
 # Scan ports and shift-mode budgets are the project's. The tester drives scan
 # at 100 MHz, so 200 ps each side leaves most of the 10 ns period inside.
