@@ -37,7 +37,7 @@ $(TOP)/%: export MACRO_LIBS_FF := $(NLDM)/fakeram_256x128.lib $(TILE_VIEWS)/tsa_
 # SDC's flow mode, with scan_en free. Both settings are private, so that a tile
 # built on the way keeps its own.
 TOP_STAGES := $(TOP)/1_synth.v $(TOP)/2_floorplan.odb $(TOP)/3_pdn.odb $(TOP)/4_1_global.odb $(TOP)/4_place.odb \
-  $(TOP)/5_groute.odb $(TOP)/5_cts.odb $(TOP)/6_1_grt.odb $(TOP)/6_3_finish.odb $(TOP)/6_final.odb
+  $(TOP)/5_groute.odb $(TOP)/5_cts.odb $(TOP)/6_1_grt.odb $(TOP)/6_final.odb $(TOP)/7_eco.odb
 $(TOP_STAGES): private export DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 $(TOP_STAGES): private export SIGNOFF_MODE := flow
 
@@ -110,14 +110,18 @@ $(TOP)/6_1_grt.odb: $(TOP)/5_cts.odb flow/top/global_route.tcl $(TOP_SDC) $(TOP_
 $(TOP)/6_2_route.odb: $(TOP)/6_1_grt.odb flow/top/detail_route.tcl flow/top/load.tcl
 	$(call top_openroad,flow/top/detail_route.tcl,6_2_route)
 
-$(TOP)/6_3_finish.odb: $(TOP)/6_2_route.odb flow/top/finish.tcl $(TOP_SDC) $(TOP_LATE_SCRIPTS)
-	$(call top_openroad,flow/top/finish.tcl,6_3_finish,$(TOP_CORNERS))
+$(TOP)/6_final.odb: $(TOP)/6_2_route.odb flow/top/finish.tcl $(TOP_SDC) $(TOP_LATE_SCRIPTS)
+	$(call top_openroad,flow/top/finish.tcl,6_final,$(TOP_CORNERS))
 
 # ECO
 # Electrical and hold repair on the routed top, against its extracted
-# parasitics. Only the nets whose pins changed are routed again.
-$(TOP)/6_final.odb: $(TOP)/6_3_finish.odb flow/top/eco.tcl $(TOP_SDC) $(TOP_LATE_SCRIPTS)
-	$(call top_openroad,flow/top/eco.tcl,6_4_eco,$(TOP_CORNERS))
+# parasitics. Only the nets whose pins changed are routed again. Not yet part
+# of top-gds: its detailed route stopped on a pin without an access point
+# (runs record top-route).
+.PHONY: top-eco
+top-eco: $(TOP)/7_eco.odb
+$(TOP)/7_eco.odb: $(TOP)/6_final.odb flow/top/eco.tcl $(TOP_SDC) $(TOP_LATE_SCRIPTS)
+	$(call top_openroad,flow/top/eco.tcl,7_eco,$(TOP_CORNERS))
 
 $(TOP)/reports/6_final_clock_%.txt: $(TOP)/6_final.odb flow/top/clock_report.tcl flow/top/clock_tree.tcl
 	$(call top_openroad,flow/top/clock_report.tcl,6_final_clock_$*,STAGE=6_final CORNER=$* SPEF=$(TOP)/6_final.spef)

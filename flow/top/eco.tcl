@@ -1,7 +1,7 @@
 source flow/top/load.tcl
 source flow/common/report.tcl
 
-read_db $build/6_3_finish.odb
+read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(RC_TCL)
@@ -9,9 +9,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use $::env(RESIZE_DONT_USE)
 foreach corner $corners {
-  read_spef -corner $corner $build/6_3_finish.spef
+  read_spef -corner $corner $build/6_final.spef
 }
-report_stage 6_4_eco_before
+report_stage 7_eco_before
 
 # SNAPSHOT
 # Every instance's master and place, and every net's pins, so that only the
@@ -84,8 +84,8 @@ foreach name [dict keys $touched] {
 }
 puts "ECO: [expr {[dict size $cells_after] - [dict size $cells_before]}] cells added, [dict size $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $reports/6_4_eco_drc.rpt -verbose 1
-set file [open $reports/6_4_eco.txt w]
+detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+set file [open $reports/7_eco.txt w]
 puts $file "router violations after the ECO: [drt::detailed_route_num_drvs]"
 puts $file "nets rerouted: [join [lsort [dict keys $touched]] { }]"
 close $file
@@ -96,16 +96,15 @@ global_connect
 check_placement -verbose
 
 # CHECKPOINT
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
+write_db $build/7_eco.odb
+write_def $build/7_eco.def
+write_verilog $build/7_eco.v
 
 # REPORTS
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/6_final.spef
+write_spef $build/7_eco.spef
 foreach corner $corners {
-  read_spef -corner $corner $build/6_final.spef
+  read_spef -corner $corner $build/7_eco.spef
 }
-report_stage 6_final
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt
-report_cell_usage -file $reports/6_final_cells.txt
+report_stage 7_eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.txt

@@ -12,15 +12,18 @@ check_placement -verbose
 
 # CHECKPOINT
 # Written ahead of extraction, which drops the router's patches.
-write_db $build/6_3_finish.odb
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
 
 # REPORTS
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/6_3_finish.spef
+write_spef $build/6_final.spef
 foreach corner $corners {
-  read_spef -corner $corner $build/6_3_finish.spef
+  read_spef -corner $corner $build/6_final.spef
 }
-report_stage 6_3_finish
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_3_finish_electrical.txt
+report_stage 6_final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt
+report_cell_usage -file $reports/6_final_cells.txt
