@@ -85,7 +85,7 @@ elif [ -n "$tile_netlist" ] && [ ! -f $tile_netlist ]; then
   failed=1
 else
   mkdir -p $out/netlist
-  kit_files=$(ls $kit/asap7sc7p5t_*_RVT_*.v)
+  kit_files=$(ls $kit/asap7sc7p5t_*_RVT_*.v $kit/empty.v)
   python3 - $kit_files > $out/netlist/lvt_wrappers.v <<'PYTHON'
 import re
 import sys
@@ -94,6 +94,11 @@ print("`timescale 1ns/10ps")
 for path in sys.argv[1:]:
     lines = open(path).read().splitlines()
     for number, line in enumerate(lines):
+        # Fill and tap cells have no ports.
+        empty = re.match(r"\s*module\s+(\w+)_ASAP7_75t_R\s*;", line)
+        if empty:
+            print(f"module {empty.group(1)}_ASAP7_75t_L;\nendmodule")
+            continue
         header = re.match(r"\s*module\s+(\w+)_ASAP7_75t_R\s*\((.*)\)\s*;", line)
         if not header:
             continue

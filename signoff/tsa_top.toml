@@ -36,10 +36,10 @@ gds = "build/tsa_tile/6_final.gds"
 lib = { slow = "$tile_views/tsa_tile_SS.lib", fast = "$tile_views/tsa_tile_FF.lib", typical = "$tile_views/tsa_tile_TT.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
+hold = { scan_en = 0, "tsa_tile/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after global placement, and each tile's chains now follow the top's flops"
+reason = "scan chains are stitched by location after global placement"
 
 # STRUCTURE
 [[allow]]
