@@ -56,12 +56,15 @@ module tsa_four_state_tb;
   int   failures = 0;
   string first_failure = "";
 
+  int   scan_failures = 0;
+
   task automatic check(input string name, input logic value);
     if ($isunknown(value)) begin
       if (failures == 0) begin
         $sformat(first_failure, "%s unknown at %0.3f ns", name, $realtime);
       end
       failures++;
+      if (name.substr(0, 7) == "scan_out") scan_failures++;
     end
   endtask
 
@@ -96,6 +99,7 @@ module tsa_four_state_tb;
       $display("PASS");
     end else begin
       $display("FAIL: %s (%0d unknown samples)", first_failure, failures);
+      $display("  scan_out unknown in %0d samples, the other outputs in %0d", scan_failures, failures - scan_failures);
     end
     $finish;
   end
