@@ -78,6 +78,16 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      - 0 markers, LVS clean
      - 14,840 um2 core, 54.3%
      - ``tile-route.rst``
+   * - top-route
+     - top
+     - routed, GDS, whole sign-off run, flat timing
+     - +30.8 (extracted)
+     - 0
+     - -5.7 (FF), -11.2 (SS)
+     - 0
+     - 0 router markers, 0 beyond stock, LVS clean
+     - 96,300 um2 die, 34,607 own cells
+     - ``top-route.rst``
    * - mutants-1
      - both
      - bench mutants
