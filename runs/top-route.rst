@@ -97,7 +97,53 @@ flops. At FF the insertion is 307 ps and the flops spread over 50 ps.
 Sign-off
 --------
 
-SIGNOFF_TEXT
+The first whole run, with the configuration of commit 52360cf, gave
+``SIGNOFF FAIL``: 9 checks passed, and 13 failed only because their pending
+rows from before routing had nothing left under them. A configuration
+fault made equiv and rtl stop at once (a macro pin named among the
+inserted ports). With the tiles' scan inputs held at 0 instead (commit
+d3a575a), equiv and rtl both pass in runs of their own. Before that, rtl had
+left 2,844 registers of the command path unproved, behind 16 tile scan
+inputs that the layout drives from the top's chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup +30.8 ps (SS); hold -11.2 ps at SS (``scan_in[9]`` to a scan
+       input, 11 endpoints) and -5.7 ps at FF (``s_axis_tdata[153]``, 35
+       endpoints), in both modes
+   * - electrical
+     - ``wire184/A``: 378 ps of slew at SS against 320; a BUFx3 drives a long
+       net to a BUFx16f ahead of an output buffer
+   * - clocks
+     - 69.9 ps of slew at TT against 60 on one of 8,457 clock pins
+   * - ir
+     - 2.86% (20 mV) on VDD at ``u_tile1``, 5.94% (41.6 mV) on VSS at
+       ``u_tile0``, against 2%
+   * - power
+     - 302 mW on the workload at TT, each tile counted at its own run's
+       65.5 mW
+   * - drc
+     - no marker beyond a stock block's; 82,981 markers in 18 rules that
+       stock blocks break too, on 198 of the 990 windows that the deck drew
+   * - lvs
+     - clean, traced to the cells' and the tile's pins (the kit has no LVS
+       deck, and the result buffers have no layout)
+   * - gatesim, bench, coverage, mutants
+     - pass (22 netlist runs; 100% lines, 99.7% branches)
+   * - goals
+     - 96 MACs per cycle against 128
+
+IR drop is twice as high on VSS as on VDD, although the grid has the same
+straps and vias on both nets (1,229 against 1,222 V6 cuts, the same M7 to M9
+straps). VSS has 42 bumps where VDD has 56 under the assumed bump plan, and
+each tile's current enters the analysis at one node of its supply pins. The
+drop was not split into grid and package shares here.
+
+FINAL_RUN
 
 Flat timing
 -----------

@@ -57,7 +57,7 @@ flow at commit b07df1a; its sign-off configuration is that of commit d3a575a.
 | fill rate in stalls, A1 | one strip per cycle | not built | |
 | scatter fill to four tiles | ingress at full rate | 1.00 beat per cycle | bench `fills` |
 | tile DRC, LVS | clean | clean (0 markers beyond a stock block's) | `tile-route` |
-| top DRC, LVS | clean | TOP_DRC_LVS | `top-route` |
+| top DRC, LVS | clean | no marker beyond a stock block's (198 of 990 windows), LVS clean (traced to the cells' and tile's pins) | `top-route` |
 | scan chains | 4 a tile, top chains through the tiles and a `pclk` chain | every chain shifts in simulation, 20,585 scan flops | `top-route` |
 
 ## RTL freeze
