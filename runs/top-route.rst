@@ -143,7 +143,19 @@ straps). VSS has 42 bumps where VDD has 56 under the assumed bump plan, and
 each tile's current enters the analysis at one node of its supply pins. The
 drop was not split into grid and package shares here.
 
-FINAL_RUN
+Final whole run
+---------------
+
+``signoff run signoff/tsa_top.toml`` on 13 threads at commit f9b615c, with the
+pending list updated, took 2,060 s (DRC is most of it) and ended::
+
+    SIGNOFF OPEN tsa_top (not signed off): 24 passed; open: ir, slack, clocks,
+    electrical, goals, record; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures: 129,437 cells over all levels, 38,827 placed at the top, 76.8%
+utilization with the macros, 346,345 um of signal wire, clock latency 456 ps
+and skew 70 ps (the top's own registers), 302 mW, setup +30.8 ps and hold
+-11.2 ps.
 
 Flat timing
 -----------

@@ -18,9 +18,10 @@ is on the spine edge at the bottom.
 
 **The tile is signed off** (SIGNOFF PASS, run `tile-route`, second pass, at
 commit bc12c28). **The top is not signed off.** It is routed, streamed to GDS
-and judged by a whole `signoff` run (run `top-route`), which leaves it open on
-IR drop, hold at its ports, one slew and one clock-slew miss, and the
-throughput goal. Revision A1 is not started.
+and judged by a whole `signoff` run (run `top-route`): SIGNOFF OPEN, 24 checks
+passed, open on IR drop, hold at its ports, one slew and one clock-slew miss,
+the throughput goal and the record row that only a passing run writes.
+Revision A1 is not started.
 
 ![routed top](runs/pictures/tsa_top_route.png)
 
@@ -32,7 +33,7 @@ two pairs at the east end, and the keep-out sits in the channel between
 ## Targets and results
 
 Figures are from the runs named (records in `runs/`). Run `top-route` is the
-flow at commit b07df1a; its sign-off configuration is that of commit d3a575a.
+flow at commit b07df1a, judged by `signoff` at commit f9b615c.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -160,8 +161,8 @@ It runs `signoff` on the RTL of both levels (lock, design, bench, coverage,
 mutants), the tile through global placement with its constraint, macro and
 supply checks, `signoff --early` on the placed tile and on the top's
 synthesized netlist, and the floorplan and scan check with its bad inputs.
-From a fresh clone of commit 52360cf it took 1,281 s on this machine, beside a
-12-thread routing run, and ended `9 passed, 0 failed`.
+From a fresh clone of commit a606ca0 it took 1,205 s on this machine, beside a
+13-thread sign-off run, and ended `9 passed, 0 failed`.
 
 The whole sign-off, outside CI, rebuilds both levels from synthesis to GDS,
 runs `signoff` on each and then the own checks, and lists each step's verdict
