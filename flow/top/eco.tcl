@@ -84,7 +84,36 @@ foreach name [dict keys $touched] {
 }
 puts "ECO: [expr {[dict size $cells_after] - [dict size $cells_before]}] cells added, [dict size $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+# The router can stop on a pin that has lost its access point, on a net that
+# the repair did not touch (DRT-1231). That net loses its wires too, and the
+# route starts again, up to three times. The pin is read from the router's
+# own message, since the error carries only its code.
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+    error $message
+  }
+  set slash [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "ECO: no instance $inst_name for the pin without access point"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {[set wire [$net getWire]] ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  dict set touched [$net getName] 1
+  puts "ECO: $pin_name had no access point; [$net getName] is routed again"
+}
 set file [open $reports/7_eco.txt w]
 puts $file "router violations after the ECO: [drt::detailed_route_num_drvs]"
 puts $file "nets rerouted: [join [lsort [dict keys $touched]] { }]"

@@ -85,7 +85,7 @@ Closed:
   6 not applicable (run `tile-route`, second pass, commit bc12c28).
 - The top is routed with no router marker, streamed to GDS with the tile's
   layout, and equivalent to its RTL and to its synthesized netlist (signoff's
-  rtl and equiv, functional mode).
+  rtl and equiv, functional mode, with the tiles' scan inputs held at 0).
 - Own checks on the routed levels: floorplan and scan targets (all pass at
   both levels), the scan shift simulation (every chain at both levels), flat
   timing and the clock reports.
@@ -98,7 +98,8 @@ Open, each listed in `signoff/pending` with its figure:
   at FF, and one output net's buffer sees 378 ps of slew against 320. The ECO
   stage (`make top-eco`) inserts 17 hold buffers and 8 repeaters for them, but
   its detailed route stopped on a pin without an access point, so the signed
-  database is the one before it.
+  database is the one before it. The stage now routes such a pin's net again
+  and retries; that retry has not run yet.
 - Top IR drop: 2.86% on VDD and 5.94% on VSS against 2%, with the supplies fed
   at assumed bumps, one a rail every 43.2 um.
 - One clock pin of the top sees 69.9 ps of slew at TT against 60.
