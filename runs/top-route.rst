@@ -3,7 +3,7 @@ Run top-route: the top through routing, ECO, GDS and a whole sign-off run
 
 ``make top-gds`` on 12 threads from synthesis, RTL at the freeze (commit
 bddd21e), with the views of the signed-off tile (run ``tile-route``, second
-pass), then ``signoff run signoff/tsa_top.toml``. Flow at commit 52360cf.
+pass), then ``signoff run signoff/tsa_top.toml``. Flow at commit b07df1a.
 
 Clock tree and global route
 ---------------------------
@@ -39,8 +39,8 @@ Detailed route
 --------------
 
 The first pass left 12,094 markers, most of them end-of-line keep-outs and
-shorts on M2 in the spine, where the top's cells sit at about 77% density
-between the tile rows. They fell to 1,181, 631 and then to none in the 36th
+shorts on M2 in the spine, where most of the top's 38,827 cells sit between
+the tile rows (cells and macros take 76.8% of the core). They fell to 1,181, 631 and then to none in the 36th
 pass, in 99 minutes on 12 threads. An earlier attempt on 4 threads had taken
 75 minutes for the first pass alone and was stopped. Lines from
 ``logs/6_2_route.log``::

@@ -111,8 +111,8 @@ Open, each listed in `signoff/pending` with its figure:
 Known weaknesses:
 - The top's own logic is 34,607 cells against the plan's 14,000. The fill
   router holds a broadcast beat once per tile (2,164 flops) and the result
-  buffers' staging takes 2,022. The spine is about 77% full, and its first
-  detailed-route pass left 12,094 markers.
+  buffers' staging takes 2,022. Most of the top's cells sit in the spine,
+  where the first detailed-route pass left 12,094 markers.
 - The fourth entry of the tile fill queue is never used in revision A0,
   because the `fill_ready` watermark stops the top at three strips in the
   queue (runs record `mutants-1`).
