@@ -70,9 +70,20 @@ run), reached 847 markers in the second, and stopped in the third::
 
 That pin's net was not touched. The stage is kept as ``make top-eco``
 (writing ``7_eco``) and is not part of ``top-gds``, so the database signed
-off below is the one before it. The next attempt should also destroy the
-wires of nets whose pins lose their access, and start with guides only for
-the touched nets, so that the router does not take the whole die again.
+off below is the one before it.
+
+The stage then learned to retry (commit 665b170): it reads the pin from the
+router's message, removes the wires of that pin's net and starts the router
+again, up to three times. A second ``make top-eco`` on 12 threads, alone on
+the machine, met the same pin 57 minutes in, at the start of the third
+pass (847 markers)::
+
+    [ERROR DRT-1231] Pin u_result_path.g_lane\[0\].u_queue.entry\[20\]_reg/SI does not have access point
+    ECO: u_result_path.g_lane\[0\].u_queue.entry\[20\]_reg/SI had no access point; _05114_ is routed again
+
+The restarted route was stopped unfinished when the session ended. Each
+router start takes the whole die again (a first pass of 27 to 30 minutes),
+so the next attempt should also limit the route to the touched nets.
 
 Clock tree after routing
 ------------------------

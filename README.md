@@ -99,7 +99,9 @@ Open, each listed in `signoff/pending` with its figure:
   stage (`make top-eco`) inserts 17 hold buffers and 8 repeaters for them, but
   its detailed route stopped on a pin without an access point, so the signed
   database is the one before it. The stage now routes such a pin's net again
-  and retries; that retry has not run yet.
+  and retries. In a second run the same pin stopped the router after 57
+  minutes, the retry routed its net again and restarted the router, and the
+  run was stopped there, unfinished, at the end of the session.
 - Top IR drop: 2.86% on VDD and 5.94% on VSS against 2%, with the supplies fed
   at assumed bumps, one a rail every 43.2 um.
 - One clock pin of the top sees 69.9 ps of slew at TT against 60.
