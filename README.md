@@ -32,34 +32,34 @@ two pairs at the east end, and the keep-out sits in the channel between
 
 ## Targets and results
 
-Figures are from the runs named (records in `runs/`). Run `top-route` is the
-flow at commit b07df1a, judged by `signoff` at commit f9b615c.
+Figures are from the runs named (records in `runs/`), with the commit of the
+flow that made them and of the sign-off run that judged them.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| tile setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 GHz | +34.2 ps (extracted, propagated clock) | `tile-route`, second pass (commit fc84bf5) |
-| tile hold at FF, 8 ps uncertainty | slack >= 0 | +9.9 ps | `tile-route`, second pass |
-| top setup at SS | slack >= 0 at 1.0 GHz | +30.8 ps | `top-route` |
-| top hold | slack >= 0 | -11.2 ps at SS (11 port paths), -5.7 ps at FF (35) | `top-route` |
-| flat timing, both levels | slack >= 0 | setup +18.8 ps (SS), hold +4.7 ps (SS) and -1.3 ps (FF) | `top-route` |
-| clock insertion, skew | about 250 ps in the tile | tile 248 ps, 37 ps; top 487 ps, 76 ps, tiles' registers within 2.5 ps of the top's flops | `tile-route`, `top-route` |
-| throughput | 128 MACs per cycle | 96 (three array rows) | bench `workload` |
-| tile utilization, aspect | 52%, at most 1.3 | 51.9% at the floorplan (54.3% routed, with taps), 1.01 | `tile-place`, `tile-route` |
-| tile routing layers, pins | M1 to M6, spine edge | M2 to M6, all 251 pins on the south edge | `tile-route` |
-| top routing layers | signals to M7, M8 and M9 power | M2 to M7, 0 router markers | `top-route` |
-| tile static IR drop | 1% (of the 3% total) | 0.51% | `tile-route` |
-| top static IR drop | 2% | 2.86% VDD, 5.94% VSS | `top-route` |
-| top channels, keep-out | at most 12 um, 20 x 20 um | 9.94 um, 20 x 20 um clear of cells, M2 to M7 blocked | `top-route` |
-| SLVT share | at most 25% | 0% at both levels | `tile-route`, `top-route` |
-| tile cells | about 27,000 | 25,935 after synthesis | `synth-rows` |
-| top's own cells | about 14,000 | 34,607 after synthesis | `top-groute-2` |
-| power on the workload (TT) | | 302 mW with the four tiles | `top-route` |
-| fill rate in stalls, A0 | one strip every other cycle | 0.50 strip per cycle | bench `stall` |
-| fill rate in stalls, A1 | one strip per cycle | not built | |
-| scatter fill to four tiles | ingress at full rate | 1.00 beat per cycle | bench `fills` |
-| tile DRC, LVS | clean | clean (0 markers beyond a stock block's) | `tile-route` |
-| top DRC, LVS | clean | no marker beyond a stock block's (198 of 990 windows), LVS clean (traced to the cells' and tile's pins) | `top-route` |
-| scan chains | 4 a tile, top chains through the tiles and a `pclk` chain | every chain shifts in simulation, 20,585 scan flops | `top-route` |
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| tile setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 GHz | +34.2 ps (extracted, propagated clock) | `tile-route`, second pass | fc84bf5, signoff at bc12c28 |
+| tile hold at FF, 8 ps uncertainty | slack >= 0 | +9.9 ps | `tile-route`, second pass | fc84bf5, signoff at bc12c28 |
+| top setup at SS | slack >= 0 at 1.0 GHz | +30.8 ps | `top-route` | b07df1a, signoff at f9b615c |
+| top hold | slack >= 0 | -11.2 ps at SS (11 port paths), -5.7 ps at FF (35) | `top-route` | b07df1a, signoff at f9b615c |
+| flat timing, both levels | slack >= 0 | setup +18.8 ps (SS), hold +4.7 ps (SS) and -1.3 ps (FF) | `top-route` | b07df1a |
+| clock insertion, skew | about 250 ps in the tile | tile 248 ps, 37 ps; top 487 ps, 76 ps, tiles' registers within 2.5 ps of the top's flops | `tile-route`, `top-route` | fc84bf5; b07df1a |
+| throughput | 128 MACs per cycle | 96 (three array rows) | bench `workload` in the sign-off run of `top-route` | f9b615c |
+| tile utilization, aspect | 52%, at most 1.3 | 51.9% at the floorplan (54.3% routed, with taps), 1.01 | `tile-place`, `tile-route` | 6f1acc2; fc84bf5 |
+| tile routing layers, pins | M1 to M6, spine edge | M2 to M6, all 251 pins on the south edge | `tile-route` | fc84bf5 |
+| top routing layers | signals to M7, M8 and M9 power | M2 to M7, 0 router markers | `top-route` | b07df1a |
+| tile static IR drop | 1% (of the 3% total) | 0.51% | `tile-route`, second pass | signoff at bc12c28 |
+| top static IR drop | 2% | 2.86% VDD, 5.94% VSS | `top-route` | signoff at f9b615c |
+| top channels, keep-out | at most 12 um, 20 x 20 um | 9.94 um, 20 x 20 um clear of cells, M2 to M7 blocked | `top-route` | b07df1a |
+| SLVT share | at most 25% | 0% at both levels | `tile-route`, `top-route` | fc84bf5; b07df1a |
+| tile cells | about 27,000 | 25,935 after synthesis | `tile-route` (synthesis) | RTL at bddd21e |
+| top's own cells | about 14,000 | 34,607 after synthesis | `top-route` (synthesis) | RTL at bddd21e |
+| power on the workload (TT) |  | 302 mW with the four tiles | `top-route` | signoff at f9b615c |
+| fill rate in stalls, A0 | one strip every other cycle | 0.50 strip per cycle | bench `stall` in the sign-off run of `top-route` | f9b615c |
+| fill rate in stalls, A1 | one strip per cycle | not built |  |  |
+| scatter fill to four tiles | ingress at full rate | 1.00 beat per cycle | bench `fills` in the sign-off run of `top-route` | f9b615c |
+| tile DRC, LVS | clean | clean (0 markers beyond a stock block's) | `tile-route`, second pass | signoff at bc12c28 |
+| top DRC, LVS | clean | no marker beyond a stock block's (198 of 990 windows), LVS clean (traced to the cells' and tile's pins) | `top-route` | signoff at f9b615c |
+| scan chains | 4 a tile, top chains through the tiles and a `pclk` chain | every chain shifts in simulation, 20,585 scan flops | `top-route` (`make scan-shift`) | b07df1a |
 
 ## RTL freeze
 
