@@ -2,6 +2,8 @@ A1_BUILD ?= build/a1
 A1_SRC := $(A1_BUILD)/src
 A1_STAMP := $(A1_BUILD)/src.stamp
 A1_THREADS := 2
+# Sign-off runs of the A1 configurations use as many cores as the main ones.
+A1_SIGNOFF_JOBS ?= $(THREADS)
 A1_PATCHES ?= $(sort $(wildcard eco/*.patch))
 A1_TREE := Makefile design.json designs doc rtl sim tb model tests constraints signoff flow scripts
 A1_BENCH_CONFIG ?= signoff/tsa_tile.toml
@@ -66,7 +68,7 @@ a1-synth: $(A1_STAMP)
 # read. The stage reuses the selective route of the top's ECO.
 A1_TILE ?= build/tsa_tile_a1
 A1_SYNTH := $(A1_BUILD)/tsa_tile/1_synth.v
-A1_ECO_SCRIPTS := $(call content,flow/tile/a1_eco.tcl flow/tile/a1_check.tcl flow/top/eco_nets.tcl flow/top/eco_route.tcl flow/top/eco_compare.py)
+A1_ECO_SCRIPTS := $(call content,flow/tile/a1_eco.tcl flow/top/eco_check.tcl flow/top/eco_nets.tcl flow/top/eco_route.tcl flow/top/eco_compare.py)
 
 a1_openroad = mkdir -p $(A1_TILE)/logs $(A1_TILE)/reports && start=$$(date +%s) && \
   $(3) openroad -exit -no_init -no_splash $(1) 2>&1 | tee $(A1_TILE)/logs/$(2).log && \
@@ -113,23 +115,33 @@ $(A1_TILE)/views/tsa_tile_%.lib: $(A1_TILE)/6_final.odb $(call content,flow/tile
 
 # SIGN-OFF
 # signoff/tsa_tile_a1.toml runs from the copy's root, so that its design file
-# names the A1 RTL and bench, and is given the A1 synthesis and both layouts in
-# full. The lock is compared from the main root, since the copy has no lock
-# beside it. The configuration and runs/signoff.csv are copied in from the
-# working tree first, since the copy holds only what was committed and no
+# names the A1 RTL and bench. A run lists among its inputs only the files
+# under its root, and the top's levels check looks there for the tile's GDS,
+# so the layouts and the A1 synthesis are linked into the copy's build folder
+# under fixed names (a1_links), and the configurations name them so. The
+# copy's build folder itself stays its own, since make keeps its content
+# stamps there. The lock is compared from the main root, since the copy has no
+# lock beside it. The configuration and runs/signoff.csv are copied in from
+# the working tree first, since the copy holds only what was committed and no
 # runs/. A run with --record writes its rows into the copy's runs/signoff.csv,
 # and they then replace the tsa_tile_a1 rows of the main one.
 # A1_SIGNOFF_ARGS narrows a run, for example to --only equiv,rtl.
 A1_SIGNOFF_ARGS ?=
+a1_links = mkdir -p $(A1_SRC)/build $(A1_SRC)/runs && \
+  ln -sfn $(abspath $(TILE)) $(A1_SRC)/build/tsa_tile && \
+  ln -sfn $(abspath $(A1_TILE)) $(A1_SRC)/build/tsa_tile_a1 && \
+  ln -sfn $(abspath $(A1_BUILD))/tsa_tile $(A1_SRC)/build/a1_synthesis && \
+  ln -sfn $(abspath $(TOP)) $(A1_SRC)/build/tsa_top && \
+  ln -sfn $(abspath $(A1_TOP)) $(A1_SRC)/build/tsa_top_a1
 .PHONY: tile-a1-signoff
 tile-a1-signoff: $(A1_STAMP)
-	mkdir -p $(A1_TILE) $(A1_SRC)/runs
+	mkdir -p $(A1_TILE)
+	$(a1_links)
 	signoff run signoff/tsa_tile_a1.toml --only lock --out $(A1_TILE)/signoff_lock
 	cp signoff/tsa_tile_a1.toml $(A1_SRC)/signoff/tsa_tile_a1.toml
 	cp runs/signoff.csv $(A1_SRC)/runs/signoff.csv
 	out=$(abspath $(A1_TILE))/signoff; \
-	cd $(A1_SRC) && signoff run signoff/tsa_tile_a1.toml -j $(A1_THREADS) --out $$out \
-	  -D a1_synthesis=$(abspath $(A1_BUILD))/tsa_tile -D a1_tile=$(abspath $(A1_TILE)) -D a0_tile=$(abspath $(TILE)) \
+	cd $(A1_SRC) && signoff run signoff/tsa_tile_a1.toml -j $(A1_SIGNOFF_JOBS) --out $$out \
 	  $(A1_SIGNOFF_ARGS) 2>&1 | tee $$out.log
 	if [[ " $(A1_SIGNOFF_ARGS) " == *" --record "* ]]; then \
 	  { head -n 1 runs/signoff.csv; \

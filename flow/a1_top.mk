@@ -87,17 +87,32 @@ top-a1-four-state: $(A1_STAMP) $(A1_TOP_FINAL).odb $(A1_TILE)/6_final.odb
 	cd $(A1_SRC) && FOUR_STATE_BUILD=$(abspath $(A1_TOP))/four_state scripts/four_state.sh --bad
 
 # SIGN-OFF
-# As for the A1 tile, the lock is compared from the main root and the rest
-# runs from the copy's root. The levels check reads the A1 tile's own run
-# (make tile-a1-signoff), which must have passed on the same GDS.
-# A1_TOP_SIGNOFF_ARGS narrows a run, for example to --only logic,timing.
+# As for the A1 tile (a1_links): the lock is compared from the main root, the
+# configuration and runs/signoff.csv are copied in from the working tree, and
+# the rest runs from the copy's root, where the layouts are linked under fixed
+# names so that the run lists them among its inputs. The A1 tile's own run
+# (make tile-a1-signoff) must have passed on the same GDS. A run with --record
+# writes its rows into the copy's runs/signoff.csv, and they then replace the
+# tsa_top_a1 rows of the main one.
+# A1_TOP_SIGNOFF_ARGS narrows a run, for example to --only logic,timing, and
+# A1_TOP_SIGNOFF_OUT then gives it a folder of its own.
 A1_TOP_SIGNOFF_ARGS ?=
+A1_TOP_SIGNOFF_OUT ?= $(A1_TOP)/signoff
 top-a1-signoff: $(A1_STAMP) $(A1_TOP_FINAL).odb $(A1_TOP_FINAL).gds $(A1_TOP)/abstract/tsa_tile.lef
+	mkdir -p $(A1_TOP)
+	$(a1_links)
 	signoff run signoff/tsa_top_a1.toml --only lock --out $(A1_TOP)/signoff_lock
-	out=$(abspath $(A1_TOP))/signoff; \
-	cd $(A1_SRC) && signoff run signoff/tsa_top_a1.toml -j $(A1_THREADS) --out $$out \
-	  -D a0_top=$(abspath $(TOP)) -D a1_top=$(abspath $(A1_TOP)) -D a1_tile=$(abspath $(A1_TILE)) \
-	  $(A1_TOP_SIGNOFF_ARGS) 2>&1 | tee $$out.log
+	cp signoff/tsa_top_a1.toml $(A1_SRC)/signoff/tsa_top_a1.toml
+	cp runs/signoff.csv $(A1_SRC)/runs/signoff.csv
+	out=$(abspath $(A1_TOP_SIGNOFF_OUT)); \
+	cd $(A1_SRC) && signoff run signoff/tsa_top_a1.toml -j $(A1_SIGNOFF_JOBS) --out $$out \
+	  -D a0_final=$(notdir $(TOP_FINAL)) $(A1_TOP_SIGNOFF_ARGS) 2>&1 | tee $$out.log
+	if [[ " $(A1_TOP_SIGNOFF_ARGS) " == *" --record "* ]]; then \
+	  { head -n 1 runs/signoff.csv; \
+	    { tail -n +2 runs/signoff.csv | grep -v '^tsa_top_a1,'; grep '^tsa_top_a1,' $(A1_SRC)/runs/signoff.csv; } | LC_ALL=C sort -t, -k1,1 -k2,2; \
+	  } > $(A1_TOP)/signoff.csv; \
+	  mv $(A1_TOP)/signoff.csv runs/signoff.csv; \
+	fi
 
 # BUMP SOURCES
 # The A1 top keeps the A0 power grid, so the [power] sources of

@@ -42,8 +42,10 @@ $(FINAL_CHECKS)/floorplan_tsa_top.txt: $(TOP_FINAL).odb $(TOP)/2_floorplan.odb $
 
 # WHOLE SIGN-OFF
 # Every level from synthesis to GDS, then signoff and the own checks at both
-# levels. Each step runs whatever the ones before it gave; the summary lists
-# every step's verdict, and make fails when any step failed. Not part of CI.
+# levels, for revision A0 and then A1. Each step runs whatever the ones before
+# it gave; the summary lists every step's verdict, and make fails when any
+# step failed. A sign-off step passes only when the last verdict line of its
+# log is SIGNOFF PASS. Not part of CI.
 SIGNOFF_STEPS := \
   "tile build:$(MAKE) tile" \
   "top build:$(MAKE) top-gds" \
@@ -54,7 +56,12 @@ SIGNOFF_STEPS := \
   "clock trees:$(MAKE) $(foreach level,$(TILE) $(TOP),$(foreach corner,SS FF,$(level)/reports/6_final_clock_$(corner).txt))" \
   "flat timing:$(MAKE) top-flat" \
   "four-state:$(MAKE) four-state four-state-final" \
-  "scan shift:$(MAKE) scan-shift-kit"
+  "scan shift:$(MAKE) scan-shift-kit" \
+  "A1 tile build:$(MAKE) tile-a1" \
+  "A1 tile signoff:$(MAKE) tile-a1-signoff" \
+  "A1 top build:$(MAKE) top-a1" \
+  "A1 top signoff:$(MAKE) top-a1-signoff" \
+  "A1 flat timing, scan shift and four-state:$(MAKE) top-a1-checks"
 
 .PHONY: signoff
 signoff:
@@ -64,7 +71,7 @@ signoff:
 	  name=$${step%%:*}; command=$${step#*:}; \
 	  echo "== $$name: $$command"; \
 	  if $$command 2>&1 | tee $(FINAL_CHECKS)/"$$name".log; then verdict=PASS; else verdict=FAIL; fi; \
-	  case $$command in signoff*) tail -n 1 $(FINAL_CHECKS)/"$$name".log | grep -q '^SIGNOFF PASS' || verdict=FAIL;; esac; \
+	  case $$name in *signoff) grep '^SIGNOFF ' $(FINAL_CHECKS)/"$$name".log | tail -n 1 | grep -q '^SIGNOFF PASS' || verdict=FAIL;; esac; \
 	  echo "$$verdict $$name" | tee -a $(FINAL_CHECKS)/summary.txt; \
 	done
 	! grep -q '^FAIL' $(FINAL_CHECKS)/summary.txt

@@ -2,13 +2,14 @@ include = "signoff/tsa_tile.limits.toml"
 design = "designs/tsa_tile.json"
 
 # Revision A1 runs from the root of the patched copy (build/a1/src), whose
-# design file names the A1 RTL and bench. The copy's synthesis sits beside it,
-# and the A0 and A1 layouts stay in the main tree's build folder. The defaults
-# reach them from the copy, and make passes them in full.
+# design file names the A1 RTL and bench. make links the A1 synthesis and both
+# layouts into the copy's build folder under these names, so that the run
+# lists them among its inputs, where the top's levels check looks for the
+# tile's GDS.
 [vars]
-a1_synthesis = "../tsa_tile"
-a1_tile = "../../tsa_tile_a1"
-a0_tile = "../../tsa_tile"
+a1_synthesis = "build/a1_synthesis"
+a1_tile = "build/tsa_tile_a1"
+a0_tile = "build/tsa_tile"
 
 [files]
 synth = "$a1_synthesis/1_synth.v"

@@ -2,14 +2,17 @@ include = "signoff/tsa_top.limits.toml"
 design = "design.json"
 
 # Revision A1 runs from the root of the patched copy (build/a1/src), whose
-# design file names the A1 RTL and bench. The A1 top is the routed A0 top with
-# the A1 tile in its place, so it takes the A0 synthesis and its own database
-# and GDS. The defaults reach the main tree's build folder from the copy, and
-# make passes them in full.
+# design file names the A1 RTL and bench. make links the layouts into the
+# copy's build folder under these names, so that every file of the run lies
+# under the root and is listed among the run's inputs, where the levels check
+# looks for the tile's GDS. The A1 top is the routed A0 top with the A1 tile
+# in every tile place, so it takes the A0 synthesis and its own database and
+# GDS. a0_final names the A0 top's final stage, which make passes.
 [vars]
-a0_top = "../../tsa_top"
-a1_top = "../../tsa_top_a1"
-a1_tile = "../../tsa_tile_a1"
+a0_top = "build/tsa_top"
+a0_final = "6_final"
+a1_top = "build/tsa_top_a1"
+a1_tile = "build/tsa_tile_a1"
 
 [files]
 synth = "$a0_top/1_synth.v"
@@ -19,7 +22,7 @@ gds = "$a1_top/6_final.gds"
 # The A1 change lies inside the tiles, whose outline, pins and pin order are
 # those of A0, so nothing of the top may differ from the A0 database.
 [frozen]
-start = "$a0_top/6_final.odb"
+start = "$a0_top/$a0_final.odb"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
