@@ -1,7 +1,8 @@
 TOP ?= build/tsa_top
-# The database that the GDS, the sign-off files and the own checks take. The
-# ECO stage (7_eco) joins the chain once its route leaves no marker.
-TOP_FINAL = $(TOP)/6_final
+# The database that the GDS, the sign-off files and the own checks take: the
+# routed top after the ECO stage, which repairs what the extracted route
+# shows (one net's slew in run top-views) and routes only the nets it changed.
+TOP_FINAL = $(TOP)/7_eco
 # Pinned, since placement and routing repeat exactly only at one thread count.
 TOP_THREADS ?= 12
 TILE_VIEWS ?= $(TILE)/views
@@ -135,7 +136,7 @@ $(TOP)/6_final.odb: $(TOP)/6_2_route.odb $(call content,flow/common/finish.tcl $
 .PHONY: top-eco
 top-eco: $(TOP)/7_eco.gds
 $(TOP)/7_eco.odb: $(TOP)/6_final.odb \
-  $(call content,flow/top/eco.tcl flow/top/eco_nets.tcl flow/top/eco_route.tcl flow/top/eco_compare.py $(TOP_SDC)) $(TOP_LATE_SCRIPTS)
+  $(call content,flow/top/eco.tcl flow/top/eco_nets.tcl flow/top/eco_route.tcl flow/top/eco_check.tcl flow/top/eco_compare.py $(TOP_SDC)) $(TOP_LATE_SCRIPTS)
 	$(call top_openroad,flow/top/eco.tcl,7_eco,$(TOP_CORNERS))
 
 $(TOP)/reports/6_final_clock_%.txt: $(TOP)/6_final.odb $(call content,flow/common/clock_report.tcl flow/common/clock_arrival.tcl)

@@ -10,8 +10,8 @@ tile_abstract = "build/tsa_top/abstract"
 
 [files]
 synth = "build/tsa_top/1_synth.v"
-odb = "build/tsa_top/6_final.odb"
-gds = "build/tsa_top/6_final.gds"
+odb = "build/tsa_top/7_eco.odb"
+gds = "build/tsa_top/7_eco.gds"
 
 [[mode]]
 name = "func"

@@ -162,55 +162,18 @@ global_connect
 
 # ROUTE
 # The changed nets are routed alone, with every other net held as special
-# wiring, and then checked in a session of their own, where the held nets are
-# ordinary wires again. The router does not check corner spacing against
-# special wiring, so the check can find a marker that the router missed (M3
-# corner spacing to a clock leaf on this tile). Each such marker becomes a
-# routing blockage on its layer, one pitch larger all round, for the next
-# session. Blockages are removed before each check, and three sessions at
-# most are run.
+# wiring, and checked in a fresh session (route_and_check). The check found
+# an M3 corner-spacing marker to a clock leaf on this tile that the router
+# missed; it was blocked and routed again.
 set after [snapshot $block]
 set changed [changed_nets $block $before $after]
 puts "A1 ECO: [llength $changed] nets to route: $changed"
 set route_start [clock seconds]
-set blockages {}
-set tech [[ord::get_db] getTech]
-for {set session 1} {1} {incr session} {
-  lassign [route_changed_nets $block $changed $scratch {
-    signal_layers M2-M6
-    clock_layers M4-M6
-    layer_adjustments {M2 0.5 M3 0.4 M4-M6 0.2}
-  }] markers routed unrouted
-  if {$markers != 0} {
-    break
-  }
-  foreach obstruction $blockages {
-    odb::dbObstruction_destroy $obstruction
-  }
-  set blockages {}
-  write_db $scratch/routed.odb
-  set ::env(A1_CHECK_DB) $scratch/routed.odb
-  set ::env(A1_CHECK_NETS) $scratch/routed.txt
-  set ::env(A1_CHECK_REPORT) $scratch/final_check.rpt
-  exec openroad -exit -no_init -no_splash flow/tile/a1_check.tcl >@ stdout 2>@ stderr
-  file delete $scratch/routed.odb
-  file copy -force $scratch/final_check.rpt $reports/6_final_eco_check_$session.rpt
-  set file [open $scratch/final_check.rpt]
-  set found [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} [read $file]]
-  close $file
-  set checked [expr {[llength $found] / 6}]
-  puts "A1 ECO: session $session, $checked markers on the routed nets"
-  if {$checked == 0 || $session == 3} {
-    break
-  }
-  foreach {- x_low y_low x_high y_high layer_name} $found {
-    set layer [$tech findLayer $layer_name]
-    set grow [$layer getPitch]
-    lappend blockages [odb::dbObstruction_create $block $layer \
-      [expr {[ord::microns_to_dbu $x_low] - $grow}] [expr {[ord::microns_to_dbu $y_low] - $grow}] \
-      [expr {[ord::microns_to_dbu $x_high] + $grow}] [expr {[ord::microns_to_dbu $y_high] + $grow}]]
-  }
-}
+lassign [route_and_check $block $changed $scratch {
+  signal_layers M2-M6
+  clock_layers M4-M6
+  layer_adjustments {M2 0.5 M3 0.4 M4-M6 0.2}
+} $reports/6_final_eco_check] markers routed unrouted checked session
 set route_time [expr {[clock seconds] - $route_start}]
 if {$markers != 0} {
   error "A1 ECO: $markers router markers after the route, see $scratch/drc.rpt"

@@ -55,17 +55,20 @@ dict for {name entry} [lindex $before 0] {
 puts "ECO: [llength $added] cells added, [llength $moved] resized or moved, [llength $changed] nets to route"
 
 # ROUTE
+# The changed nets are routed alone, with every other net held as special
+# wiring, and checked in a fresh session (route_and_check). A marker there
+# becomes a blockage of its own size, since one a pitch larger took the pin
+# access of a new buffer (run top-eco). Global route keeps the ECO's nets
+# off M2 and M3 where it can, where the held wires are densest: with 0.25 on
+# every layer, the first route left eleven markers on them, with 0.9 seven.
 set route_start [clock seconds]
-lassign [route_changed_nets $block $changed $scratch {
+lassign [route_and_check $block $changed $scratch {
   signal_layers M2-M7
   clock_layers M4-M7
-  layer_adjustments {M2-M7 0.25}
-}] markers routed unrouted checked
+  layer_adjustments {M2 0.9 M3 0.9 M4-M7 0.25}
+} $reports/7_eco_check 0] markers routed unrouted checked sessions
 set route_time [expr {[clock seconds] - $route_start}]
 file copy -force $scratch/drc.rpt $reports/7_eco_drc.rpt
-if {[file exists $scratch/check.rpt]} {
-  file copy -force $scratch/check.rpt $reports/7_eco_check.rpt
-}
 
 # RECORD
 # Written now for a run that stops here, and appended again to the stage's
@@ -86,18 +89,21 @@ lappend record "nets rerouted: [llength $routed]" "  with changed pins: [llength
 foreach name $changed {
   lappend record "    $name"
 }
-lappend record "  held nets that a router marker named: [llength $released]"
+lappend record "  held nets that a router marker named, routed with them: [llength $released]"
 foreach name $released {
   lappend record "    $name"
 }
-lappend record "route sessions: $route_time s" "router markers after the route: $markers" \
+lappend record "routes: $sessions, $route_time s" "router markers after the last route: $markers" \
   "nets left unrouted: [llength $unrouted] [lsort $unrouted]" \
-  "markers of the standalone check on the routed nets: $checked (7_eco_check.rpt)"
+  "markers of the check in a fresh session: $checked (7_eco_check_$sessions.rpt)"
 set file [open $reports/7_eco.txt w]
 puts $file [join $record \n]
 close $file
 if {$markers eq "" || $markers != 0} {
   error "ECO: the route left router markers ($markers), see $reports/7_eco_drc.rpt"
+}
+if {$checked eq "" || $checked != 0} {
+  error "ECO: the check found $checked markers on the routed nets, see $reports/7_eco_check_$sessions.rpt"
 }
 if {[llength $unrouted] > 0} {
   error "ECO: [llength $unrouted] nets of the ECO have no wires: [lsort $unrouted]"

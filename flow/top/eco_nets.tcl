@@ -50,8 +50,8 @@ proc changed_nets {block before after} {
 # A held wire can leave a new cell's pin without a way in, and the router
 # cannot move it (an M2 short at a hold buffer's output stayed through every
 # pass). A held net that a marker names is then routed too, in a fresh
-# session, up to three in all. Returns the router's markers, the nets routed,
-# those that came back without wires, and the markers of the standalone check.
+# session, up to three in all. Returns the router's markers, the nets routed
+# and those that came back without wires.
 proc route_changed_nets {block names scratch layers} {
   foreach name $names {
     set wire [[$block findNet $name] getWire]
@@ -88,16 +88,72 @@ proc route_changed_nets {block names scratch layers} {
     lappend routing {*}$blocking
   }
   set unrouted {}
-  set checked ""
   if {$markers == 0} {
     set unrouted [lay_wires $block $scratch/routes.txt $routing]
-    set checked [check_routed_nets $block $routing $scratch/check.rpt]
   }
   set routing [lsort $routing]
   set file [open $scratch/routed.txt w]
   puts $file [join $routing \n]
   close $file
-  return [list $markers $routing $unrouted $checked]
+  return [list $markers $routing $unrouted]
+}
+
+# ROUTE AND CHECK
+# The changed nets are routed by route_changed_nets and then checked in a
+# session of their own (flow/top/eco_check.tcl), where the held nets are
+# ordinary wires again. The router does not check corner spacing against
+# held wires, which it sees as special wiring, and a check in the routing
+# session itself can repeat a marker that is gone, so only the fresh session
+# counts. Each marker that the check finds becomes a routing blockage on its
+# layer, GROW pitches larger all round, for every later route: the router
+# keeps its spacing to a blockage, so the routed wire's corner moves away
+# from the held one. Blockages are taken out before each check, and three
+# routes are made at most. Routing the named held nets as well was tried on
+# the top and found new corner-spacing markers at each route (run top-eco).
+# Each check's report is copied to PREFIX_N.rpt. Returns the router's
+# markers, the nets routed, those without wires, the check's markers and the
+# number of routes.
+proc route_and_check {block names scratch layers prefix {grow 1}} {
+  set tech [[ord::get_db] getTech]
+  set boxes {}
+  set checked ""
+  for {set session 1} {1} {incr session} {
+    set blockages {}
+    foreach box $boxes {
+      lassign $box layer x_low y_low x_high y_high
+      lappend blockages [odb::dbObstruction_create $block $layer $x_low $y_low $x_high $y_high]
+    }
+    lassign [route_changed_nets $block $names $scratch $layers] markers routed unrouted
+    foreach obstruction $blockages {
+      odb::dbObstruction_destroy $obstruction
+    }
+    if {$markers != 0} {
+      break
+    }
+    write_db $scratch/routed.odb
+    set ::env(ECO_CHECK_DB) $scratch/routed.odb
+    set ::env(ECO_CHECK_NETS) $scratch/routed.txt
+    set ::env(ECO_CHECK_REPORT) $scratch/final_check.rpt
+    exec openroad -exit -no_init -no_splash flow/top/eco_check.tcl >@ stdout 2>@ stderr
+    file delete $scratch/routed.odb
+    file copy -force $scratch/final_check.rpt ${prefix}_$session.rpt
+    set file [open $scratch/final_check.rpt]
+    set found [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} [read $file]]
+    close $file
+    set checked [expr {[llength $found] / 6}]
+    puts "ECO: route $session, $checked markers on the routed nets"
+    if {$checked == 0 || $session == 3} {
+      break
+    }
+    foreach {- x_low y_low x_high y_high layer_name} $found {
+      set layer [$tech findLayer $layer_name]
+      set margin [expr {$grow * [$layer getPitch]}]
+      lappend boxes [list $layer \
+        [expr {[ord::microns_to_dbu $x_low] - $margin}] [expr {[ord::microns_to_dbu $y_low] - $margin}] \
+        [expr {[ord::microns_to_dbu $x_high] + $margin}] [expr {[ord::microns_to_dbu $y_high] + $margin}]]
+    }
+  }
+  return [list $markers $routed $unrouted $checked $session]
 }
 
 # Nets that a marker report names, other than the routed ones and supplies
