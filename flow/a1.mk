@@ -10,17 +10,25 @@ A1_BENCH_CONFIG ?= signoff/tsa_tile.toml
 
 # PATCHED COPY
 # The copy is the committed tree with every patch in eco/ applied in name
-# order. The stamp holds the commit and each patch's SHA-256, and is rewritten
-# only when they change, so the copy is remade only then. A patch that needs
-# fuzz, was applied already or leaves a reject stops the rule with no stamp.
+# order. The stamp holds a hash of the committed files under A1_TREE and each
+# patch's SHA-256, and is rewritten only when they change, so the copy is
+# remade only then; a commit elsewhere (README, runs/) leaves it. Two makes
+# that reach the rule at once take turns (flock), and the second finds the
+# stamp written. A run that works in the copy must not overlap a commit that
+# changes it. A patch that needs fuzz, was applied already or leaves a reject
+# stops the rule with no stamp.
 # The A0 bench runs on the A1 RTL alone with
 #   make a1-bench A1_BUILD=build/a1/rtl_only A1_PATCHES=eco/a1_rtl.patch
+# The copy's own make keeps its content stamps beside the copy, so that a
+# copy laid anew from unchanged content reruns nothing.
+A1_COPY_SETTINGS = TILE=$(abspath $(A1_BUILD))/tsa_tile KIT_BUILD=$(abspath $(A1_BUILD))/kit STAMPS=$(abspath $(A1_BUILD))/stamps
 .PHONY: a1-src a1-lint a1-bench a1-synth a1-force
 a1-src: $(A1_STAMP)
 
 $(A1_STAMP): a1-force
 	mkdir -p $(A1_BUILD)
-	stamp="$$(git rev-parse HEAD)"; \
+	exec 9> $(A1_BUILD)/src.lock; flock 9; \
+	stamp="$$(git ls-tree -r HEAD -- $(A1_TREE) | sha256sum)"; \
 	for patch in $(A1_PATCHES); do stamp="$$stamp"$$'\n'"$$(sha256sum $$patch)"; done; \
 	if [ -f $@ ] && [ -d $(A1_SRC) ] && [ "$$(cat $@)" = "$$stamp" ]; then exit 0; fi; \
 	rm -rf $@ $(A1_SRC); \
@@ -60,7 +68,7 @@ a1-bench: $(A1_STAMP)
 # The copy's own flow synthesizes the tile, so its cell count can be set
 # against the A0 tile's.
 a1-synth: $(A1_STAMP)
-	$(MAKE) -C $(A1_SRC) TILE=$(abspath $(A1_BUILD))/tsa_tile KIT_BUILD=$(abspath $(A1_BUILD))/kit $(abspath $(A1_BUILD))/tsa_tile/1_synth.v
+	$(MAKE) -C $(A1_SRC) $(A1_COPY_SETTINGS) $(abspath $(A1_BUILD))/tsa_tile/1_synth.v
 
 # TILE ECO
 # The A1 tile is the routed A0 tile with the grant patch of flow/tile/a1_eco.tcl,
@@ -90,7 +98,7 @@ tile-a1-views: $(A1_TILE)/views/tsa_tile.lef $(A1_TILE)/views/tsa_tile.sdc \
   $(foreach corner,SS TT FF,$(A1_TILE)/views/tsa_tile_$(corner).lib)
 
 $(A1_SYNTH): $(A1_STAMP)
-	$(MAKE) -C $(A1_SRC) TILE=$(abspath $(A1_BUILD))/tsa_tile KIT_BUILD=$(abspath $(A1_BUILD))/kit $(abspath $@)
+	$(MAKE) -C $(A1_SRC) $(A1_COPY_SETTINGS) $(abspath $@)
 
 $(A1_TILE)/6_final.odb: $(TILE)/6_final.odb $(A1_SYNTH) $(A1_ECO_SCRIPTS) $(call content,$(TILE_SDC)) $(TILE_SCRIPTS)
 	$(call a1_openroad,flow/tile/a1_eco.tcl,6_final,CORNERS="SS FF" A1_START=$(TILE) A1_SYNTH=$(A1_SYNTH))
