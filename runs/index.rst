@@ -139,3 +139,25 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      - 0 router markers, 0 beyond stock, LVS clean
      - 96,300 um2 die, 984 hold buffers at global route
      - ``top-rebuild.rst``
+   * - top-views
+     - top
+     - from synthesis to GDS against the corrected tile views, whole
+       sign-off run, flat timing
+     - +33.5 (extracted)
+     - 0
+     - +7.1 (FF); +7.1 (FF) flat
+     - 0
+     - 0 router markers, 0 beyond stock, LVS clean; slew over 320 ps at
+       29 pins of one net
+     - 96,300 um2 die, 958 hold buffers at global route
+     - ``top-views.rst``
+   * - top-eco
+     - top
+     - ECO stage on the routed top of ``top-views``, whole sign-off run
+     - +31.9 (extracted)
+     - 0
+     - +7.1 (FF); +7.1 (FF) flat
+     - 0
+     - 0 markers in a fresh check of the routed nets
+     - 4 cells added, 8 nets rerouted
+     - ``top-eco.rst``

@@ -147,26 +147,5 @@ What this run leaves
 - Not run on this database: the four-state and scan-shift simulations, the
   floorplan and scan check, and the ECO stage.
 
-The rebuild against the corrected views (commit a59f38b) reached global
-route in this session and was stopped at the start of detailed route:
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage (flow mode, both corners)
-     - setup SS (ps)
-     - hold FF (ps)
-     - hold buffers
-   * - clock tree
-     - +0.9
-     - +9.0
-     - 900
-   * - global route, no overflow (M2 21.5%, M3 22.0%)
-     - +6.5
-     - +10.3
-     - 958
-
-The hold figures at FF include the 15 ps added at the tile clock pins.
-
-Runtimes of the first build (12 threads): synthesis 71 s, global placement 487 s, clock tree
-527 s, global route 2,427 s, detailed route 6,382 s, finish 129 s, GDS 31 s.
+The rebuild against the corrected views (commit a59f38b) is run
+``top-views`` (``top-views.rst``).
