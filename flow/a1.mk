@@ -12,16 +12,20 @@ A1_BENCH_CONFIG ?= signoff/tsa_tile.toml
 # The copy is the committed tree with every patch in eco/ applied in name
 # order. The stamp holds a hash of the committed files under A1_TREE and each
 # patch's SHA-256, and is rewritten only when they change, so the copy is
-# remade only then; a commit elsewhere (README, runs/) leaves it. Two makes
-# that reach the rule at once take turns (flock), and the second finds the
-# stamp written. A run that works in the copy must not overlap a commit that
-# changes it. A patch that needs fuzz, was applied already or leaves a reject
-# stops the rule with no stamp.
+# remade only then; a commit elsewhere (README, runs/) leaves it. The rule
+# holds a lock while it checks and remakes the copy, and every job inside the
+# copy holds it shared (A1_IN_COPY), so two makes take turns, and a remake
+# waits for a running sign-off instead of deleting its files. A patch that
+# needs fuzz, was applied already or leaves a reject stops the rule with no
+# stamp.
 # The A0 bench runs on the A1 RTL alone with
 #   make a1-bench A1_BUILD=build/a1/rtl_only A1_PATCHES=eco/a1_rtl.patch
 # The copy's own make keeps its content stamps beside the copy, so that a
 # copy laid anew from unchanged content reruns nothing.
 A1_COPY_SETTINGS = TILE=$(abspath $(A1_BUILD))/tsa_tile KIT_BUILD=$(abspath $(A1_BUILD))/kit STAMPS=$(abspath $(A1_BUILD))/stamps
+# Whatever works inside the copy holds the lock shared, so that the copy is
+# not remade under a running job: a make that would remake it waits.
+A1_IN_COPY = flock -s $(abspath $(A1_BUILD))/src.lock
 .PHONY: a1-src a1-lint a1-bench a1-synth a1-force
 a1-src: $(A1_STAMP)
 
@@ -61,14 +65,14 @@ a1-lint: $(A1_STAMP)
 # Only SIGNOFF PARTIAL passes, since nothing may fail here.
 a1-bench: $(A1_STAMP)
 	out=$(abspath $(A1_BUILD))/bench; \
-	cd $(A1_SRC) && signoff run $(A1_BENCH_CONFIG) --only bench -j $(A1_THREADS) --out $$out 2>&1 | tee $$out.log; \
+	cd $(A1_SRC) && $(A1_IN_COPY) signoff run $(A1_BENCH_CONFIG) --only bench -j $(A1_THREADS) --out $$out 2>&1 | tee $$out.log; \
 	tail -n 1 $$out.log | grep -q '^SIGNOFF PARTIAL '
 
 # SYNTHESIS
 # The copy's own flow synthesizes the tile, so its cell count can be set
 # against the A0 tile's.
 a1-synth: $(A1_STAMP)
-	$(MAKE) -C $(A1_SRC) $(A1_COPY_SETTINGS) $(abspath $(A1_BUILD))/tsa_tile/1_synth.v
+	$(A1_IN_COPY) $(MAKE) -C $(A1_SRC) $(A1_COPY_SETTINGS) $(abspath $(A1_BUILD))/tsa_tile/1_synth.v
 
 # TILE ECO
 # The A1 tile is the routed A0 tile with the grant patch of flow/tile/a1_eco.tcl,
@@ -98,7 +102,7 @@ tile-a1-views: $(A1_TILE)/views/tsa_tile.lef $(A1_TILE)/views/tsa_tile.sdc \
   $(foreach corner,SS TT FF,$(A1_TILE)/views/tsa_tile_$(corner).lib)
 
 $(A1_SYNTH): $(A1_STAMP)
-	$(MAKE) -C $(A1_SRC) $(A1_COPY_SETTINGS) $(abspath $@)
+	$(A1_IN_COPY) $(MAKE) -C $(A1_SRC) $(A1_COPY_SETTINGS) $(abspath $@)
 
 $(A1_TILE)/6_final.odb: $(TILE)/6_final.odb $(A1_SYNTH) $(A1_ECO_SCRIPTS) $(call content,$(TILE_SDC)) $(TILE_SCRIPTS)
 	$(call a1_openroad,flow/tile/a1_eco.tcl,6_final,CORNERS="SS FF" A1_START=$(TILE) A1_SYNTH=$(A1_SYNTH))
@@ -149,7 +153,7 @@ tile-a1-signoff: $(A1_STAMP)
 	cp signoff/tsa_tile_a1.toml $(A1_SRC)/signoff/tsa_tile_a1.toml
 	cp runs/signoff.csv $(A1_SRC)/runs/signoff.csv
 	out=$(abspath $(A1_TILE))/signoff; \
-	cd $(A1_SRC) && signoff run signoff/tsa_tile_a1.toml -j $(A1_SIGNOFF_JOBS) --out $$out \
+	cd $(A1_SRC) && $(A1_IN_COPY) signoff run signoff/tsa_tile_a1.toml -j $(A1_SIGNOFF_JOBS) --out $$out \
 	  $(A1_SIGNOFF_ARGS) 2>&1 | tee $$out.log
 	if [[ " $(A1_SIGNOFF_ARGS) " == *" --record "* ]]; then \
 	  { head -n 1 runs/signoff.csv; \

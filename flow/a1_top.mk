@@ -83,8 +83,8 @@ top-a1-scan-shift: $(A1_TOP_FINAL).odb $(A1_TILE)/6_final.odb
 # netlists of both levels. The bad input must be rejected as well.
 top-a1-four-state: $(A1_STAMP) $(A1_TOP_FINAL).odb $(A1_TILE)/6_final.odb
 	cd $(A1_SRC) && FOUR_STATE_BUILD=$(abspath $(A1_TOP))/four_state FOUR_STATE_NETLIST=$(abspath $(A1_TOP_FINAL)).v \
-	  FOUR_STATE_TILE_NETLIST=$(abspath $(A1_TILE))/6_final.v scripts/four_state.sh
-	cd $(A1_SRC) && FOUR_STATE_BUILD=$(abspath $(A1_TOP))/four_state scripts/four_state.sh --bad
+	  FOUR_STATE_TILE_NETLIST=$(abspath $(A1_TILE))/6_final.v $(A1_IN_COPY) scripts/four_state.sh
+	cd $(A1_SRC) && FOUR_STATE_BUILD=$(abspath $(A1_TOP))/four_state $(A1_IN_COPY) scripts/four_state.sh --bad
 
 # SIGN-OFF
 # As for the A1 tile (a1_links): the lock is compared from the main root, the
@@ -105,7 +105,7 @@ top-a1-signoff: $(A1_STAMP) $(A1_TOP_FINAL).odb $(A1_TOP_FINAL).gds $(A1_TOP)/ab
 	cp signoff/tsa_top_a1.toml $(A1_SRC)/signoff/tsa_top_a1.toml
 	cp runs/signoff.csv $(A1_SRC)/runs/signoff.csv
 	out=$(abspath $(A1_TOP_SIGNOFF_OUT)); \
-	cd $(A1_SRC) && signoff run signoff/tsa_top_a1.toml -j $(A1_SIGNOFF_JOBS) --out $$out \
+	cd $(A1_SRC) && $(A1_IN_COPY) signoff run signoff/tsa_top_a1.toml -j $(A1_SIGNOFF_JOBS) --out $$out \
 	  -D a0_final=$(notdir $(TOP_FINAL)) $(A1_TOP_SIGNOFF_ARGS) 2>&1 | tee $$out.log
 	if [[ " $(A1_TOP_SIGNOFF_ARGS) " == *" --record "* ]]; then \
 	  { head -n 1 runs/signoff.csv; \

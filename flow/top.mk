@@ -167,11 +167,12 @@ $(TOP)/reports/6_final.png $(TOP)/reports/6_final_clock.png: $(TOP)/6_final.odb
 
 # FLAT TIMING
 # Both levels' routed netlists, each tile's parasitics under its instance,
-# one mode and corner a session.
+# one mode and corner a session. The timer's thread count changes no figure.
+FLAT_THREADS ?= $(TOP_THREADS)
 $(TOP)/reports/flat_%.txt: $(TOP_FINAL).odb $(TILE)/6_final.odb $(call content,flow/top/flat_timing.tcl $(TOP_SDC))
 	mkdir -p $(TOP)/logs && start=$$(date +%s) && \
 	  FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) TILE_BUILD=$(TILE) FLAT_STAGE=$(notdir $(TOP_FINAL)) \
-	  sta -no_init -no_splash -threads $(TOP_THREADS) -exit flow/top/flat_timing.tcl 2>&1 | tee $(TOP)/logs/flat_$*.log && \
+	  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit flow/top/flat_timing.tcl 2>&1 | tee $(TOP)/logs/flat_$*.log && \
 	  echo "flat_$* $$(( $$(date +%s) - start )) s" >> $(TOP)/reports/runtime.txt
 
 # BUMP SOURCES
