@@ -28,7 +28,7 @@ Outline and pins
      - run
    * - top die
      - 329.94 x 291.87 um (96,300 um2)
-     - ``top-place``, unchanged in ``top-closure``
+     - ``top-place``, unchanged in ``top-views``
    * - tile die
      - 122.688 x 125.28 um
      - ``tile-place``, ``tile-route``
@@ -42,14 +42,14 @@ Outline and pins
      - 40.23 um high, y 125.82 to 166.05 um
      - ``top-place``
    * - channel ``u_tile2`` to ``u_tile3``
-     - 9.94 um
-     - ``top-closure``
+     - 9.936 um
+     - ``top-eco`` (floorplan check)
    * - channel ``u_tile0`` to ``u_tile1``
      - 29.95 um, x 123.26 to 153.22 um, holds the keep-out
      - ``top-place``
    * - signal routing
      - M2 to M7 used; M8 and M9 carry only power
-     - ``top-closure``
+     - ``top-views``, ``top-eco``
 
 The pins of the top sit on three edges. The SoC should place the macro
 unrotated (R0), so that ingress faces west and egress east as the
@@ -66,7 +66,7 @@ specification asks; a mirrored placement moves every pin with it.
 - North edge: no pins.
 
 The pin positions are those of the delivered abstract. The routed top of run
-``top-closure`` passed the flow's floorplan check of pin sides, layers and
+``top-eco`` passed the flow's floorplan check of pin sides, layers and
 keep-out.
 
 Ports and budgets
@@ -163,14 +163,15 @@ Clocks, resets and modes
        fast
      -
    * - ``clk`` insertion at SS, top's flops
-     - 499 ps mean, 80 ps spread; the tiles' registers within 3.8 ps of the
-       top's flops
-     - ``top-closure``
+     - 492 ps mean, 63 ps spread (the flow's clock report); the tiles'
+       registers 9.6 to 12.4 ps after the top's flops by the tile's SS view,
+       -0.7 to +1.3 ps at FF
+     - ``top-views`` (the ECO of ``top-eco`` left the tree as it was)
    * - clock tree paths of the delivered top models, earliest to latest
        sink, rising edge, no derate
-     - ``clk`` 405 to 537 ps at SS, 312 to 408 ps at TT, 257 to 334 ps at FF;
-       ``pclk`` 45 to 116 ps at SS
-     - ``make views`` on the A0 top as rebuilt for hand-off
+     - ``clk`` 372 to 486 ps at SS, 281 to 374 ps at TT, 230 to 314 ps at FF;
+       ``pclk`` 46 to 117 ps at SS
+     - ``make views`` on the A0 top of run ``top-eco``
    * - ``clk`` insertion in the tile at SS
      - 247.5 ps mean at the flops in its own clock report, with a driving
        cell on ``clk``; clock tree paths of 131 to 239 ps in its delivered
@@ -182,7 +183,7 @@ The delivered Liberty gives the insertion of each clock as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pin,
 which the SoC's tree builder can balance against. The latest sink of
 ``clk`` is a tile register behind the tile's own tree. OpenSTA's model
-writer stops that path at the tile's clock pin (298 ps at SS, below the
+writer stops that path at the tile's clock pin (247 ps at SS, below the
 earliest sink), so both paths are taken from OpenSTA's report of clock
 latency with the macros' own trees.
 
@@ -231,18 +232,18 @@ reset register of the top. Chain 16 holds the ``pclk`` domain alone.
    * - 0 to 15
      - ``clk``
      - 1,284 to 1,286 (a tile chain of 758 or 759 and 526 or 527 top flops)
-     - ``top-closure``
+     - ``top-eco``
    * - 16
      - ``pclk``
      - 30
-     - ``top-closure``
+     - ``top-eco``
    * - all
      -
      - 20,585 scan flops (3,033 in each tile, 8,453 at the top)
-     - ``top-closure``
+     - ``top-eco``
 
 Every chain shifted in simulation with the kit's own cell models (run
-``top-closure``). ASAP7 scan flops have only an inverted output, so a chain
+``top-eco``, ``make scan-shift-kit``). ASAP7 scan flops have only an inverted output, so a chain
 may invert its data. The scan stitch of each level writes the order and
 polarity of every chain with its build, but these lists are not yet part of
 the delivered views.
@@ -281,7 +282,7 @@ add.
      - 2%
      - 1.39%
      - 1.24%
-     - ``top-closure``
+     - ``top-eco``
    * - sum
      - 3%
      - at most 1.90%
@@ -292,7 +293,7 @@ The tile's sign-off gives one figure, 0.51% (3.6 mV), for its worse rail.
 The top's analysis ties each tile's pin pieces together, so it leaves out
 the tile's own drop, which is why the two figures add. Both analyses take
 each 256x32 bank at 2 mW and each 256x128 result buffer at 5 mW. The whole engine draws 302 mW on
-the bench workload at TT (run ``top-closure``), of which each tile takes
+the bench workload at TT (run ``top-eco``), of which each tile takes
 65.5 mW with 57.9 mW in its SRAMs (run ``tile-route``). These power figures
 come from the typical-only SRAM views and are estimates.
 
@@ -304,7 +305,7 @@ coordinates, in the channel between ``u_tile0`` and ``u_tile1`` and level
 with their arrays (run ``top-place``). It holds no cell and no signal wire:
 the floorplan puts a placement blockage and an obstruction on M1 to M7 over
 it, and the rows stop 2 um short of it. The routed top of run
-``top-closure`` was checked clear of cells, with M2 to M7 blocked. In the
+``top-eco`` was checked clear of cells, with M2 to M7 blocked. In the
 A0 top that ``make views`` read, no supply wire lies in it below M8, and the
 power mesh on M8 and M9 crosses it.
 
@@ -384,15 +385,17 @@ level. The models carry no derate, because the writer ignores the derates of
 the constraints (a model written without them is the same file), so the SoC
 applies its own OCV to the macro's arcs.
 
-The tile views that the top of run ``top-closure`` was built and signed
-against were written after an extraction that the timing engine never read,
-so they carry no wire parasitics. At SS they give 196 ps of clock insertion
-against 239 ps in the delivered model, and clock-to-output about 114 ps
-early (``drain_valid``, 284 against 398 ps at the smallest load). That top's
-own sign-off therefore saw the tile boundary early. The flat timing of both
-levels' routed netlists with their parasitics (setup +22.0 ps at SS, hold
--1.9 ps at FF on one internal path) does not rest on those views. The
-delivered top models are built on the delivered tile models.
+The tile views that the tops of runs ``top-closure`` and ``top-rebuild``
+were built against were written after an extraction that the timing engine
+never read, so they carried no wire parasitics: 196 ps of clock insertion
+at SS against 239 ps in the delivered model. The delivered tile models read
+the routed tile's SPEF, and the signed-off top of run ``top-eco`` was built
+and judged against them. Since they carry no OCV derate inside the tile,
+the top's SDC gives the tile clock pins 23 ps of hold uncertainty instead of
+8. Flat timing of both levels' routed netlists with their parasitics, which
+does not rest on the views, passes at SS and FF in both modes on that top
+(setup +34.2 ps at SS, hold +7.1 ps at FF). The delivered top models are
+built on the delivered tile models.
 
 Every Liberty file is read back before it is kept. OpenSTA must read it
 without a warning and list ``VDD`` as power and ``VSS`` as ground, Yosys

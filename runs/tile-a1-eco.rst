@@ -196,3 +196,17 @@ SRAM timing and power are estimates, since its views are typical only.
 
 Not run here: the top with the A1 tile, flat timing, and the scan shift
 simulation on the A1 netlist.
+
+Rebuilt with the shared route step
+----------------------------------
+
+The selective route and its fresh-session check moved into
+``route_and_check`` of ``flow/top/eco_nets.tcl``, shared with the top's ECO
+stage, and the check script became ``flow/top/eco_check.tcl``. The stage
+was run again with it (``make tile-a1``, flow at commit 122d268): route 1
+left one M3 corner-spacing marker against ``clknet_leaf_80_u_drain.shadow_clock``,
+route 2 left none, as before. The DEF and the netlist came out byte for
+byte as before; only the GDS differs, in its header. The whole sign-off was
+run again from the copy's root, where make now links the layouts
+(``make tile-a1-signoff A1_SIGNOFF_ARGS=--record``), so that the run lists
+the A1 GDS among its inputs for the top's levels check.

@@ -151,3 +151,7 @@ Own checks on ``7_eco``
      - every item passes: 17 chains (16 of 526 or 527 top flops, 30 on
        ``pclk``), 8,453 of 8,453 SDFH chained, keep-out clear, channel
        9.936 um, 0 SLVT cells
+   * - scan shift with the kit's models (``make scan-shift-kit``)
+     - tile PASS (4 chains, 3,033 flops, 138 s); top PASS (17 chains through
+       the tiles and on ``pclk``, 20,585 of 20,585 scan flops measured, 956
+       s); the three spoiled tile netlists rejected

@@ -4,7 +4,7 @@
 # levels, for revision A0 and then A1, in lanes that keep the machine's cores
 # busy without oversubscribing them:
 #
-#   1. tile build (8 threads)                | RTL four-state
+#   1. tile build (8 threads)
 #   2. top build to its ECO (12 threads)     | tile signoff, tile floorplan and
 #                                            |   scan, A1 tile build and signoff
 #   3. top signoff                           | floorplan and scan, clock trees,
@@ -53,10 +53,8 @@ step() {
   echo "== $(date -u +%H:%M:%S) $verdict $name"
 }
 
-# 1. The tile, with the RTL four-state run beside it
-step "tile build" $MAKE tile &
-step "four-state" $MAKE four-state &
-wait
+# 1. The tile
+step "tile build" $MAKE tile
 
 # 2. The top's build, and the tile's sign-off and A1 beside it
 tile_lane() {
@@ -76,7 +74,7 @@ check_lane() {
   step "clock trees" $MAKE $(for level in "$TILE" "$TOP"; do for corner in SS FF; do
     echo "$level/reports/6_final_clock_$corner.txt"; done; done)
   step "flat timing" $MAKE top-flat FLAT_THREADS="$CHECK_JOBS"
-  step "four-state final" $MAKE four-state-final
+  step "four-state" $MAKE four-state four-state-final
   step "scan shift" $MAKE scan-shift-kit SCAN_SHIFT_JOBS="$CHECK_JOBS"
 }
 check_lane &
