@@ -72,7 +72,7 @@ ci-bad-cases: $(TILE)/4_1_global.odb $(TILE)/2_floorplan.odb $(KIT_LIBS)
 # lock beside it and would find nothing to compare. The rest runs from the
 # copy's root, whose design files name the A1 RTL and bench.
 CI_A1_BUILD ?= build/ci_a1
-CI_A1_FUNCTION := design,bench
+CI_A1_FUNCTION := design,bench,coverage,mutants
 
 # $(1) folder to run in, $(2) configuration, $(3) output name, $(4) options
 ci_a1_signoff = mkdir -p $(CI_A1_BUILD) && out=$(abspath $(CI_A1_BUILD))/$(3) && cd $(1) && \
