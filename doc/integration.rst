@@ -449,15 +449,23 @@ the customer's approval, so both are delivered.
 Status at hand-off
 ------------------
 
-- The A0 tile is signed off (run ``tile-route``, second pass).
-- The A0 top is not signed off. Every check of run ``top-closure`` passes but
-  one hold path at FF (-1.9 ps on an internal scan path, 1 of 18,290
-  endpoints). The ECO that repairs it has not yet given a database without
-  router markers.
-- The A1 tile is signed off (run ``tile-a1-eco``): the ECO added one AND2
-  and moved no cell, and the held fill reaches 1.0 strip per cycle. The A1
-  top, which is the routed A0 top with the A1 tile in its four places, has
-  not been built or signed off, so no A1 figure of the top is measured.
-- ``make views`` has been run for the A0 tile, the A0 top and the A1 tile.
-  The A1 tile's abstract is identical to A0's. The A1 top's views wait for
-  its database, so their rules have only been read by ``make -n``.
+The README gives each level's and revision's sign-off verdict with the run
+and commit that made it, and the verdicts of the last whole ``make signoff``.
+In the step-by-step runs:
+
+- The A0 tile gives SIGNOFF PASS (28 checks; run ``top-rebuild``, with the
+  figures of run ``tile-route``).
+- The A0 top gives SIGNOFF PASS on the database of its ECO stage (29 checks;
+  run ``top-eco``): setup +31.9 ps at SS, hold +7.1 ps at FF, static drop
+  1.39% on VDD and 1.24% on VSS. Flat timing, the four-state run, the scan
+  shift run and the floorplan and scan check pass on it.
+- The A1 tile gives SIGNOFF PASS (28 checks; run ``tile-a1-eco``): the ECO
+  added one AND2 and moved no cell, and the held fill reaches 1.0 strip per
+  cycle.
+- The A1 top, the routed A0 top with the A1 tile in its four places, meets
+  timing in the flow (setup +32.4 ps at SS, hold +5.7 ps at FF), and flat
+  timing, the scan shift run and the four-state run pass on its netlists
+  (run ``top-a1``). Its sign-off verdict is the one that the README gives.
+- ``make views`` builds the four view folders from the final databases,
+  and ``make signoff`` runs it; the A1 tile's abstract is identical to A0's,
+  and the five spoiled Liberty copies are rejected.

@@ -10,6 +10,8 @@
 #   3. top signoff                           | floorplan and scan, clock trees,
 #                                            |   flat timing, four-state and
 #                                            |   scan shift of the top
+#                                            |   and, once the A1 top is built,
+#                                            |   the hand-off views
 #                                            | A1 top build (after the A1 tile),
 #                                            |   signoff and checks
 #
@@ -76,6 +78,9 @@ check_lane() {
   step "flat timing" $MAKE top-flat FLAT_THREADS="$CHECK_JOBS"
   step "four-state" $MAKE four-state four-state-final
   step "scan shift" $MAKE scan-shift-kit SCAN_SHIFT_JOBS="$CHECK_JOBS"
+  # The views read the A1 top's database, which the A1 lane builds.
+  until grep -q ' A1 top build (' "$OUT/summary.txt"; do sleep 30; done
+  step "views" $MAKE views
 }
 check_lane &
 a1_top_lane() {
