@@ -30,14 +30,14 @@ scan-shift-kit: $(TOP_FINAL).odb $(TILE)/6_final.odb
 FINAL_CHECKS := build/final_checks
 $(FINAL_CHECKS)/floorplan_tsa_tile.txt: $(TILE)/6_final.odb $(TILE)/2_floorplan.odb $(call content,scripts/check_floorplan.tcl)
 	mkdir -p $(@D)
-	CHECK_LEVEL=tsa_tile CHECK_DB=$< CHECK_FLOORPLAN_DB=$(TILE)/2_floorplan.odb \
+	CHECK_LEVEL=tsa_tile CHECK_DB=$< CHECK_FLOORPLAN_DB=$(TILE)/2_floorplan.odb CHECK_ROUTED=1 \
 	  CHECK_FLOW="$(wildcard flow/tile/*.tcl)" CHECK_LIMITS=signoff/tsa_tile.limits.toml \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $@.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $@.log > $@; cat $@; exit $$status
 
 $(FINAL_CHECKS)/floorplan_tsa_top.txt: $(TOP_FINAL).odb $(TOP)/2_floorplan.odb $(call content,scripts/check_floorplan.tcl)
 	mkdir -p $(@D)
-	CHECK_LEVEL=tsa_top CHECK_DB=$< CHECK_FLOORPLAN_DB=$(TOP)/2_floorplan.odb \
+	CHECK_LEVEL=tsa_top CHECK_DB=$< CHECK_FLOORPLAN_DB=$(TOP)/2_floorplan.odb CHECK_ROUTED=1 \
 	  CHECK_FLOW="$(wildcard flow/top/*.tcl)" CHECK_LIMITS=signoff/tsa_top.limits.toml \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $@.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $@.log > $@; cat $@; exit $$status

@@ -109,6 +109,55 @@ foreach bterm [$block getBTerms] {
 }
 item "pin layers" [llength $high] "signal pins at or below $top_layer[expr {[llength $high] ? ", not [first_few $high]" : ""}]"
 
+# Signal wires may not lie above the top signal layer either. Detailed route
+# takes its top layer from the makefiles, which the settings read above do not
+# show, so the database's own wiring is read: every wire segment and the upper
+# layer of every via of every signal net. A database without signal wiring
+# (the placed tile in CI) is reported as not judged, and fails where
+# CHECK_ROUTED is 1.
+set decoder [odb::dbWireDecoder]
+set wired 0
+set used_layers [dict create]
+set high_nets {}
+set point_ops [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT $::odb::dbWireDecoder_RECT]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr wired
+  set above 0
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in $point_ops} {
+      set layer [$decoder getLayer]
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$op == $::odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } else {
+      continue
+    }
+    dict set used_layers [$layer getRoutingLevel] [$layer getName]
+    if {[$layer getRoutingLevel] > $top_level} {
+      set above 1
+    }
+  }
+  if {$above} {
+    lappend high_nets [$net getName]
+  }
+}
+set used_names [lmap routing_level [lsort -integer [dict keys $used_layers]] {dict get $used_layers $routing_level}]
+if {$wired == 0 && !([info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) == 1)} {
+  puts "N/A routed layers: no signal net of $database is wired, so nothing is judged"
+} else {
+  item "routed layers" [expr {[llength $high_nets] || $wired == 0}] \
+    "$wired signal nets wired on [expr {[llength $used_names] ? [join $used_names {, }] : "no layer"}][expr {[llength $high_nets] ? ", above $top_layer: [first_few $high_nets]" : ", none above $top_layer"}]"
+}
+
 # MACROS
 set macros {}
 set srams {}

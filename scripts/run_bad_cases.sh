@@ -72,7 +72,8 @@ for entry in "overlapping_bank macro" "disconnected_supply supply"; do
 done
 
 # FLOORPLAN AND SCAN CHECK OF THE TILE
-for entry in "sram_r180 SRAM orientation" "pin_north pin sides" "chain_cut scan chains" "slvt_swap SLVT share"; do
+for entry in "sram_r180 SRAM orientation" "pin_north pin sides" "chain_cut scan chains" "slvt_swap SLVT share" \
+  "wire_m7 routed layers"; do
   set -- $entry
   name=$1
   shift
