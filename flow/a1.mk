@@ -145,11 +145,18 @@ a1_links = mkdir -p $(A1_SRC)/build $(A1_SRC)/runs && \
   ln -sfn $(abspath $(A1_BUILD))/tsa_tile $(A1_SRC)/build/a1_synthesis && \
   ln -sfn $(abspath $(TOP)) $(A1_SRC)/build/tsa_top && \
   ln -sfn $(abspath $(A1_TOP)) $(A1_SRC)/build/tsa_top_a1
+# A run of the lock alone judges nothing where no lock is there to compare
+# (a clone elsewhere), and its verdict is then FAIL, so the lock's own line
+# decides: PASS, or N/A where there is no lock. A lock that differs, a crash
+# or a missing line fails.
+# $(1) configuration, $(2) output folder
+a1_lock = { signoff run $(1) --only lock --out $(2) 2>&1 || true; } | tee $(2).log && \
+  grep -Eq '^(PASS|N/A) +lock ' $(2).log
 .PHONY: tile-a1-signoff
 tile-a1-signoff: $(A1_STAMP)
 	mkdir -p $(A1_TILE)
 	$(a1_links)
-	signoff run signoff/tsa_tile_a1.toml --only lock --out $(A1_TILE)/signoff_lock
+	$(call a1_lock,signoff/tsa_tile_a1.toml,$(abspath $(A1_TILE))/signoff_lock)
 	cp signoff/tsa_tile_a1.toml $(A1_SRC)/signoff/tsa_tile_a1.toml
 	cp runs/signoff.csv $(A1_SRC)/runs/signoff.csv
 	out=$(abspath $(A1_TILE))/signoff; \

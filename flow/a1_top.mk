@@ -101,7 +101,7 @@ A1_TOP_SIGNOFF_OUT ?= $(A1_TOP)/signoff
 top-a1-signoff: $(A1_STAMP) $(A1_TOP_FINAL).odb $(A1_TOP_FINAL).gds $(A1_TOP)/abstract/tsa_tile.lef
 	mkdir -p $(A1_TOP)
 	$(a1_links)
-	signoff run signoff/tsa_top_a1.toml --only lock --out $(A1_TOP)/signoff_lock
+	$(call a1_lock,signoff/tsa_top_a1.toml,$(abspath $(A1_TOP))/signoff_lock)
 	cp signoff/tsa_top_a1.toml $(A1_SRC)/signoff/tsa_top_a1.toml
 	cp runs/signoff.csv $(A1_SRC)/runs/signoff.csv
 	out=$(abspath $(A1_TOP_SIGNOFF_OUT)); \

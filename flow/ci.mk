@@ -79,14 +79,9 @@ ci_a1_signoff = mkdir -p $(CI_A1_BUILD) && out=$(abspath $(CI_A1_BUILD))/$(3) &&
   signoff run $(2) -j $(THREADS) --out $$out $(4) 2>&1 | tee $$out.log && \
   tail -n 1 $$out.log | grep -Eq '^SIGNOFF (PARTIAL|OPEN) '
 
-# A run of the lock alone judges nothing where no lock is there to compare,
-# and its verdict is then FAIL, so the lock step reads the lock's own line:
-# PASS, or N/A where there is no lock (as in the A0 steps above). A lock that
-# differs, a crash or a missing line fails it.
+# The lock's own line decides, as in make tile-a1-signoff (a1_lock).
 # $(1) configuration, $(2) output name
-ci_a1_lock = mkdir -p $(CI_A1_BUILD) && out=$(abspath $(CI_A1_BUILD))/$(2) && \
-  { signoff run $(1) -j $(THREADS) --out $$out --only lock 2>&1 || true; } | tee $$out.log && \
-  grep -Eq '^(PASS|N/A) +lock ' $$out.log
+ci_a1_lock = mkdir -p $(CI_A1_BUILD) && $(call a1_lock,$(1),$(abspath $(CI_A1_BUILD))/$(2))
 
 ci-a1-tile-function ci-a1-top-function: ci-a1-%-function:
 	$(MAKE) --no-print-directory A1_BUILD=$(CI_A1_BUILD) a1-src
