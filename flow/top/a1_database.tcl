@@ -9,6 +9,11 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $::env(A1_TOP_START).def
+# The kit's layer and via resistances, which the A0 stages set before they
+# wrote their databases. A technology read from the LEF has none for the
+# vias, and extraction then gave the clock tree 11 ps less delay at SS than
+# the A0 top's own extraction of the same routing.
+source $::env(RC_TCL)
 
 # CHECKPOINT
 write_db $build/6_final.odb
