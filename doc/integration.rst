@@ -450,22 +450,22 @@ Status at hand-off
 ------------------
 
 The README gives each level's and revision's sign-off verdict with the run
-and commit that made it, and the verdicts of the last whole ``make signoff``.
-In the step-by-step runs:
+and commit that made it. In the release run of ``make signoff`` (run
+``release-1.0``, a clean checkout of commit 9cd9b10):
 
-- The A0 tile gives SIGNOFF PASS (28 checks; run ``top-rebuild``, with the
-  figures of run ``tile-route``).
-- The A0 top gives SIGNOFF PASS on the database of its ECO stage (29 checks;
-  run ``top-eco``): setup +31.9 ps at SS, hold +7.1 ps at FF, static drop
-  1.39% on VDD and 1.24% on VSS. Flat timing, the four-state run, the scan
-  shift run and the floorplan and scan check pass on it.
-- The A1 tile gives SIGNOFF PASS (28 checks; run ``tile-a1-eco``): the ECO
-  added one AND2 and moved no cell, and the held fill reaches 1.0 strip per
-  cycle.
-- The A1 top, the routed A0 top with the A1 tile in its four places, meets
-  timing in the flow (setup +32.4 ps at SS, hold +5.7 ps at FF), and flat
-  timing, the scan shift run and the four-state run pass on its netlists
-  (run ``top-a1``). Its sign-off verdict is the one that the README gives.
-- ``make views`` builds the four view folders from the final databases,
-  and ``make signoff`` runs it; the A1 tile's abstract is identical to A0's,
-  and the five spoiled Liberty copies are rejected.
+- The A0 and A1 tiles give SIGNOFF PASS (29 checks each).
+- The A0 and A1 tops pass 29 checks and fail ``record`` alone, because the
+  committed record rows were those of another build of the top, which is
+  not built the same way twice. The release run's top is the layout of runs
+  ``top-views`` and ``top-eco`` to the last digit: setup +31.9 ps at SS,
+  hold +7.1 ps at FF, static drop 1.39% on VDD and 1.24% on VSS. With its
+  own rows, ``tsa_top`` gave SIGNOFF PASS on it in run ``top-eco`` and
+  ``tsa_top_a1`` with ``--record`` after the release run.
+- Flat timing, the four-state runs, the scan shift runs and the floorplan
+  and scan check pass at both levels and in both revisions; the A1 tile's
+  ECO added one AND2 and moved no cell, and the held fill reaches 1.0 strip
+  per cycle.
+- ``make views`` built the four view folders from the release run's
+  databases; the A1 tile's abstract is identical to A0's, and the five
+  spoiled Liberty copies are rejected.
+- Release 1.0 is not tagged until one whole run passes at every level.

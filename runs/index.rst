@@ -161,3 +161,13 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      - 0 markers in a fresh check of the routed nets
      - 4 cells added, 8 nets rerouted
      - ``top-eco.rst``
+   * - release-1.0
+     - both, A0 and A1
+     - make signoff from a clean checkout of 9cd9b10, every step
+     - +31.9 (sign-off)
+     - 0
+     - +7.1 (FF); +7.1 (FF) flat
+     - 0
+     - no judged marker, LVS clean; both tops failed ``record`` alone
+     - 40,119 placed top cells, 4 ECO buffers
+     - ``release-1.0.rst``
