@@ -206,10 +206,9 @@ It runs `signoff` on the RTL of both levels and of both A1 configurations
 (lock, design, bench, coverage, mutants), the tile through global placement
 with its constraint, macro and supply checks, `signoff --early` on the placed
 tile and on the top's synthesized netlist, and the floorplan and scan check
-with its bad inputs. From a fresh clone of commit 86162b8, with an
-empty HOME, it took 613 s on this machine beside an 8-thread tile build and
-ended `11 passed, 0 failed`; the later commits change no file that CI
-reads but `runs/signoff.csv` and `signoff/pending`.
+with its bad inputs. From a fresh clone of commit 73023fa, with an
+empty HOME, it took 626 s alone on this machine and ended `11 passed,
+0 failed`.
 
 The whole sign-off, outside CI, builds both levels of both revisions to GDS,
 runs `signoff` on each and then the own checks, and lists each step's verdict
