@@ -43,8 +43,9 @@ still open, and the weaknesses that are known, are listed below.
 ![routed top](runs/pictures/tsa_top_views.png)
 
 The routed top (`6_final`, before its ECO stage added four buffers) of run
-`top-views`; the release run drew the same picture byte for byte: the lower tiles are flipped about the horizontal axis so that all
-four face the spine, the result buffers stand in two pairs at the east end,
+`top-views`; the release run drew the same picture byte for byte. The
+lower tiles are flipped about the horizontal axis so that all four face the
+spine, the result buffers stand in two pairs at the east end,
 and the keep-out sits in the channel between `u_tile0` and `u_tile1`.
 
 ## Targets and results
@@ -55,31 +56,31 @@ empty build folder, unless the row names another run. Slacks are at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty; hold is at FF
 with 8 ps of uncertainty (23 ps at the tiles' clock pins in the top's SDC).
 
-| target | specification | A0 | A1 | run |
+| target | specification | A0 | A1 | run, commit |
 |---|---|---|---|---|
-| tile setup, SS | slack >= 0 at 1.0 GHz | +34.2 ps | +34.2 ps | `release-1.0` |
-| tile hold, FF | slack >= 0 | +9.9 ps | +9.9 ps | `release-1.0` |
-| top setup, SS | slack >= 0 at 1.0 GHz | +31.9 ps | +31.9 ps | `release-1.0` |
-| top hold, FF | slack >= 0 | +7.1 ps | +7.1 ps | `release-1.0` |
-| flat timing, both levels' routed netlists and parasitics | slack >= 0 | setup +34.2 ps (SS); hold +7.1 ps (FF), func and shift | setup +34.2 ps (SS); hold +7.1 ps (FF), func and shift | `release-1.0` |
-| clock, tile | insertion about 250 ps | latency 230 ps, skew 34.2 ps, port skew 17.6 ps | the same tree | `tile-a1-eco` |
-| clock, top | slew 60 ps (TT), port skew 50 ps on `clk` | latency 461 ps, skew 68.0 ps, port skew 16.1 ps, slew 44.2 ps | the same | `release-1.0` |
-| throughput | 96 MACs per cycle (three array rows) | 96 | 96 | bench `workload`, `release-1.0` |
-| fill rate in stalls | A0 one strip every other cycle; A1 one strip per cycle | 0.50 strip per cycle | 1.0 strip per cycle | benches `stall` and `stall_a1`, `release-1.0` |
-| scatter fill to four tiles | ingress at full rate | 1.00 beat per cycle | 1.00 beat per cycle | bench `fills`, `release-1.0` |
-| tile static IR drop | 1% (of the 3% total) | 0.51% | 0.51% | `tile-route`; `tile-a1-eco` |
-| top static IR drop | 2% | VDD 1.39% (9.72 mV), VSS 1.24% (8.64 mV) | the same | `release-1.0` |
-| power on the workload (TT) | | tile 65.5 mW; top with four tiles 302.0 mW | the same | `release-1.0` |
-| A1 tile ECO | at most 400 cells added or moved; pins, clock tree and grid kept | | 2 of 400 (one AND2 and a renamed register), 3 nets rerouted | `release-1.0`, `tile-a1-eco` |
-| DRC, LVS | clean | no judged marker at either level (top: 198 of 990 windows), LVS clean | the same | `release-1.0` |
-| control outputs after reset (four-state) | none unknown | none, RTL and routed netlists | none, A1 RTL and routed netlists | `release-1.0` |
-| scan chains | 4 a tile; top chains through the tiles, and a `pclk` chain | every chain shifts with the kit's cell models, 20,585 scan flops | the same, 20,585 scan flops | `release-1.0` |
-| tile utilization, aspect | 52%, at most 1.3 | 51.9% at the floorplan (54.3% routed), 1.01 | the same outline | `tile-place`, `tile-route` |
-| tile outline (die) | at most 15,371 um2 | 15,370.4 um2 (122.688 x 125.28 um) | the same | `release-1.0` |
-| routing layers | tile M1 to M6, pins on the spine edge; top signals to M7 | tile M1 to M6, 251 pins on the south edge; top M1 to M7 | the same | `release-1.0` (floorplan check) |
-| top channels, keep-out | at most 12 um, 20 x 20 um | 9.936 um, 20 x 20 um clear | the same | `release-1.0` (floorplan check) |
-| SLVT share | at most 25% | 0% at both levels | 0% | `release-1.0` |
-| cells | tile about 27,000; top's own about 14,000 | tile 25,935 and top 34,607 after synthesis (reasons in the specification, Top size); 40,119 placed at the top; 129,437 at both levels | tile 25,691 after A1 synthesis; 128,441 at both levels | `release-1.0` |
+| tile setup, SS | slack >= 0 at 1.0 GHz | +34.2 ps | +34.2 ps | `release-1.0` at 9cd9b10 |
+| tile hold, FF | slack >= 0 | +9.9 ps | +9.9 ps | `release-1.0` at 9cd9b10 |
+| top setup, SS | slack >= 0 at 1.0 GHz | +31.9 ps | +31.9 ps | `release-1.0` at 9cd9b10 |
+| top hold, FF | slack >= 0 | +7.1 ps | +7.1 ps | `release-1.0` at 9cd9b10 |
+| flat timing, both levels' routed netlists and parasitics | slack >= 0 | setup +34.2 ps (SS); hold +7.1 ps (FF), func and shift | setup +34.2 ps (SS); hold +7.1 ps (FF), func and shift | `release-1.0` at 9cd9b10 |
+| clock, tile | insertion about 250 ps | latency 230 ps, skew 34.2 ps, port skew 17.6 ps | the same tree | `tile-a1-eco` at 0bfaf5d (rebuilt at 122d268) |
+| clock, top | slew 60 ps (TT), port skew 50 ps on `clk` | latency 461 ps, skew 68.0 ps, port skew 16.1 ps, slew 44.2 ps | the same | `release-1.0` at 9cd9b10 |
+| throughput | 96 MACs per cycle (three array rows) | 96 | 96 | bench `workload`, `release-1.0` at 9cd9b10 |
+| fill rate in stalls | A0 one strip every other cycle; A1 one strip per cycle | 0.50 strip per cycle | 1.0 strip per cycle | benches `stall` and `stall_a1`, `release-1.0` at 9cd9b10 |
+| scatter fill to four tiles | ingress at full rate | 1.00 beat per cycle | 1.00 beat per cycle | bench `fills`, `release-1.0` at 9cd9b10 |
+| tile static IR drop | 1% (of the 3% total) | 0.51% | 0.51% | `tile-route` at fc84bf5 (signoff at bc12c28); `tile-a1-eco` at 0bfaf5d (rebuilt at 122d268) |
+| top static IR drop | 2% | VDD 1.39% (9.72 mV), VSS 1.24% (8.64 mV) | the same | `release-1.0` at 9cd9b10 |
+| power on the workload (TT) | | tile 65.5 mW; top with four tiles 302.0 mW | the same | `release-1.0` at 9cd9b10 |
+| A1 tile ECO | at most 400 cells added or moved; pins, clock tree and grid kept | | 2 of 400 (one AND2 and a renamed register), 3 nets rerouted | `release-1.0` at 9cd9b10, `tile-a1-eco` at 0bfaf5d (rebuilt at 122d268) |
+| DRC, LVS | clean | no judged marker at either level (top: 198 of 990 windows), LVS clean | the same | `release-1.0` at 9cd9b10 |
+| control outputs after reset (four-state) | none unknown | none, RTL and routed netlists | none, A1 RTL and routed netlists | `release-1.0` at 9cd9b10 |
+| scan chains | 4 a tile; top chains through the tiles, and a `pclk` chain | every chain shifts with the kit's cell models, 20,585 scan flops | the same, 20,585 scan flops | `release-1.0` at 9cd9b10 |
+| tile utilization, aspect | 52%, at most 1.3 | 51.9% at the floorplan (54.3% routed), 1.01 | the same outline | `tile-place` at 6f1acc2, `tile-route` at fc84bf5 (signoff at bc12c28) |
+| tile outline (die) | at most 15,371 um2 | 15,370.4 um2 (122.688 x 125.28 um) | the same | `release-1.0` at 9cd9b10 |
+| routing layers | tile M1 to M6, pins on the spine edge; top signals to M7 | tile M1 to M6, 251 pins on the south edge; top M1 to M7 | the same | `release-1.0` at 9cd9b10 (floorplan check) |
+| top channels, keep-out | at most 12 um, 20 x 20 um | 9.936 um, 20 x 20 um clear | the same | `release-1.0` at 9cd9b10 (floorplan check) |
+| SLVT share | at most 25% | 0% at both levels | 0% | `release-1.0` at 9cd9b10 |
+| cells | tile about 27,000; top's own about 14,000 | tile 25,935 and top 34,607 after synthesis (reasons in the specification, Top size); 40,119 placed at the top; 129,437 at both levels | tile 25,691 after A1 synthesis; 128,441 at both levels | `release-1.0` at 9cd9b10 |
 
 ## RTL freeze
 
