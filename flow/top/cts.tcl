@@ -437,8 +437,9 @@ estimate_parasitics -placement
 report_stage 5_cts_unrepaired
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
+# No optimize_mirroring here either (see the placement stage): it mirrored
+# one flop differently in two builds from the same placed database.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # REPORTS

@@ -17,8 +17,12 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets test_mode] -buffer_n
 repair_design
 
 # DETAILED PLACEMENT
+# No optimize_mirroring: it visits its candidates in the order of a hash map
+# keyed by net address, so with ties in net length it can mirror a different
+# cell in two runs of the same input (seen after the clock tree, run
+# release-1.0), and every stage after it follows. The top is built without it
+# so that one input gives one database.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # CHECKPOINT
