@@ -394,7 +394,8 @@ and judged against them. Since they carry no OCV derate inside the tile,
 the top's SDC gives the tile clock pins 23 ps of hold uncertainty instead of
 8. Flat timing of both levels' routed netlists with their parasitics, which
 does not rest on the views, passes at SS and FF in both modes on that top
-(setup +34.2 ps at SS, hold +7.1 ps at FF). The delivered top models are
+(setup +34.2 ps at SS, hold +7.1 ps at FF), and on the top rebuilt in run
+``top-repeat`` (setup +31.3 ps at SS, hold +8.0 ps at FF). The delivered top models are
 built on the delivered tile models.
 
 Every Liberty file is read back before it is kept. OpenSTA must read it
@@ -450,22 +451,22 @@ Status at hand-off
 ------------------
 
 The README gives each level's and revision's sign-off verdict with the run
-and commit that made it. In the release run of ``make signoff`` (run
-``release-1.0``, a clean checkout of commit 9cd9b10):
+and commit that made it.
 
-- The A0 and A1 tiles give SIGNOFF PASS (29 checks each).
-- The A0 and A1 tops pass 29 checks and fail ``record`` alone, because the
-  committed record rows were those of another build of the top, which is
-  not built the same way twice. The release run's top is the layout of runs
-  ``top-views`` and ``top-eco`` to the last digit: setup +31.9 ps at SS,
-  hold +7.1 ps at FF, static drop 1.39% on VDD and 1.24% on VSS. With its
-  own rows, ``tsa_top`` gave SIGNOFF PASS on it in run ``top-eco`` and
-  ``tsa_top_a1`` with ``--record`` after the release run.
-- Flat timing, the four-state runs, the scan shift runs and the floorplan
-  and scan check pass at both levels and in both revisions; the A1 tile's
-  ECO added one AND2 and moved no cell, and the held fill reaches 1.0 strip
-  per cycle.
+- The release run of ``make signoff`` (run ``release-1.0``, a clean
+  checkout of commit 9cd9b10) gave SIGNOFF PASS at the A0 and A1 tiles
+  (29 checks each) and passed every own check; the A0 and A1 tops passed
+  29 checks and failed ``record`` alone, because the top was not built the
+  same way twice.
+- The top is now built without the mirroring step that caused it (run
+  ``top-repeat``, commit 49aecb2). That build gave SIGNOFF PASS at the A0
+  top: setup +31.7 ps at SS, hold +8.0 ps at FF, static drop 1.39% on VDD
+  and 1.24% on VSS, port skew 36.6 ps on ``clk``; flat timing, four-state,
+  scan shift and the floorplan and scan check passed on it.
+- The A1 tile's ECO added one AND2 and moved no cell, and the held fill
+  reaches 1.0 strip per cycle.
 - ``make views`` built the four view folders from the release run's
   databases; the A1 tile's abstract is identical to A0's, and the five
-  spoiled Liberty copies are rejected.
+  spoiled Liberty copies are rejected. The top's views change with the
+  rebuilt top and are built again by the next ``make views``.
 - Release 1.0 is not tagged until one whole run passes at every level.

@@ -171,3 +171,16 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      - no judged marker, LVS clean; both tops failed ``record`` alone
      - 40,119 placed top cells, 4 ECO buffers
      - ``release-1.0.rst``
+   * - top-repeat
+     - top, A0 and A1
+     - the top rebuilt from synthesis without ``optimize_mirroring``, its
+       placement and clock tree stages repeated, whole sign-off run with
+       ``--record``, own checks
+     - +31.7 (sign-off)
+     - 0
+     - +8.0 (FF); +8.0 (FF) flat
+     - 0
+     - no judged marker, LVS clean
+     - 40,263 placed top cells, 9 ECO buffers; one database from five clock
+       tree runs
+     - ``top-repeat.rst``

@@ -20,33 +20,29 @@ is on the spine edge at the bottom.
 
 ## Status
 
-**Every level and revision meets its targets, but release 1.0 is not
-tagged.** The release run of `make signoff` (run `release-1.0`) built both
-levels of both revisions from a clean checkout of commit 9cd9b10 with an
-empty build folder in 2 h 27 min. Every step passed but the sign-off of
-the two tops: `tsa_tile` and `tsa_tile_a1` give SIGNOFF PASS (29 checks
-each), and `tsa_top` and `tsa_top_a1` passed 29 checks and failed one,
-`record`, because the rows committed in `runs/signoff.csv` were those of
-another build of the top. The top is not built the same way twice (see
-Known weaknesses): the release run's top came out at setup +31.9 ps, the
-build whose rows were committed at +10.0 ps, and the record check allows
-20 ps. The rows of the release run's build are now committed; on that
-same layout `tsa_top` gave SIGNOFF PASS in run `top-eco`, and `tsa_top_a1`
-gave SIGNOFF PASS with `--record` on the release run's build. Flat timing,
-four-state, scan shift, the floorplan and scan check and `make views` all
-passed in the release run.
+**Every level and revision has been signed off, but not yet together in
+one release run, and release 1.0 is not tagged.** The release run of
+`make signoff` (run `release-1.0`, commit 9cd9b10) gave SIGNOFF PASS at
+`tsa_tile` and `tsa_tile_a1` and passed every own check, but `tsa_top` and
+`tsa_top_a1` failed `record` alone, because the top was not built the same
+way twice. The cause was the mirroring step of detailed placement, which
+orders its candidates by memory address (run `top-repeat`); the top is now
+built without it (commit 49aecb2). Built again from synthesis on this
+machine, the top gave SIGNOFF PASS (29 checks; setup +31.7 ps, hold
++8.0 ps), five runs of its clock tree stage from one placed database gave
+one database, and its record rows and those of the A1 top are committed.
+Release 1.0 waits for a whole `make signoff` from a clean checkout.
 
 Sign-off is the installed `signoff` command; only its SIGNOFF PASS counts.
-The run and its summary are recorded in `runs/release-1.0.rst`; what is
-still open, and the weaknesses that are known, are listed below.
+The runs are recorded in `runs/`; what is still open, and the weaknesses
+that are known, are listed below.
 
-![routed top](runs/pictures/tsa_top_views.png)
+![routed top](runs/pictures/tsa_top_repeat.png)
 
-The routed top (`6_final`, before its ECO stage added four buffers) of run
-`top-views`; the release run drew the same picture byte for byte. The
-lower tiles are flipped about the horizontal axis so that all four face the
-spine, the result buffers stand in two pairs at the east end,
-and the keep-out sits in the channel between `u_tile0` and `u_tile1`.
+The routed top (`6_final`, before its ECO stage added nine buffers) of run
+`top-repeat`. The lower tiles are flipped about the horizontal axis so that
+all four face the spine, the result buffers stand in two pairs at the east
+end, and the keep-out sits in the channel between `u_tile0` and `u_tile1`.
 
 ## Targets and results
 
@@ -60,19 +56,19 @@ with 8 ps of uncertainty (23 ps at the tiles' clock pins in the top's SDC).
 |---|---|---|---|---|
 | tile setup, SS | slack >= 0 at 1.0 GHz | +34.2 ps | +34.2 ps | `release-1.0` at 9cd9b10 |
 | tile hold, FF | slack >= 0 | +9.9 ps | +9.9 ps | `release-1.0` at 9cd9b10 |
-| top setup, SS | slack >= 0 at 1.0 GHz | +31.9 ps | +31.9 ps | `release-1.0` at 9cd9b10 |
-| top hold, FF | slack >= 0 | +7.1 ps | +7.1 ps | `release-1.0` at 9cd9b10 |
-| flat timing, both levels' routed netlists and parasitics | slack >= 0 | setup +34.2 ps (SS); hold +7.1 ps (FF), func and shift | setup +34.2 ps (SS); hold +7.1 ps (FF), func and shift | `release-1.0` at 9cd9b10 |
+| top setup, SS | slack >= 0 at 1.0 GHz | +31.7 ps | +31.7 ps | `top-repeat` at 49aecb2 |
+| top hold, FF | slack >= 0 | +8.0 ps | +8.0 ps | `top-repeat` at 49aecb2 |
+| flat timing, both levels' routed netlists and parasitics | slack >= 0 | setup +31.3 ps (SS); hold +8.0 ps (FF), func and shift | setup +31.3 ps (SS); hold +8.0 ps (FF), func and shift | `top-repeat` at 49aecb2 |
 | clock, tile | insertion about 250 ps | latency 230 ps, skew 34.2 ps, port skew 17.6 ps | the same tree | `tile-a1-eco` at 0bfaf5d (rebuilt at 122d268) |
-| clock, top | slew 60 ps (TT), port skew 50 ps on `clk` | latency 461 ps, skew 68.0 ps, port skew 16.1 ps, slew 44.2 ps | the same | `release-1.0` at 9cd9b10 |
+| clock, top | slew 60 ps (TT), port skew 50 ps on `clk` | latency 451 ps, skew 67.8 ps, port skew 36.6 ps, slew 36.5 ps | the same | `top-repeat` at 49aecb2 |
 | throughput | 96 MACs per cycle (three array rows) | 96 | 96 | bench `workload`, `release-1.0` at 9cd9b10 |
 | fill rate in stalls | A0 one strip every other cycle; A1 one strip per cycle | 0.50 strip per cycle | 1.0 strip per cycle | benches `stall` and `stall_a1`, `release-1.0` at 9cd9b10 |
 | scatter fill to four tiles | ingress at full rate | 1.00 beat per cycle | 1.00 beat per cycle | bench `fills`, `release-1.0` at 9cd9b10 |
 | tile static IR drop | 1% (of the 3% total) | 0.51% | 0.51% | `tile-route` at fc84bf5 (signoff at bc12c28); `tile-a1-eco` at 0bfaf5d (rebuilt at 122d268) |
-| top static IR drop | 2% | VDD 1.39% (9.72 mV), VSS 1.24% (8.64 mV) | the same | `release-1.0` at 9cd9b10 |
-| power on the workload (TT) | | tile 65.5 mW; top with four tiles 302.0 mW | the same | `release-1.0` at 9cd9b10 |
+| top static IR drop | 2% | VDD 1.39% (9.72 mV), VSS 1.24% (8.64 mV) | the same | `top-repeat` at 49aecb2 |
+| power on the workload (TT) | | tile 65.5 mW; top with four tiles 302.1 mW | the same | `top-repeat` at 49aecb2; tile `release-1.0` at 9cd9b10 |
 | A1 tile ECO | at most 400 cells added or moved; pins, clock tree and grid kept | | 2 of 400 (one AND2 and a renamed register), 3 nets rerouted | `release-1.0` at 9cd9b10, `tile-a1-eco` at 0bfaf5d (rebuilt at 122d268) |
-| DRC, LVS | clean | no judged marker at either level (top: 198 of 990 windows), LVS clean | the same | `release-1.0` at 9cd9b10 |
+| DRC, LVS | clean | no judged marker at either level (top: 198 of 990 windows), LVS clean | the same | `top-repeat` at 49aecb2; tile `release-1.0` at 9cd9b10 |
 | control outputs after reset (four-state) | none unknown | none, RTL and routed netlists | none, A1 RTL and routed netlists | `release-1.0` at 9cd9b10 |
 | scan chains | 4 a tile; top chains through the tiles, and a `pclk` chain | every chain shifts with the kit's cell models, 20,585 scan flops | the same, 20,585 scan flops | `release-1.0` at 9cd9b10 |
 | tile utilization, aspect | 52%, at most 1.3 | 51.9% at the floorplan (54.3% routed), 1.01 | the same outline | `tile-place` at 6f1acc2, `tile-route` at fc84bf5 (signoff at bc12c28) |
@@ -80,7 +76,7 @@ with 8 ps of uncertainty (23 ps at the tiles' clock pins in the top's SDC).
 | routing layers | tile M1 to M6, pins on the spine edge; top signals to M7 | tile M1 to M6, 251 pins on the south edge; top M1 to M7 | the same | `release-1.0` at 9cd9b10 (floorplan check) |
 | top channels, keep-out | at most 12 um, 20 x 20 um | 9.936 um, 20 x 20 um clear | the same | `release-1.0` at 9cd9b10 (floorplan check) |
 | SLVT share | at most 25% | 0% at both levels | 0% | `release-1.0` at 9cd9b10 |
-| cells | tile about 27,000; top's own about 14,000 | tile 25,935 and top 34,607 after synthesis (reasons in the specification, Top size); 40,119 placed at the top; 129,437 at both levels | tile 25,691 after A1 synthesis; 128,441 at both levels | `release-1.0` at 9cd9b10 |
+| cells | tile about 27,000; top's own about 14,000 | tile 25,935 and top 34,607 after synthesis (reasons in the specification, Top size); 40,263 placed at the top (`top-repeat` at 49aecb2); 129,437 at both levels | tile 25,691 after A1 synthesis; 128,441 at both levels | `release-1.0` at 9cd9b10 |
 
 ## RTL freeze
 
@@ -104,17 +100,17 @@ Closed:
   top. The A1 configurations pass the same runs with the A1 patches; CI runs
   their design, bench, coverage and mutants too.
 - `tsa_tile` and `tsa_tile_a1` give SIGNOFF PASS in the release run, and
-  `tsa_top` and `tsa_top_a1` pass there every check but `record` (29 of 30);
-  on the same top layout with its own rows, `tsa_top` gave SIGNOFF PASS in
-  run `top-eco` and `tsa_top_a1` with `--record` after the release run.
+  `tsa_top` and `tsa_top_a1` passed there every check but `record` (29 of
+  30). The top built without the mirroring step gave SIGNOFF PASS in run
+  `top-repeat`, and the A1 top on it with `--record`.
   The runs judged the outline goal of the tile, the `[frozen]` tables of
   both A1 levels (ports, pins, pin order, outline, clock tree, and at the
   top the netlist, placement and base layers, all unchanged) and the A1
   tile's goals (2 of 400 cells added or moved, held fill 1.0 strip per
   cycle).
 - The top's ECO stage is part of the chain (`make top-gds`): it repairs what
-  the extracted route shows (four buffers on one 89-load net in the release
-  run), routes only the nets it changed, and blocks every
+  the extracted route shows (four slew and five hold buffers in run
+  `top-repeat`), routes only the nets it changed, and blocks every
   corner-spacing marker that a fresh check finds until the check is clean.
 - Own checks in the release run: flat timing of both levels' routed
   netlists, the four-state runs, the scan shift runs with the kit's cell
@@ -133,10 +129,11 @@ Closed:
   folder reruns only what changed.
 
 Open, listed in `signoff/pending`:
-- Release 1.0: the release run must give SIGNOFF PASS at all four levels in
-  one go, which needs a top that is built the same way every time
-  (`optimize_mirroring` after the clock tree is the first suspect) and its
-  rows recorded from that build. Not tagged.
+- Release 1.0: one run of `make signoff` from a clean checkout must give
+  SIGNOFF PASS at all four levels together. The top that failed `record` in
+  run `release-1.0` is now built without the mirroring step and signed off
+  with its rows recorded (run `top-repeat`); the whole run on that commit
+  has not been made. Not tagged.
 
 Known weaknesses:
 - The top's own logic is 34,607 cells against the plan's 14,000 (reasons in
@@ -155,15 +152,13 @@ Known weaknesses:
 - The detailed router does not check corner spacing against wires that it
   holds as special wiring. The ECO stage's fresh check and blockages stand
   in, with at most three routes; a fourth would stop the stage.
-- The top is not built the same way twice. From the same placed database,
-  two builds on this machine differed in the orientation of one flop after
-  the clock tree stage (`u_command.u_input.entry[12]_reg`, S or FS, which
-  `optimize_mirroring` sets), and global route and everything after it
-  followed: sign-off setup +31.9 ps in one build (the release run's, and
-  that of run `top-views`) and +10.0 ps in the other, hold +7.1 and +5.1 ps
-  at FF, both signed off. The record check allows 20 ps of setup, so a build
-  that takes the other branch fails `record` alone. The tile came out
-  identical in every build.
+- The tile's flow still runs `optimize_mirroring` after detailed placement
+  and after its clock tree (revision A0's scripts are frozen). The step
+  visits tied candidates in an order that follows memory addresses, which
+  made the top come out two ways (run `release-1.0`); the tile has come out
+  the same in every build on record, and three repeats of both its stages
+  in run `top-repeat` matched the build, but the cause is there. The top
+  is built without the step, at a cost of about 0.7% of placed wire length.
 - The fourth entry of the tile fill queue is never used in either revision,
   because the `fill_ready` watermark stops the top at three strips in the
   queue (runs record `mutants-1`, review finding A1-R3).
