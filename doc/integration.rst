@@ -450,23 +450,22 @@ the customer's approval, so both are delivered.
 Status at hand-off
 ------------------
 
-The README gives each level's and revision's sign-off verdict with the run
-and commit that made it.
+Release 1.0 is the tag ``v1.0`` on commit 43279a4. The README gives each
+level's and revision's figures with the run and commit that made them.
 
-- The release run of ``make signoff`` (run ``release-1.0``, a clean
-  checkout of commit 9cd9b10) gave SIGNOFF PASS at the A0 and A1 tiles
-  (29 checks each) and passed every own check; the A0 and A1 tops passed
-  29 checks and failed ``record`` alone, because the top was not built the
-  same way twice.
-- The top is now built without the mirroring step that caused it (run
-  ``top-repeat``, commit 49aecb2). That build gave SIGNOFF PASS at the A0
-  top: setup +31.7 ps at SS, hold +8.0 ps at FF, static drop 1.39% on VDD
-  and 1.24% on VSS, port skew 36.6 ps on ``clk``; flat timing, four-state,
-  scan shift and the floorplan and scan check passed on it.
+- The release run of ``make signoff`` (run ``release-1.0b``, a clean
+  checkout of 43279a4 with an empty build folder) gave SIGNOFF PASS at
+  ``tsa_tile``, ``tsa_tile_a1``, ``tsa_top`` and ``tsa_top_a1``, each with
+  its ``record`` met, and every own check passed: flat timing, four-state
+  and scan shift on both revisions, the floorplan and scan check at both
+  levels, and ``make views``.
+- Top: setup +31.7 ps at SS, hold +8.0 ps at FF, static drop 1.39% on VDD
+  and 1.24% on VSS, port skew 36.6 ps on ``clk`` (at most 50). Tile: setup
+  +34.2 ps, hold +9.9 ps, static drop 0.51%.
 - The A1 tile's ECO added one AND2 and moved no cell, and the held fill
-  reaches 1.0 strip per cycle.
-- ``make views`` built the four view folders from the release run's
-  databases; the A1 tile's abstract is identical to A0's, and the five
-  spoiled Liberty copies are rejected. The top's views change with the
-  rebuilt top and are built again by the next ``make views``.
-- Release 1.0 is not tagged until one whole run passes at every level.
+  reaches 1.0 strip per cycle; the A1 tile's abstract is identical to A0's.
+- The top is built without the placer's mirroring step, so that one input
+  gives one layout; the release run's top was byte for byte the build its
+  record rows came from.
+- ``make views`` built the four view folders in the release run, and the
+  five spoiled Liberty copies are rejected.

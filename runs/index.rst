@@ -184,3 +184,13 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      - 40,263 placed top cells, 9 ECO buffers; one database from five clock
        tree runs
      - ``top-repeat.rst``
+   * - release-1.0b
+     - both, A0 and A1
+     - make signoff from a clean checkout of 43279a4, every step
+     - +31.7 (sign-off)
+     - 0
+     - +8.0 (FF); +8.0 (FF) flat
+     - 0
+     - no judged marker, LVS clean; SIGNOFF PASS at all four levels
+     - 40,263 placed top cells; the top byte for byte that of ``top-repeat``
+     - ``release-1.0b.rst``

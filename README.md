@@ -20,22 +20,19 @@ is on the spine edge at the bottom.
 
 ## Status
 
-**Every level and revision has been signed off, but not yet together in
-one release run, and release 1.0 is not tagged.** The release run of
-`make signoff` (run `release-1.0`, commit 9cd9b10) gave SIGNOFF PASS at
-`tsa_tile` and `tsa_tile_a1` and passed every own check, but `tsa_top` and
-`tsa_top_a1` failed `record` alone, because the top was not built the same
-way twice. The cause was the mirroring step of detailed placement, which
-orders its candidates by memory address (run `top-repeat`); the top is now
-built without it (commit 49aecb2). Built again from synthesis on this
-machine, the top gave SIGNOFF PASS (29 checks; setup +31.7 ps, hold
-+8.0 ps), five runs of its clock tree stage from one placed database gave
-one database, and its record rows and those of the A1 top are committed.
-Release 1.0 waits for a whole `make signoff` from a clean checkout.
+**Release 1.0 (tag `v1.0`, commit 43279a4): both levels of both revisions
+are signed off.** One run of `make signoff` from a clean checkout of
+43279a4 with an empty build folder (run `release-1.0b`, 2 h 16 min on this
+machine) gave SIGNOFF PASS at `tsa_tile`, `tsa_tile_a1`, `tsa_top` and
+`tsa_top_a1`, and every own check passed: flat timing, four-state and scan
+shift on both revisions, the floorplan and scan check at both levels, and
+`make views`. Its top came out byte for byte as the build it was recorded
+from (run `top-repeat`), now that the top is built without the mirroring
+step that made the first release run (`release-1.0`) fail `record`.
 
 Sign-off is the installed `signoff` command; only its SIGNOFF PASS counts.
-The runs are recorded in `runs/`; what is still open, and the weaknesses
-that are known, are listed below.
+The runs are recorded in `runs/`; the weaknesses that are known are listed
+below.
 
 ![routed top](runs/pictures/tsa_top_repeat.png)
 
@@ -46,37 +43,37 @@ end, and the keep-out sits in the channel between `u_tile0` and `u_tile1`.
 
 ## Targets and results
 
-Figures are from the release run of `make signoff` (run `release-1.0`,
-commit 9cd9b10), which built both levels of both revisions from an
+Figures are from the release run of `make signoff` (run `release-1.0b`,
+commit 43279a4), which built both levels of both revisions from an
 empty build folder, unless the row names another run. Slacks are at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty; hold is at FF
 with 8 ps of uncertainty (23 ps at the tiles' clock pins in the top's SDC).
 
 | target | specification | A0 | A1 | run, commit |
 |---|---|---|---|---|
-| tile setup, SS | slack >= 0 at 1.0 GHz | +34.2 ps | +34.2 ps | `release-1.0` at 9cd9b10 |
-| tile hold, FF | slack >= 0 | +9.9 ps | +9.9 ps | `release-1.0` at 9cd9b10 |
-| top setup, SS | slack >= 0 at 1.0 GHz | +31.7 ps | +31.7 ps | `top-repeat` at 49aecb2 |
-| top hold, FF | slack >= 0 | +8.0 ps | +8.0 ps | `top-repeat` at 49aecb2 |
-| flat timing, both levels' routed netlists and parasitics | slack >= 0 | setup +31.3 ps (SS); hold +8.0 ps (FF), func and shift | setup +31.3 ps (SS); hold +8.0 ps (FF), func and shift | `top-repeat` at 49aecb2 |
-| clock, tile | insertion about 250 ps | latency 230 ps, skew 34.2 ps, port skew 17.6 ps | the same tree | `tile-a1-eco` at 0bfaf5d (rebuilt at 122d268) |
-| clock, top | slew 60 ps (TT), port skew 50 ps on `clk` | latency 451 ps, skew 67.8 ps, port skew 36.6 ps, slew 36.5 ps | the same | `top-repeat` at 49aecb2 |
-| throughput | 96 MACs per cycle (three array rows) | 96 | 96 | bench `workload`, `release-1.0` at 9cd9b10 |
-| fill rate in stalls | A0 one strip every other cycle; A1 one strip per cycle | 0.50 strip per cycle | 1.0 strip per cycle | benches `stall` and `stall_a1`, `release-1.0` at 9cd9b10 |
-| scatter fill to four tiles | ingress at full rate | 1.00 beat per cycle | 1.00 beat per cycle | bench `fills`, `release-1.0` at 9cd9b10 |
-| tile static IR drop | 1% (of the 3% total) | 0.51% | 0.51% | `tile-route` at fc84bf5 (signoff at bc12c28); `tile-a1-eco` at 0bfaf5d (rebuilt at 122d268) |
-| top static IR drop | 2% | VDD 1.39% (9.72 mV), VSS 1.24% (8.64 mV) | the same | `top-repeat` at 49aecb2 |
-| power on the workload (TT) | | tile 65.5 mW; top with four tiles 302.1 mW | the same | `top-repeat` at 49aecb2; tile `release-1.0` at 9cd9b10 |
-| A1 tile ECO | at most 400 cells added or moved; pins, clock tree and grid kept | | 2 of 400 (one AND2 and a renamed register), 3 nets rerouted | `release-1.0` at 9cd9b10, `tile-a1-eco` at 0bfaf5d (rebuilt at 122d268) |
-| DRC, LVS | clean | no judged marker at either level (top: 198 of 990 windows), LVS clean | the same | `top-repeat` at 49aecb2; tile `release-1.0` at 9cd9b10 |
-| control outputs after reset (four-state) | none unknown | none, RTL and routed netlists | none, A1 RTL and routed netlists | `release-1.0` at 9cd9b10 |
-| scan chains | 4 a tile; top chains through the tiles, and a `pclk` chain | every chain shifts with the kit's cell models, 20,585 scan flops | the same, 20,585 scan flops | `release-1.0` at 9cd9b10 |
+| tile setup, SS | slack >= 0 at 1.0 GHz | +34.2 ps | +34.2 ps | `release-1.0b` at 43279a4 |
+| tile hold, FF | slack >= 0 | +9.9 ps | +9.9 ps | `release-1.0b` at 43279a4 |
+| top setup, SS | slack >= 0 at 1.0 GHz | +31.7 ps | +31.7 ps | `release-1.0b` at 43279a4 |
+| top hold, FF | slack >= 0 | +8.0 ps | +8.0 ps | `release-1.0b` at 43279a4 |
+| flat timing, both levels' routed netlists and parasitics | slack >= 0 | setup +31.3 ps (SS); hold +8.0 ps (FF), func and shift | setup +31.3 ps (SS); hold +8.0 ps (FF), func and shift | `release-1.0b` at 43279a4 |
+| clock, tile | insertion about 250 ps | latency 230 ps, skew 34.2 ps, port skew 17.6 ps | the same tree | `release-1.0b` at 43279a4 |
+| clock, top | slew 60 ps (TT), port skew 50 ps on `clk` | latency 451 ps, skew 67.8 ps, port skew 36.6 ps, slew 36.5 ps | the same | `release-1.0b` at 43279a4 |
+| throughput | 96 MACs per cycle (three array rows) | 96 | 96 | bench `workload`, `release-1.0b` at 43279a4 |
+| fill rate in stalls | A0 one strip every other cycle; A1 one strip per cycle | 0.50 strip per cycle | 1.0 strip per cycle | benches `stall` and `stall_a1`, `release-1.0b` at 43279a4 |
+| scatter fill to four tiles | ingress at full rate | 1.00 beat per cycle | 1.00 beat per cycle | bench `fills`, `release-1.0b` at 43279a4 |
+| tile static IR drop | 1% (of the 3% total) | 0.51% | 0.51% | `release-1.0b` at 43279a4 |
+| top static IR drop | 2% | VDD 1.39% (9.72 mV), VSS 1.24% (8.64 mV) | the same | `release-1.0b` at 43279a4 |
+| power on the workload (TT) | | tile 65.5 mW; top with four tiles 302.1 mW | the same | `release-1.0b` at 43279a4 |
+| A1 tile ECO | at most 400 cells added or moved; pins, clock tree and grid kept | | 2 of 400 (one AND2 and a renamed register), 3 nets rerouted | `release-1.0b` at 43279a4; nets: `tile-a1-eco` at 0bfaf5d (rebuilt at 122d268) |
+| DRC, LVS | clean | no judged marker at either level (top: 198 of 990 windows), LVS clean | the same | `release-1.0b` at 43279a4 |
+| control outputs after reset (four-state) | none unknown | none, RTL and routed netlists | none, A1 RTL and routed netlists | `release-1.0b` at 43279a4 |
+| scan chains | 4 a tile; top chains through the tiles, and a `pclk` chain | every chain shifts with the kit's cell models, 20,585 scan flops | the same, 20,585 scan flops | `release-1.0b` at 43279a4 |
 | tile utilization, aspect | 52%, at most 1.3 | 51.9% at the floorplan (54.3% routed), 1.01 | the same outline | `tile-place` at 6f1acc2, `tile-route` at fc84bf5 (signoff at bc12c28) |
-| tile outline (die) | at most 15,371 um2 | 15,370.4 um2 (122.688 x 125.28 um) | the same | `release-1.0` at 9cd9b10 |
-| routing layers | tile M1 to M6, pins on the spine edge; top signals to M7 | tile M1 to M6, 251 pins on the south edge; top M1 to M7 | the same | `release-1.0` at 9cd9b10 (floorplan check) |
-| top channels, keep-out | at most 12 um, 20 x 20 um | 9.936 um, 20 x 20 um clear | the same | `release-1.0` at 9cd9b10 (floorplan check) |
-| SLVT share | at most 25% | 0% at both levels | 0% | `release-1.0` at 9cd9b10 |
-| cells | tile about 27,000; top's own about 14,000 | tile 25,935 and top 34,607 after synthesis (reasons in the specification, Top size); 40,263 placed at the top (`top-repeat` at 49aecb2); 129,437 at both levels | tile 25,691 after A1 synthesis; 128,441 at both levels | `release-1.0` at 9cd9b10 |
+| tile outline (die) | at most 15,371 um2 | 15,370.4 um2 (122.688 x 125.28 um) | the same | `release-1.0b` at 43279a4 |
+| routing layers | tile M1 to M6, pins on the spine edge; top signals to M7 | tile M1 to M6, 251 pins on the south edge; top M1 to M7 | the same | `release-1.0b` at 43279a4 (floorplan check) |
+| top channels, keep-out | at most 12 um, 20 x 20 um | 9.936 um, 20 x 20 um clear | the same | `release-1.0b` at 43279a4 (floorplan check) |
+| SLVT share | at most 25% | 0% at both levels | 0% | `release-1.0b` at 43279a4 |
+| cells | tile about 27,000; top's own about 14,000 | tile 25,935 and top 34,607 after synthesis (reasons in the specification, Top size); 40,263 placed at the top; 129,437 at both levels | tile 25,691 after A1 synthesis; 128,441 at both levels | `release-1.0b` at 43279a4 |
 
 ## RTL freeze
 
@@ -99,10 +96,8 @@ Closed:
   Coverage: 100% of lines and branches at the tile, 100% and 99.7% at the
   top. The A1 configurations pass the same runs with the A1 patches; CI runs
   their design, bench, coverage and mutants too.
-- `tsa_tile` and `tsa_tile_a1` give SIGNOFF PASS in the release run, and
-  `tsa_top` and `tsa_top_a1` passed there every check but `record` (29 of
-  30). The top built without the mirroring step gave SIGNOFF PASS in run
-  `top-repeat`, and the A1 top on it with `--record`.
+- `tsa_tile`, `tsa_tile_a1`, `tsa_top` and `tsa_top_a1` give SIGNOFF PASS
+  in one release run (`release-1.0b`), each with its `record` met.
   The runs judged the outline goal of the tile, the `[frozen]` tables of
   both A1 levels (ports, pins, pin order, outline, clock tree, and at the
   top the netlist, placement and base layers, all unchanged) and the A1
@@ -112,7 +107,7 @@ Closed:
   the extracted route shows (four slew and five hold buffers in run
   `top-repeat`), routes only the nets it changed, and blocks every
   corner-spacing marker that a fresh check finds until the check is clean.
-- Own checks in the release run: flat timing of both levels' routed
+- Own checks in the release run (`release-1.0b`): flat timing of both levels' routed
   netlists, the four-state runs, the scan shift runs with the kit's cell
   models and the floorplan and scan check pass on A0, and flat timing,
   four-state and scan shift on A1; each check's spoiled inputs are
@@ -128,17 +123,12 @@ Closed:
   (stamps under `build/stamps`), so a fresh checkout over an existing build
   folder reruns only what changed.
 
-Open, listed in `signoff/pending`:
-- Release 1.0: one run of `make signoff` from a clean checkout must give
-  SIGNOFF PASS at all four levels together. The top that failed `record` in
-  run `release-1.0` is now built without the mirroring step and signed off
-  with its rows recorded (run `top-repeat`); the whole run on that commit
-  has not been made. Not tagged.
+Open: nothing; `signoff/pending` is empty.
 
 Known weaknesses:
 - The top's own logic is 34,607 cells against the plan's 14,000 (reasons in
-  the specification, Top size). Detailed route of the top took 42 minutes
-  on 12 threads in the release run, and global route with its repairs 18.
+  the specification, Top size). Detailed route of the top took 37 minutes
+  on 12 threads in run `release-1.0b`, and global route with its repairs 22.
 - The static drop was judged with each tile's pin pieces tied together by
   the analysis, so a tile's own drop (0.51% in its own sign-off) adds to the
   top's figure; the two stay within the 3% of the specification.
@@ -156,8 +146,9 @@ Known weaknesses:
   and after its clock tree (revision A0's scripts are frozen). The step
   visits tied candidates in an order that follows memory addresses, which
   made the top come out two ways (run `release-1.0`); the tile has come out
-  the same in every build on record, and three repeats of both its stages
-  in run `top-repeat` matched the build, but the cause is there. The top
+  the same in every build on record (run `release-1.0b` gave the same
+  routed database again), and three repeats of both its stages in run
+  `top-repeat` matched the build, but the cause is there. The top
   is built without the step, at a cost of about 0.7% of placed wire length.
 - The fourth entry of the tile fill queue is never used in either revision,
   because the `fill_ready` watermark stops the top at three strips in the
@@ -168,6 +159,14 @@ Known weaknesses:
 - The SRAM timing views are typical only, so every SRAM figure rests on them
   with a 10% derate and is an estimate.
 - CI runs no scan shift simulation; `make signoff` runs it.
+- The top's port skew on `clk` is 36.6 ps at SS against 50 since the top is
+  built without the mirroring step (16.1 ps before): one fill-router
+  register is clocked 37 ps ahead of the mean (run `top-repeat`).
+- No sign-off run used `--release`.
+- `make top-a1-signoff` reads the A1 tile's own sign-off report beside its
+  database; run alone before `make tile-a1-signoff`, it ends in an error on
+  `power`, `ir` and `levels` (run `top-repeat`). `make signoff` runs them in
+  order.
 
 ## Repository
 
@@ -220,8 +219,8 @@ for the top, 2 for the A1 stages), so the databases are those of a
 step-by-step build. `make` decides reruns by the content of the committed
 files each stage reads, so over an existing build folder only the stages
 whose inputs changed run again; an empty build folder rebuilds everything
-from synthesis. From a clean checkout of commit 9cd9b10 the
-whole sequence took 2 h 27 min on this machine (run `release-1.0`).
+from synthesis. From a clean checkout of commit 43279a4 the
+whole sequence took 2 h 16 min on this machine (run `release-1.0b`).
 
 Its steps can also run alone, each from the checkpoint of the one before,
 under `build/`:
