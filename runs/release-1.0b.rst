@@ -137,6 +137,8 @@ Not done here
 -------------
 
 - No sign-off run used ``--release``.
-- CI was not run on 43279a4; its inputs that changed since its last run
-  (commit 73023fa) are the top's placement and clock tree scripts, which CI
-  does not run, and the record rows, which CI does not compare.
+- CI was not run on 43279a4 itself. It was run from a fresh clone of
+  02389b4, the commit that records this run, which differs from 43279a4
+  only in the README, the integration notes, ``runs/`` and an empty
+  ``signoff/pending``: ``.ci/run`` with an empty HOME, alone on the
+  machine, ended ``11 passed, 0 failed`` in 620 s.

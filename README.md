@@ -201,8 +201,8 @@ It runs `signoff` on the RTL of both levels and of both A1 configurations
 (lock, design, bench, coverage, mutants), the tile through global placement
 with its constraint, macro and supply checks, `signoff --early` on the placed
 tile and on the top's synthesized netlist, and the floorplan and scan check
-with its bad inputs. From a fresh clone of commit 73023fa, with an
-empty HOME, it took 626 s alone on this machine and ended `11 passed,
+with its bad inputs. From a fresh clone of commit 02389b4, with an
+empty HOME, it took 620 s alone on this machine and ended `11 passed,
 0 failed`.
 
 The whole sign-off, outside CI, builds both levels of both revisions to GDS,
