@@ -91,7 +91,8 @@ top-a1-four-state: $(A1_STAMP) $(A1_TOP_FINAL).odb $(A1_TILE)/6_final.odb
 # configuration and runs/signoff.csv are copied in from the working tree, and
 # the rest runs from the copy's root, where the layouts are linked under fixed
 # names so that the run lists them among its inputs. The A1 tile's own run
-# (make tile-a1-signoff) must have passed on the same GDS. A run with --record
+# (make tile-a1-signoff) must have passed on the same GDS: the top's power,
+# ir and levels checks read its report, so the recipe stops at once without it. A run with --record
 # writes its rows into the copy's runs/signoff.csv, and they then replace the
 # tsa_top_a1 rows of the main one.
 # A1_TOP_SIGNOFF_ARGS narrows a run, for example to --only logic,timing, and
@@ -99,6 +100,8 @@ top-a1-four-state: $(A1_STAMP) $(A1_TOP_FINAL).odb $(A1_TILE)/6_final.odb
 A1_TOP_SIGNOFF_ARGS ?=
 A1_TOP_SIGNOFF_OUT ?= $(A1_TOP)/signoff
 top-a1-signoff: $(A1_STAMP) $(A1_TOP_FINAL).odb $(A1_TOP_FINAL).gds $(A1_TOP)/abstract/tsa_tile.lef
+	python3 -c "import json; exit(json.load(open('$(A1_TILE)/signoff/report.json'))['verdict'] != 'PASS')" 2>/dev/null || \
+	  { echo "top-a1-signoff: $(A1_TILE)/signoff/report.json is missing or not SIGNOFF PASS: run make tile-a1-signoff first"; exit 1; }
 	mkdir -p $(A1_TOP)
 	$(a1_links)
 	$(call a1_lock,signoff/tsa_top_a1.toml,$(abspath $(A1_TOP))/signoff_lock)

@@ -163,6 +163,9 @@ The A1 top was built on this top (``make top-a1``, 2 threads). Its first
 sign-off run failed ``power``, ``ir`` and ``levels`` with an error (there
 was no ``build/tsa_tile_a1/signoff/report.json``: the A1 tile's sign-off,
 which ``make signoff`` runs first, had not been run on this machine).
+``make top-a1-signoff`` now stops at once, with a message that names
+``make tile-a1-signoff``, when that report is missing or not SIGNOFF PASS
+(seen to stop so with the report moved aside).
 After ``make tile-a1-signoff`` (SIGNOFF PASS, 29 checks),
 ``make top-a1-signoff A1_TOP_SIGNOFF_ARGS=--record`` gave::
 

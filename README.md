@@ -163,10 +163,6 @@ Known weaknesses:
   built without the mirroring step (16.1 ps before): one fill-router
   register is clocked 37 ps ahead of the mean (run `top-repeat`).
 - No sign-off run used `--release`.
-- `make top-a1-signoff` reads the A1 tile's own sign-off report beside its
-  database; run alone before `make tile-a1-signoff`, it ends in an error on
-  `power`, `ir` and `levels` (run `top-repeat`). `make signoff` runs them in
-  order.
 
 ## Repository
 
@@ -245,7 +241,7 @@ Revision A1 is built from a copy of the committed tree with every patch in
     make tile-a1               # the ECO on the routed A0 tile, its GDS and views
     make tile-a1-signoff       # signoff on tsa_tile_a1, from the copy's root
     make top-a1                # the routed A0 top with the A1 tile, extracted and streamed
-    make top-a1-signoff        # signoff on tsa_top_a1, from the copy's root
+    make top-a1-signoff        # signoff on tsa_top_a1, from the copy's root, after tile-a1-signoff
     make top-a1-checks         # flat timing, scan shift and four-state on the A1 netlists
 
 The hand-off views of each level and revision go to `build/views` (run
