@@ -75,6 +75,11 @@ two hours earlier), and so is the tile's routed database:
    * - ``tsa_top/7_eco.odb``
      - ``18e02e96b40f1b89ba60286a4b92e326``
 
+Layout pictures drawn by this run's flow: the routed tile,
+``pictures/tsa_tile_release.png``, and the top's clock tree as routed,
+``pictures/tsa_top_release_clock.png``; the routed top's picture is byte for
+byte ``pictures/tsa_top_repeat.png`` (md5 ``a9ac76a3...`` in both builds).
+
 The tile's GDS files differ in their bytes (md5 ``0cf36353...`` here,
 ``8152d818...`` in the other build) while the databases they are streamed
 from are the same; the difference was not looked into.
