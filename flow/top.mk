@@ -45,7 +45,8 @@ TOP_STAGES := $(TOP)/1_synth.v $(TOP)/2_floorplan.odb $(TOP)/3_pdn.odb $(TOP)/4_
 $(TOP_STAGES): private export DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 $(TOP_STAGES): private export SIGNOFF_MODE := flow
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-groute top-cts top-route top-gds top-flat top-check clean-top
+top-modules: $(TOP)/reports/module_cells.txt
+.PHONY: top-modules top top-synth top-floorplan top-pdn top-place top-groute top-cts top-route top-gds top-flat top-check clean-top
 top: top-gds
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -69,6 +70,19 @@ $(TOP)/1_synth.v: $(call content,$(TOP_RTL) flow/common/synth.tcl flow/common/ab
 	start=$$(date +%s); yosys -c flow/common/synth.tcl -q -l $(TOP)/logs/1_synth.log; \
 	echo "1_synth $$(( $$(date +%s) - start )) s" >> $(TOP)/reports/runtime.txt
 	tclsh flow/common/cell_count.tcl $(TOP)/1_synth.v | tee $(TOP)/reports/1_synth_cells.txt
+
+# CELLS BY MODULE
+# The same RTL, libraries and ABC script as the synthesis above, with every
+# module kept apart, for the top's cells by unit (flow/common/module_cells.py).
+# It builds nothing that a later stage reads.
+$(TOP)/reports/module_cells.txt: export RTL_FILES := $(TOP_RTL)
+$(TOP)/reports/module_cells.txt: export MODULE_STAT := $(TOP)/modules/stat.json
+$(TOP)/reports/module_cells.txt: export CLOCK_PERIOD_PS := 1000
+$(TOP)/reports/module_cells.txt: export ABC_SCRIPT := flow/common/abc_speed.script
+$(TOP)/reports/module_cells.txt: $(call content,$(TOP_RTL) flow/common/synth_modules.tcl flow/common/module_cells.py flow/common/abc_speed.script) $(TOP_TILE_VIEWS)
+	mkdir -p $(TOP)/modules $(TOP)/reports
+	yosys -c flow/common/synth_modules.tcl -q -l $(TOP)/modules/synth.log
+	python3 flow/common/module_cells.py $(TOP)/modules/stat.json | tee $@
 
 # TILE ABSTRACT
 # A run-time copy of the tile's LEF whose M3 pins have the kit's M3 width
