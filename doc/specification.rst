@@ -235,15 +235,75 @@ tiles only: the top holds it until those strips have left the fill router, and
 the tile (``seq_wait``) orders it behind the strips in its own fill queue.
 
 The ingress and the fill router sit at the west end of the spine, so only the
-east tiles' fill buses run its length. The router has a queue for each tile.
-In broadcast mode a strip is released when every target tile has room. In
-scatter mode consecutive beats go to the tiles of the mask in turn, so a
-scatter fill to four tiles runs the ingress at one beat per cycle in A0 while
-each tile takes a strip every other cycle.
+east tiles' fill buses run its length. In scatter mode consecutive beats go to
+the tiles of the mask in turn, so a scatter fill to four tiles runs the
+ingress at one beat per cycle in A0 while each tile takes a strip every other
+cycle.
+
+Fill router
+~~~~~~~~~~~
+
+The router writes every beat once into a store of two entries, whatever its
+targets, with a bit for each strip that each target tile still owes. A tile
+has one port register, which launches its oldest owed strip whenever the
+tile's ``fill_ready`` is high. A tile that owes nothing takes the first strip
+of an arriving beat straight from the ingress bus. An entry is free when no
+tile owes a strip of it. The ingress takes a beat only when an entry will be
+free in the next cycle, and it counts the entries whose last owed strip
+leaves in this cycle.
+
+The two entries are derived from the two rates that the store must carry.
+
+- Scatter to four tiles in A0, one beat per cycle. A tile gets a beat every
+  four cycles. It takes the first strip from the bus in the cycle the beat
+  arrives and the second from the store in the next, so each entry is free
+  again one cycle after its write, and two entries alternate. Each tile then
+  takes two strips in four cycles and writes one every other cycle, so it
+  holds at most two strips and its ``fill_ready`` stays high.
+- Broadcast in A1 while the arrays are held, one strip per cycle per tile.
+  A beat needs two cycles of every target, one entry drains while the other
+  takes the next beat, and the ingress takes a beat every second cycle.
+
+A tile whose ``fill_ready`` is low keeps the entries whose strips it owes, and
+the other tiles take their strips from the same entries. A broadcast runs at
+the rate of the slowest target, which may lag the others by up to two beats,
+as with the two entries per tile of release 1.0. In scatter mode a tile that
+stops holds the ingress once both entries hold a strip that it owes, where
+1.0 let the other tiles go on for two beats each. In A0 no tile stops during a
+scatter fill, because its watermark is never reached. A core reset clears the
+owed bits and the port registers' valid flags.
+
+Result path
+~~~~~~~~~~~
 
 The result path has one 64-bit lane per tile. In split-K mode the four tiles
 run the same command on their own K range, and the reduction adds the four
-lanes beat by beat. The requantizer shifts each value by its channel's shift
+lanes beat by beat.
+
+Each lane's queue is four slots, written straight from the drain pins.
+``drain_ready`` is registered in the top and again in the tile
+(``array_hold``), so the beats that may still arrive after the top sees a full
+queue are the three already launched and the one that this cycle's ready
+allows. Four slots are the least for a loss-free loop, and the queue raises
+``drain_ready`` only when it is empty, or holds one beat that leaves in this
+cycle. A plain beat leaves the queue in the cycle after it arrives. The queue
+fills only while split-K lanes wait for one another, or while a lane waits for
+the shift of its next row.
+
+Lane 0 adds the four queue heads of a split-K beat in one cycle into its sum
+register, and lane 2 passes a phase register, so that tiles that run in step
+write their buffers in alternate cycles. The requantizers take each lane's
+beat from that register or from the queue head and write it into the packing
+slots of the lane's buffer in the same cycle. No other register stands
+between a queue and its buffer. The packing slots hold a word until it is
+written, and each buffer holds the first word of its next egress beat, so
+that the egress can send a beat from any buffer in the cycle after its grant.
+
+The egress queue is the output register and one spare entry. A grant needs
+room for its beat even if nothing leaves in the next cycle, and it counts the
+beat that ``m_axis_tready`` takes in this one. One beat per cycle needs the
+output register and the spare, since a granted beat arrives a cycle after its
+grant. The requantizer shifts each value by its channel's shift
 and rounds without overflow, as a 33-bit add would. It takes the floor, the
 bit below the shift and a sticky bit instead of a wide add, because a 32-bit
 rounding add overflows for 0x7FFFFFFF shifted by 1 and turns 127 into -128. Each result buffer
@@ -255,11 +315,92 @@ Top size
 ~~~~~~~~
 
 The plan estimated the top's own logic at about 14,000 cells. Its synthesis
-at the RTL freeze gave 34,607. Two structures hold most of the difference.
-The fill router keeps a broadcast beat once in the queue of every tile it
-goes to (2,164 flops), and the result path stages each lane's beats ahead of
-its result buffer (2,022 flops). The spine was sized from the measured count, and the RTL stays
-as frozen.
+at the RTL freeze of release 1.0 gave 34,607, against a ceiling of 28,000.
+Two structures held most of the difference. The fill router kept a broadcast
+beat once in the queue of every tile that it went to, two beats per tile
+(2,164 flops), and the result path staged each lane's beats in an input
+register, a three-entry queue and a requantizer input register ahead of the
+requantizers' own result register. Release 1.1 keeps one store for all tiles
+and stages a beat only in the lane queue, as described above.
+
+Release 1.1 also saves cells that the organisation does not set.
+
+- Entries written at a pointer have a clock gate each instead of a hold mux
+  (the ingress FILL queue, the response queue, the lane command queues and the
+  MATMUL tracker).
+- The kit's flops have only an inverted output. Registers that drive the tile
+  pins, the buffer macros' data pins or the egress port hold their data
+  inverted, so that no inverter follows them.
+- The requantizer shifts the value once, with a guard bit and a sticky bit,
+  instead of selecting the low byte of the floor and masking the dropped and
+  the overflowing bits apart, and only its low byte depends on the mode.
+
+The cells of the top's own logic by unit, from a synthesis that keeps every
+module apart (runs record ``top-cells``), and the flow's flat synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - 1.0 cells
+     - 1.0 flops
+     - 1.1 cells
+     - 1.1 flops
+   * - fill router
+     - 7,036
+     - 2,716
+     - 5,608
+     - 1,112
+   * - ingress
+     - 1,367
+     - 197
+     - 932
+     - 195
+   * - command and sequencer
+     - 4,155
+     - 767
+     - 3,736
+     - 764
+   * - lane control and queues
+     - 5,732
+     - 1,460
+     - 4,712
+     - 1,468
+   * - reduction and requantizer
+     - 8,395
+     - 1,126
+     - 6,390
+     - 482
+   * - result path and FIFOs
+     - 5,056
+     - 1,344
+     - 4,628
+     - 1,344
+   * - egress
+     - 3,986
+     - 789
+     - 3,131
+     - 527
+   * - APB
+     - 217
+     - 66
+     - 217
+     - 66
+   * - top and resets
+     - 18
+     - 8
+     - 18
+     - 8
+   * - total, modules apart
+     - 35,962
+     - 8,473
+     - 29,372
+     - 5,966
+   * - flat synthesis (``synth_cells``)
+     - 34,607
+     - 8,457
+     - 27,794
+     - 5,950
 
 APB and the clock crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,7 +438,8 @@ floorplan and stitches by location after global placement.
 
 Clock gates (``tsa_clock_gate`` around the kit's ICG, test enable on
 ``scan_en``) cover the accumulators, shadow, edge and product registers, the
-fill queues, the result path and the register banks.
+fill queues and the fill store, the result path, the command, response and
+lane command queues and the register banks.
 
 Floorplan
 ---------
