@@ -90,8 +90,8 @@ module tsa_command (
   assign malformed_done = head_move & head_malformed;
 
   // INGRESS
-  logic [3:0]  queue_not_full;
-  logic [3:0]  queue_two_free;
+  logic        room_for_beat;
+  logic        room_for_two;
   logic [3:0]  beat_write;
   logic [7:0]  beat_address;
   logic [1:0]  beat_buffer;
@@ -105,14 +105,15 @@ module tsa_command (
   tsa_ingress u_ingress (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .fill_push        (fill_push),
     .fill_fields      (head_command[32:2]),
     .fill_room        (fill_room),
     .s_axis_tvalid    (s_axis_tvalid),
     .s_axis_tready    (s_axis_tready),
     .s_axis_tlast     (s_axis_tlast),
-    .queue_not_full   (queue_not_full),
-    .queue_two_free   (queue_two_free),
+    .room_for_beat    (room_for_beat),
+    .room_for_two     (room_for_two),
     .beat_write       (beat_write),
     .beat_address     (beat_address),
     .beat_buffer      (beat_buffer),
@@ -134,8 +135,8 @@ module tsa_command (
     .beat_address   (beat_address),
     .beat_buffer    (beat_buffer),
     .beat_last      (beat_last),
-    .queue_not_full (queue_not_full),
-    .queue_two_free (queue_two_free),
+    .room_for_beat  (room_for_beat),
+    .room_for_two   (room_for_two),
     .strip_done     (strip_done),
     .fill_valid     (fill_valid),
     .fill_ready     (fill_ready),
@@ -181,6 +182,7 @@ module tsa_command (
   tsa_response_queue u_response_queue (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .matmul_valid    (matmul_done),
     .matmul_word     ({2'b00, 2'd1, matmul_done_tag}),
     .fill_valid      (fill_done),

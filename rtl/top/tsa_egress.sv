@@ -23,15 +23,17 @@ module tsa_egress (
 );
 
   // OUTPUT QUEUE CREDIT
-  // The queue is the output register and two spare entries. A grant is given
-  // only when its beat will find a free entry without any transfer, so tready
-  // reaches only the output load and the queue counters.
-  logic       main_valid;
-  logic [1:0] spare_count;
-  logic       arrive_valid;
-  logic       credit;
+  // The queue is the output register and one spare entry. A grant is given
+  // when its beat will find a free entry even if nothing leaves in the next
+  // cycle, counting the beat that tready takes in this one.
+  logic main_valid;
+  logic spare_valid;
+  logic arrive_valid;
+  logic leaving;
+  logic credit;
 
-  assign credit = ({1'b0, spare_count} + {2'd0, main_valid} + {2'd0, arrive_valid}) <= 3'd2;
+  assign leaving = main_valid && m_axis_tready;
+  assign credit = ({1'b0, spare_valid} + {1'b0, main_valid} + {1'b0, arrive_valid} - {1'b0, leaving}) <= 2'd1;
 
   // ROUND ROBIN
   // After a beat from buffer b the search starts at b + 1.
@@ -83,47 +85,33 @@ module tsa_egress (
 
   assign arrive_beat = {arrive_last, arrive_buffer, read_word[arrive_buffer], held_word[arrive_buffer]};
 
-  // SPARE ENTRIES
+  // SPARE ENTRY
   logic         main_load;
   logic         take_spare;
   logic         arrive_to_spare;
-  logic         spare_write;
-  logic         spare_read;
-  logic [258:0] spare [2];
+  logic         spare_clock;
+  logic [258:0] spare;
 
   assign main_load = !main_valid || m_axis_tready;
-  assign take_spare = main_load && spare_count != 2'd0;
-  assign arrive_to_spare = arrive_valid && !(main_load && spare_count == 2'd0);
+  assign take_spare = main_load && spare_valid;
+  assign arrive_to_spare = arrive_valid && !(main_load && !spare_valid);
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_spare
-    logic         spare_clock;
-    logic [258:0] stored;
+  tsa_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (arrive_to_spare),
+    .test_enable (scan_en),
+    .clk_gated   (spare_clock)
+  );
 
-    // The arriving beat is written whether or not it stays, since the entry
-    // at the write pointer is free.
-    tsa_clock_gate u_spare_gate (
-      .clk         (clk),
-      .enable      (arrive_valid && spare_write == 1'(entry)),
-      .test_enable (scan_en),
-      .clk_gated   (spare_clock)
-    );
-
-    always_ff @(posedge spare_clock) begin
-      stored <= arrive_beat;
-    end
-
-    assign spare[entry] = stored;
+  always_ff @(posedge spare_clock) begin
+    spare <= arrive_beat;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      spare_write <= 1'b0;
-      spare_read <= 1'b0;
-      spare_count <= 2'd0;
+      spare_valid <= 1'b0;
     end else begin
-      spare_write <= spare_write ^ arrive_to_spare;
-      spare_read <= spare_read ^ take_spare;
-      spare_count <= spare_count + 2'(arrive_to_spare) - 2'(take_spare);
+      spare_valid <= arrive_to_spare || (spare_valid && !take_spare);
     end
   end
 
@@ -132,8 +120,8 @@ module tsa_egress (
   logic         main_fill;
   logic         main_clock;
 
-  assign main_next = (spare_count != 2'd0) ? spare[spare_read] : arrive_beat;
-  assign main_fill = main_load && (spare_count != 2'd0 || arrive_valid);
+  assign main_next = spare_valid ? spare : arrive_beat;
+  assign main_fill = main_load && (spare_valid || arrive_valid);
 
   tsa_clock_gate u_main_gate (
     .clk         (clk),
@@ -142,9 +130,14 @@ module tsa_egress (
     .clk_gated   (main_clock)
   );
 
+  // Held inverted, so that the kit's flops drive the port without inverters
+  logic [255:0] data_inverted;
+
   always_ff @(posedge main_clock) begin
-    m_axis_tdata <= main_next[255:0];
+    data_inverted <= ~main_next[255:0];
   end
+
+  assign m_axis_tdata = ~data_inverted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -153,7 +146,7 @@ module tsa_egress (
       m_axis_tid <= 2'd0;
     end else begin
       if (main_load) begin
-        main_valid <= spare_count != 2'd0 || arrive_valid;
+        main_valid <= spare_valid || arrive_valid;
       end
       if (main_fill) begin
         m_axis_tlast <= main_next[258];
@@ -175,6 +168,6 @@ module tsa_egress (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !arrive_to_spare || spare_count != 2'd2);
+  assert property (@(posedge clk) disable iff (!rst_n) !arrive_to_spare || !spare_valid || take_spare);
 
 endmodule

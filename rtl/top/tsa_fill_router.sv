@@ -1,4 +1,4 @@
-// Per-tile strip queues and fill ports beside the ingress.
+// Shared two-beat store and the fill ports of the tiles, beside the ingress.
 module tsa_fill_router (
   input  logic         clk,
   input  logic         rst_n,
@@ -10,8 +10,8 @@ module tsa_fill_router (
   input  logic [7:0]   beat_address,
   input  logic [1:0]   beat_buffer,
   input  logic         beat_last,
-  output logic [3:0]   queue_not_full,
-  output logic [3:0]   queue_two_free,
+  output logic         room_for_beat,    // an entry is free next cycle
+  output logic         room_for_two,     // both entries are free next cycle
   output logic [3:0]   strip_done,
 
   // fill ports of the tiles
@@ -22,101 +22,155 @@ module tsa_fill_router (
   output logic [511:0] fill_data
 );
 
-  // Each tile has two entries of one beat (two strips). A tile sends the
-  // first strip of the head entry, then the second, then frees the entry.
-  for (genvar tile = 0; tile < 4; tile++) begin : g_tile
+  // STORE
+  // A beat is written once, whatever its targets, with a bit for each strip
+  // that each target still owes. An entry is free when no bit is left.
+  logic [255:0] entry_data [2];
+  logic [7:0]   entry_address [2];
+  logic [1:0]   entry_buffer [2];
+  logic         entry_last [2];
+  logic [3:0]   owe_first [2];
+  logic [3:0]   owe_second [2];
+  logic         older;                   // entry written first, when both hold a beat
 
-    // ENTRIES
-    logic         write_slot;
-    logic         read_slot;
-    logic [1:0]   used;
-    logic         second_half;
-    logic [255:0] entry_data [2];
-    logic [7:0]   entry_address [2];
-    logic [1:0]   entry_buffer [2];
-    logic         entry_last [2];
+  logic [1:0]   entry_used;
+  logic         store_write;
+  logic         write_entry;
 
-    for (genvar slot = 0; slot < 2; slot++) begin : g_entry
-      logic         entry_clock;
-      logic [255:0] data;
-      logic [7:0]   address;
-      logic [1:0]   buffer;
-      logic         last;
+  assign entry_used[0] = |{owe_first[0], owe_second[0]};
+  assign entry_used[1] = |{owe_first[1], owe_second[1]};
+  assign store_write = |beat_write;
+  assign write_entry = entry_used[0];
 
-      tsa_clock_gate u_entry_gate (
-        .clk         (clk),
-        .enable      (beat_write[tile] & (write_slot == slot[0])),
-        .test_enable (scan_en),
-        .clk_gated   (entry_clock)
-      );
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic         entry_clock;
+    logic [255:0] data;
+    logic [7:0]   address;
+    logic [1:0]   buffer;
+    logic         last;
 
-      always_ff @(posedge entry_clock) begin
-        data <= s_axis_tdata;
-        address <= beat_address;
-        buffer <= beat_buffer;
-        last <= beat_last;
-      end
+    tsa_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (store_write & (write_entry == entry[0])),
+      .test_enable (scan_en),
+      .clk_gated   (entry_clock)
+    );
 
-      assign entry_data[slot] = data;
-      assign entry_address[slot] = address;
-      assign entry_buffer[slot] = buffer;
-      assign entry_last[slot] = last;
+    always_ff @(posedge entry_clock) begin
+      data <= s_axis_tdata;
+      address <= beat_address;
+      buffer <= beat_buffer;
+      last <= beat_last;
     end
 
-    assign queue_not_full[tile] = (used != 2'd2);
-    assign queue_two_free[tile] = (used == 2'd0);
+    assign entry_data[entry] = data;
+    assign entry_address[entry] = address;
+    assign entry_buffer[entry] = buffer;
+    assign entry_last[entry] = last;
+  end
 
-    // SEND
-    // fill_ready is taken at the pin. The tile's watermark leaves room for the
-    // strip that this register launches in the next cycle.
-    logic strip_send;
-    logic entry_free;
+  // SEND
+  // A tile sends its oldest owed strip. A tile that owes nothing takes the
+  // first strip of an arriving beat straight from the bus, so a scatter beat
+  // leaves its entry one cycle after it arrives and two entries carry the
+  // ingress at one beat per cycle. fill_ready is taken at the pin; the tile's
+  // watermark leaves room for the strip that the port register launches.
+  logic [3:0] owing;
+  logic [3:0] head_entry;
+  logic [3:0] head_second;
+  logic [3:0] store_send;
+  logic [3:0] bus_send;
+  logic [3:0] clear_first [2];
+  logic [3:0] clear_second [2];
 
-    assign strip_send = fill_ready[tile] & (used != 2'd0);
-    assign entry_free = strip_send & second_half;
+  for (genvar tile = 0; tile < 4; tile++) begin : g_send
+    logic owes_older;
+
+    assign owes_older = owe_first[older][tile] | owe_second[older][tile];
+    assign owing[tile] = owes_older | owe_first[!older][tile] | owe_second[!older][tile];
+    assign head_entry[tile] = owes_older ? older : !older;
+    assign head_second[tile] = !owe_first[head_entry[tile]][tile];
+    assign store_send[tile] = fill_ready[tile] & owing[tile];
+    assign bus_send[tile] = fill_ready[tile] & !owing[tile] & beat_write[tile];
+
+    for (genvar entry = 0; entry < 2; entry++) begin : g_clear
+      assign clear_first[entry][tile] = store_send[tile] & (head_entry[tile] == entry[0]) & !head_second[tile];
+      assign clear_second[entry][tile] = store_send[tile] & (head_entry[tile] == entry[0]) & head_second[tile];
+    end
+  end
+
+  // OWED STRIPS
+  logic [3:0] left_first [2];
+  logic [3:0] left_second [2];
+  logic [1:0] free_next;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_owed
+    assign left_first[entry] = owe_first[entry] & ~clear_first[entry];
+    assign left_second[entry] = owe_second[entry] & ~clear_second[entry];
+    assign free_next[entry] = !(|{left_first[entry], left_second[entry]});
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_slot <= 1'b0;
-        read_slot <= 1'b0;
-        used <= 2'd0;
-        second_half <= 1'b0;
+        owe_first[entry] <= 4'd0;
+        owe_second[entry] <= 4'd0;
+      end else if (store_write && write_entry == entry[0]) begin
+        owe_first[entry] <= beat_write & ~bus_send;
+        owe_second[entry] <= beat_write;
       end else begin
-        if (beat_write[tile]) begin
-          write_slot <= ~write_slot;
-        end
-
-        if (strip_send) begin
-          second_half <= ~second_half;
-        end
-
-        if (entry_free) begin
-          read_slot <= ~read_slot;
-        end
-
-        used <= used + {1'b0, beat_write[tile]} - {1'b0, entry_free};
+        owe_first[entry] <= left_first[entry];
+        owe_second[entry] <= left_second[entry];
       end
     end
+  end
 
-    // FILL PORT REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older <= 1'b0;
+    end else if (store_write) begin
+      older <= free_next[!write_entry] ? write_entry : !write_entry;
+    end else if (free_next[older]) begin
+      older <= !older;
+    end
+  end
+
+  // The ingress promises a beat a cycle ahead from these, which count the
+  // entries that free in this cycle.
+  assign room_for_beat = |free_next;
+  assign room_for_two = &free_next;
+
+  // FILL PORT REGISTERS
+  for (genvar tile = 0; tile < 4; tile++) begin : g_port
     logic         port_clock;
+    logic         send;
     logic         valid_q;
     logic         done_q;
-    logic [127:0] data_q;
-    logic [7:0]   address_q;
-    logic [1:0]   buffer_q;
+    logic [127:0] data_inverted;
+    logic [7:0]   address_inverted;
+    logic [1:0]   buffer_inverted;
+    logic [255:0] head_data;
+
+    assign send = store_send[tile] | bus_send[tile];
+    assign head_data = entry_data[head_entry[tile]];
 
     tsa_clock_gate u_port_gate (
       .clk         (clk),
-      .enable      (strip_send),
+      .enable      (send),
       .test_enable (scan_en),
       .clk_gated   (port_clock)
     );
 
+    // The port registers hold the strip inverted, so that the kit's flops,
+    // which have only an inverted output, drive the tile pins directly.
     always_ff @(posedge port_clock) begin
-      data_q <= second_half ? entry_data[read_slot][255:128] : entry_data[read_slot][127:0];
-      address_q <= entry_address[read_slot] + {7'd0, second_half};
-      buffer_q <= entry_buffer[read_slot];
+      if (!owing[tile]) begin
+        data_inverted <= ~s_axis_tdata[127:0];
+        address_inverted <= ~beat_address;
+        buffer_inverted <= ~beat_buffer;
+      end else begin
+        data_inverted <= ~(head_second[tile] ? head_data[255:128] : head_data[127:0]);
+        address_inverted <= ~(entry_address[head_entry[tile]] + {7'd0, head_second[tile]});
+        buffer_inverted <= ~entry_buffer[head_entry[tile]];
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -124,21 +178,23 @@ module tsa_fill_router (
         valid_q <= 1'b0;
         done_q <= 1'b0;
       end else begin
-        valid_q <= strip_send;
-        done_q <= entry_free & entry_last[read_slot];
+        valid_q <= send;
+        done_q <= store_send[tile] & head_second[tile] & entry_last[head_entry[tile]];
       end
     end
 
     assign fill_valid[tile] = valid_q;
-    assign fill_data[128 * tile +: 128] = data_q;
-    assign fill_addr[8 * tile +: 8] = address_q;
-    assign fill_buffer[2 * tile +: 2] = buffer_q;
+    assign fill_data[128 * tile +: 128] = ~data_inverted;
+    assign fill_addr[8 * tile +: 8] = ~address_inverted;
+    assign fill_buffer[2 * tile +: 2] = ~buffer_inverted;
     assign strip_done[tile] = done_q;
-
-    // ASSERTIONS
-    entry_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-      !(beat_write[tile] && (used == 2'd2)));
-
   end
+
+  // ASSERTIONS
+  store_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    !(store_write && entry_used[0] && entry_used[1]));
+
+  second_before_first: assert property (@(posedge clk) disable iff (!rst_n)
+    ((owe_first[0] & ~owe_second[0]) == 4'd0) && ((owe_first[1] & ~owe_second[1]) == 4'd0));
 
 endmodule

@@ -2,6 +2,7 @@
 module tsa_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // FILL push from the input stage
   input  logic        fill_push,
@@ -13,9 +14,9 @@ module tsa_ingress (
   output logic        s_axis_tready,
   input  logic        s_axis_tlast,
 
-  // strip queues of the fill router
-  input  logic [3:0]  queue_not_full,
-  input  logic [3:0]  queue_two_free,
+  // beat store of the fill router
+  input  logic        room_for_beat,
+  input  logic        room_for_two,
   output logic [3:0]  beat_write,
   output logic [7:0]  beat_address,
   output logic [1:0]  beat_buffer,
@@ -83,26 +84,20 @@ module tsa_ingress (
 
   // CURRENT FILL
   logic [1:0] slot;
-  logic [1:0] following_slot;
   logic       active;
   logic       following_valid;
   logic [3:0] mask;
   logic       scatter;
   logic [7:0] base;
   logic [7:0] beats_minus_one;
-  logic [3:0] following_mask;
-  logic       following_scatter;
 
   assign slot = ingress_pointer[1:0];
-  assign following_slot = next_pointer[1:0];
   assign active = (ingress_pointer != write_pointer);
   assign following_valid = (next_pointer != write_pointer) & active;
   assign mask = queue_mask[slot];
   assign scatter = queue_scatter[slot];
   assign base = queue_base[slot];
   assign beats_minus_one = queue_beats_minus_one[slot];
-  assign following_mask = queue_mask[following_slot];
-  assign following_scatter = queue_scatter[following_slot];
 
   // BEAT POSITION
   logic [7:0] beat_count;      // beats taken by the current FILL
@@ -114,11 +109,7 @@ module tsa_ingress (
   logic       turn_wraps;
   logic [1:0] following_turn;
   logic [3:0] scatter_tile;
-  logic [3:0] following_scatter_tile;
-  logic [3:0] first_tile_of_next;
   logic [3:0] targets;
-  logic [3:0] following_targets;
-  logic [3:0] next_fill_targets;
   logic [7:0] beats_left;
   logic       beat_is_final;
 
@@ -131,19 +122,13 @@ module tsa_ingress (
     logic [1:0] position;
     position = 2'd0;
     scatter_tile = 4'd0;
-    following_scatter_tile = 4'd0;
     for (int tile = 0; tile < 4; tile++) begin
       scatter_tile[tile] = mask[tile] & (position == turn);
-      following_scatter_tile[tile] = mask[tile] & (position == following_turn);
       position = position + {1'b0, mask[tile]};
     end
   end
 
-  assign first_tile_of_next = following_mask & ~(following_mask - 4'd1);
-
   assign targets = scatter ? scatter_tile : mask;
-  assign following_targets = scatter ? following_scatter_tile : mask;
-  assign next_fill_targets = following_scatter ? first_tile_of_next : following_mask;
 
   assign beats_left = beats_minus_one - beat_count;
   assign beat_is_final = (beat_count == beats_minus_one);
@@ -163,19 +148,16 @@ module tsa_ingress (
   assign beat_last = scatter ? ({5'd0, mask_tiles} > beats_left) : beat_is_final;
 
   // READY
-  // Ready promises a free strip queue entry in every target of the next
-  // beat. Entries freed in this cycle are left out, so that the path from
-  // s_axis_tvalid stays short. The fill rates of both revisions are still
-  // reached with two entries per tile.
-  logic [3:0] room_after_beat;
-  logic       ready_if_idle;
-  logic       ready_if_more;
-  logic       ready_if_next;
+  // Ready promises a free store entry for the next beat. Every beat takes an
+  // entry whatever its targets, and the router counts the entries that free
+  // in this cycle, so the promise needs no target masks.
+  logic ready_if_idle;
+  logic ready_if_more;
+  logic ready_if_next;
 
-  assign room_after_beat = (targets & queue_two_free) | (~targets & queue_not_full);
-  assign ready_if_idle = active & ((~targets | queue_not_full) == 4'b1111);
-  assign ready_if_more = ((~following_targets | room_after_beat) == 4'b1111);
-  assign ready_if_next = following_valid & ((~next_fill_targets | room_after_beat) == 4'b1111);
+  assign ready_if_idle = active & room_for_beat;
+  assign ready_if_more = room_for_two;
+  assign ready_if_next = following_valid & room_for_two;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -232,16 +214,40 @@ module tsa_ingress (
   assign retire_framing = queue_framing[retire_pointer[1:0]];
 
   // QUEUE WRITE AND POINTERS
-  always_ff @(posedge clk) begin
-    if (fill_push) begin
-      queue_tag[write_pointer[1:0]] <= push_tag;
-      queue_mask[write_pointer[1:0]] <= push_mask;
-      queue_participants[write_pointer[1:0]] <= push_participants;
-      queue_scatter[write_pointer[1:0]] <= push_scatter;
-      queue_buffer[write_pointer[1:0]] <= push_buffer;
-      queue_base[write_pointer[1:0]] <= push_base;
-      queue_beats_minus_one[write_pointer[1:0]] <= push_beats_minus_one;
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic       entry_clock;
+    logic [7:0] tag;
+    logic [3:0] entry_mask;
+    logic [3:0] participants;
+    logic       entry_scatter;
+    logic [1:0] buffer;
+    logic [7:0] entry_base;
+    logic [7:0] entry_beats_minus_one;
+
+    tsa_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (fill_push && write_pointer[1:0] == 2'(index)),
+      .test_enable (scan_en),
+      .clk_gated   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      tag <= push_tag;
+      entry_mask <= push_mask;
+      participants <= push_participants;
+      entry_scatter <= push_scatter;
+      buffer <= push_buffer;
+      entry_base <= push_base;
+      entry_beats_minus_one <= push_beats_minus_one;
     end
+
+    assign queue_tag[index] = tag;
+    assign queue_mask[index] = entry_mask;
+    assign queue_participants[index] = participants;
+    assign queue_scatter[index] = entry_scatter;
+    assign queue_buffer[index] = buffer;
+    assign queue_base[index] = entry_base;
+    assign queue_beats_minus_one[index] = entry_beats_minus_one;
   end
 
   // The framing flag of a slot is cleared on push and set by its last beat
@@ -306,8 +312,5 @@ module tsa_ingress (
 
   beat_without_fill: assert property (@(posedge clk) disable iff (!rst_n)
     !(beat_accept && !active));
-
-  strip_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(beat_accept && ((beat_write & ~queue_not_full) != 4'd0)));
 
 endmodule

@@ -5,6 +5,7 @@ module tsa_lane_control #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   // command push as a MATMUL issues
   input  logic       push,
@@ -63,10 +64,22 @@ module tsa_lane_control #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= push_entry;
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic       entry_clock;
+    logic [7:0] stored;
+
+    tsa_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == POINTER_WIDTH'(index)),
+      .test_enable (scan_en),
+      .clk_gated   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= push_entry;
     end
+
+    assign entry[index] = stored;
   end
 
   assign second_entry = entry[read_pointer + 1'b1];

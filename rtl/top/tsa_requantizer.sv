@@ -1,55 +1,52 @@
-// Power-of-two requantizer with INT8 saturation for one value, one cycle.
+// Power-of-two requantizer with INT8 saturation for one value.
 module tsa_requantizer (
-  input  logic        clk,
+  input  logic        clk,        // for the check alone
   input  logic [31:0] value,
   input  logic [4:0]  shift,      // zero passes the value through
   input  logic        saturate,   // select the INT8 result
-  output logic [31:0] result      // registered
+  output logic [31:0] result      // INT32, or INT8 in bits 7:0
 );
 
-  // ROUNDING
-  // (v + 2^(s-1) - (v < 0)) >>> s is the floor v >>> s plus one when the
-  // dropped bits are at least one half, and more than one half for a negative
-  // value. Only the low byte of the floor is needed, so no wide add is made
-  // and the 33-bit range of the sum is never formed.
-  logic [7:0]  floor_value;
-  logic [31:0] value_doubled;
-  logic [31:0] below_half;
-  logic        half;
-  logic        sticky;
-  logic        round_up;
+  // ARITHMETIC SHIFT
+  // The value is shifted with one guard bit below it. Bits that leave the
+  // guard position are gathered into the sticky bit stage by stage, so the
+  // guard is the half bit and the sticky bit covers everything below it.
+  logic [32:0] stage [6];
+  logic [5:0]  gathered;
 
-  assign floor_value = 8'($signed(value) >>> shift);
-  assign value_doubled = {value[30:0], 1'b0};
-  assign half = value_doubled[shift];
+  assign stage[0] = {value, 1'b0};
+  assign gathered[0] = 1'b0;
 
-  always_comb begin
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      below_half[bit_index] = (bit_index + 1) < int'(shift);
-    end
+  for (genvar level = 0; level < 5; level++) begin : g_level
+    localparam int STEP = 1 << level;
+    logic [32:0] moved;
+
+    assign moved = 33'($signed(stage[level]) >>> STEP);
+    assign stage[level + 1] = shift[level] ? moved : stage[level];
+    assign gathered[level + 1] = gathered[level] | (shift[level] & |stage[level][STEP-1:0]);
   end
 
-  assign sticky = |(value & below_half);
+  // ROUNDING
+  // Half rounds up unless the value is negative with nothing below the half
+  // bit, which gives the rounding of (v + 2^(s-1) - (v < 0)) >>> s.
+  logic [7:0] floor_value;
+  logic       half;
+  logic       sticky;
+  logic       round_up;
+
+  assign floor_value = stage[5][8:1];
+  assign half = stage[5][0];
+  assign sticky = gathered[5];
   assign round_up = half && (!value[31] || sticky);
 
   // SATURATION
-  // The floor is out of range when a bit at or above s + 7 differs from the
-  // sign. Inside the range only 127 can round out of it.
-  logic [31:0] sign_difference;
-  logic [31:0] overflow_mask;
-  logic        overflow;
-  logic [8:0]  rounded;
-  logic [7:0]  clamped;
+  // The floor is out of range when a bit at or above 7 of the shifted value
+  // differs from the sign. Inside the range only 127 can round out of it.
+  logic       overflow;
+  logic [8:0] rounded;
+  logic [7:0] clamped;
 
-  assign sign_difference = value ^ {32{value[31]}};
-
-  always_comb begin
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      overflow_mask[bit_index] = bit_index >= (int'(shift) + 7);
-    end
-  end
-
-  assign overflow = |(sign_difference & overflow_mask);
+  assign overflow = |(stage[5][32:8] ^ {25{value[31]}});
   assign rounded = {floor_value[7], floor_value[7:0]} + {8'd0, round_up};
 
   always_comb begin
@@ -62,9 +59,9 @@ module tsa_requantizer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    result <= saturate ? {{24{clamped[7]}}, clamped} : value;
-  end
+  // Only the low byte of a requantized value is packed, so bits 31:8 pass
+  // the value through in both modes.
+  assign result = {value[31:8], saturate ? clamped : value[7:0]};
 
   // CHECKS
   logic signed [32:0] exact;

@@ -51,9 +51,11 @@ module tsa_result_fifo #(
     end
   end
 
+  // The slots hold the word inverted, so that the kit's flops, which have
+  // only an inverted output, drive the macro's data pins without inverters.
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot
     logic        slot_clock;
-    logic [15:0] stored;
+    logic [15:0] stored_inverted;
 
     tsa_clock_gate u_slot_gate (
       .clk         (clk),
@@ -63,10 +65,10 @@ module tsa_result_fifo #(
     );
 
     always_ff @(posedge slot_clock) begin
-      stored <= slot_data[slot];
+      stored_inverted <= ~slot_data[slot];
     end
 
-    assign packed_word[slot] = stored;
+    assign packed_word[slot] = ~stored_inverted;
   end
 
   assign word_complete = beat_valid && (beat_requant ? beat_index[2:0] == 3'd7 || last_beat : beat_index[0]);

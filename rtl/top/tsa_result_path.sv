@@ -54,7 +54,7 @@ module tsa_result_path #(
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     tsa_lane_queue #(
-      .DEPTH (3)
+      .DEPTH (4)
     ) u_queue (
       .clk         (clk),
       .rst_n       (rst_n),
@@ -75,6 +75,7 @@ module tsa_result_path #(
     ) u_control (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .push           (lane_cmd_valid[lane]),
       .push_split     (lane_cmd_split),
       .push_requant   (lane_cmd_requant),
@@ -157,12 +158,11 @@ module tsa_result_path #(
     .lookup_value   (lookup_value)
   );
 
-  // SPLIT-K FIRST ADD
-  // Lane 0 always passes this stage, so its outputs stay in order when split
-  // and plain commands alternate.
+  // SPLIT-K SUM
+  // Lane 0 always passes this register, so its outputs stay in order when
+  // split and plain commands alternate.
   logic        sum_valid;
-  logic [63:0] sum_first;
-  logic [63:0] sum_second;
+  logic [63:0] sum_values;
   logic [3:0]  sum_index;
   logic        sum_requant;
   logic [4:0]  sum_shift;
@@ -175,15 +175,14 @@ module tsa_result_path #(
     end
   end
 
-  // Both sums are formed every cycle and the split decision only selects
-  // them, since it arrives late from all four lanes.
-  logic [63:0] pair_first;
-  logic [63:0] pair_second;
+  // The sum is formed every cycle and the split decision only selects it,
+  // since it arrives late from all four lanes.
+  logic [63:0] split_sum;
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      pair_first[32 * half +: 32] = head_data[0][32 * half +: 32] + head_data[1][32 * half +: 32];
-      pair_second[32 * half +: 32] = head_data[2][32 * half +: 32] + head_data[3][32 * half +: 32];
+      split_sum[32 * half +: 32] = (head_data[0][32 * half +: 32] + head_data[1][32 * half +: 32])
+                                 + (head_data[2][32 * half +: 32] + head_data[3][32 * half +: 32]);
     end
   end
 
@@ -197,8 +196,7 @@ module tsa_result_path #(
   );
 
   always_ff @(posedge sum_clock) begin
-    sum_first <= split_pop ? pair_first : head_data[0];
-    sum_second <= split_pop ? pair_second : 64'd0;
+    sum_values <= split_pop ? split_sum : head_data[0];
     sum_index <= beat_index[0];
     sum_requant <= command_requant[0];
     sum_shift <= lane_shift[0];
@@ -211,9 +209,8 @@ module tsa_result_path #(
   logic [3:0]       lane_beat_requant;
   logic [3:0][4:0]  lane_beat_shift;
 
-  // second split-K add
   assign lane_beat_valid[0] = sum_valid;
-  assign lane_beat_values[0] = {sum_first[63:32] + sum_second[63:32], sum_first[31:0] + sum_second[31:0]};
+  assign lane_beat_values[0] = sum_values;
   assign lane_beat_index[0] = sum_index;
   assign lane_beat_requant[0] = sum_requant;
   assign lane_beat_shift[0] = sum_shift;
@@ -274,24 +271,17 @@ module tsa_result_path #(
   logic [3:0][127:0]     held_word;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_buffer
-    logic        result_valid;
-    logic [3:0]  result_index;
-    logic        result_requant;
     logic [63:0] result_values;
 
+    // The lane's beat leaves a flop (the queue head, the phase register or
+    // the split-K sum), so it is requantized on its way into the packing
+    // slots of the buffer, in the same cycle.
     tsa_requant_lane u_requant (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .scan_en        (scan_en),
-      .beat_valid     (lane_beat_valid[lane]),
-      .beat_values    (lane_beat_values[lane]),
-      .beat_index     (lane_beat_index[lane]),
-      .beat_requant   (lane_beat_requant[lane]),
-      .beat_shift     (lane_beat_shift[lane]),
-      .result_valid   (result_valid),
-      .result_index   (result_index),
-      .result_requant (result_requant),
-      .result_values  (result_values)
+      .clk           (clk),
+      .beat_values   (lane_beat_values[lane]),
+      .beat_requant  (lane_beat_requant[lane]),
+      .beat_shift    (lane_beat_shift[lane]),
+      .result_values (result_values)
     );
 
     tsa_result_fifo #(
@@ -300,9 +290,9 @@ module tsa_result_path #(
       .clk            (clk),
       .rst_n          (rst_n),
       .scan_en        (scan_en),
-      .beat_valid     (result_valid),
-      .beat_index     (result_index),
-      .beat_requant   (result_requant),
+      .beat_valid     (lane_beat_valid[lane]),
+      .beat_index     (lane_beat_index[lane]),
+      .beat_requant   (lane_beat_requant[lane]),
       .beat_values    (result_values),
       .room           (buffer_room[lane]),
       .output_written (lane_done[lane]),

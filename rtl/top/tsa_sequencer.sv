@@ -170,15 +170,16 @@ module tsa_sequencer (
     .clk_gated   (issue_clock)
   );
 
-  logic [7:0] issued_tag;
+  // The fields for the tile pins are held inverted, so that the kit's flops,
+  // which have only an inverted output, drive the pins without inverters.
+  logic [7:0]  issued_tag;
+  logic [28:0] tile_fields_inverted;
+
+  assign {seq_op, seq_p_addr, seq_q_addr, seq_p_row, seq_k_strips} = ~tile_fields_inverted;
 
   always_ff @(posedge issue_clock) begin
     issued_tag <= issue_fields[7:0];
-    seq_op <= issue_fields[13:12];
-    seq_p_addr <= issue_fields[21:14];
-    seq_q_addr <= issue_fields[29:22];
-    seq_p_row <= issue_fields[32:30];
-    seq_k_strips <= issue_fields[40:33];
+    tile_fields_inverted <= ~{issue_fields[13:12], issue_fields[21:14], issue_fields[29:22], issue_fields[32:30], issue_fields[40:33]};
     lane_cmd_split <= issue_fields[41];
     lane_cmd_requant <= issue_fields[42];
     lane_cmd_channel <= issue_fields[48:43];
@@ -226,11 +227,25 @@ module tsa_sequencer (
   assign retire_valid = (tracker_write != tracker_read) & ((~head_lanes | lane_pending) == 4'b1111);
   assign retire_tag = tracker_tag[tracker_read[2:0]];
 
-  always_ff @(posedge clk) begin
-    if (tracker_push) begin
-      tracker_tag[tracker_write[2:0]] <= issued_tag;
-      tracker_lanes[tracker_write[2:0]] <= issued_lanes;
+  for (genvar index = 0; index < TRACKER_DEPTH; index++) begin : g_tracker
+    logic       tracker_clock;
+    logic [7:0] tag;
+    logic [3:0] lanes;
+
+    tsa_clock_gate u_tracker_gate (
+      .clk         (clk),
+      .enable      (tracker_push && tracker_write[2:0] == 3'(index)),
+      .test_enable (scan_en),
+      .clk_gated   (tracker_clock)
+    );
+
+    always_ff @(posedge tracker_clock) begin
+      tag <= issued_tag;
+      lanes <= issued_lanes;
     end
+
+    assign tracker_tag[index] = tag;
+    assign tracker_lanes[index] = lanes;
   end
 
   always_ff @(posedge clk) begin
