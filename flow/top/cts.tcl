@@ -178,6 +178,52 @@ dict for {root buffers} $leaves {
   }
 }
 puts "long leaves: $rehung sinks moved to a nearer leaf, $moved leaf buffers moved to their sinks"
+
+# SINGLE SINKS
+# The builder gives a cluster of one sink no leaf buffer, so that register
+# hangs on a branch net and arrives a leaf stage early: a fill-router
+# register of release 1.0 came 37 ps ahead of the port mean. A register on a
+# net that also drives clock buffers moves to the nearest leaf of its tree.
+set single 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set loads {}
+  set branch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+      if {[string match clkbuf* [[$iterm getInst] getName]]} {
+        set branch 1
+      }
+    }
+  }
+  if {!$branch} {
+    continue
+  }
+  set root [tree_root $net]
+  if {![dict exists $leaves $root]} {
+    continue
+  }
+  foreach load $loads {
+    if {![is_flop $load]} {
+      continue
+    }
+    set iterm [$load findITerm CLK]
+    set best ""
+    foreach leaf [dict get $leaves $root] {
+      if {$best eq "" || [distance $iterm $leaf] < [distance $iterm $best]} {
+        set best $leaf
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    incr single
+  }
+}
+puts "single sinks: $single registers moved from a branch net to a leaf"
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
