@@ -39,6 +39,24 @@ CHECK_JOBS=${CHECK_JOBS:-3}
 mkdir -p "$OUT"
 : > "$OUT/summary.txt"
 
+# RELEASE BARS
+# With nothing open in signoff/pending, the four sign-off steps run with
+# --release, which applies the release bars and allows no open item. While a
+# row stands they run without it, and a step that ends SIGNOFF OPEN is listed
+# as OPEN, not signed off.
+if [ ! -f signoff/pending ]; then
+  echo "whole_signoff.sh: signoff/pending is missing" >&2
+  exit 1
+fi
+open_rows=$(grep -cv '^[[:space:]]*\(#\|$\)' signoff/pending || true)
+if [ "$open_rows" -eq 0 ]; then
+  RELEASE=--release
+  echo "release bars: on (signoff/pending is empty)" >> "$OUT/summary.txt"
+else
+  RELEASE=
+  echo "release bars: off ($open_rows rows in signoff/pending)" >> "$OUT/summary.txt"
+fi
+
 # step NAME COMMAND...: runs one step into OUT/NAME.log and appends its verdict
 step() {
   local name=$1 verdict=PASS start
@@ -48,7 +66,11 @@ step() {
   "$@" > "$OUT/$name.log" 2>&1 || verdict=FAIL
   case $name in
     *signoff)
-      grep '^SIGNOFF ' "$OUT/$name.log" | tail -n 1 | grep -q '^SIGNOFF PASS' || verdict=FAIL ;;
+      case $(grep '^SIGNOFF ' "$OUT/$name.log" | tail -n 1) in
+        "SIGNOFF PASS"*) ;;
+        "SIGNOFF OPEN"*) [ $verdict = PASS ] && verdict=OPEN ;;
+        *) verdict=FAIL ;;
+      esac ;;
   esac
   # One short line a write: appends from the lanes do not interleave.
   echo "$verdict $name ($(( $(date +%s) - start )) s)" >> "$OUT/summary.txt"
@@ -60,17 +82,17 @@ step "tile build" $MAKE tile
 
 # 2. The top's build, and the tile's sign-off and A1 beside it
 tile_lane() {
-  step "tile signoff" signoff run signoff/tsa_tile.toml -j "$STAGE2_JOBS"
+  step "tile signoff" signoff run signoff/tsa_tile.toml -j "$STAGE2_JOBS" $RELEASE
   step "tile floorplan and scan" $MAKE "$OUT/floorplan_tsa_tile.txt"
   step "A1 tile build" $MAKE tile-a1
-  step "A1 tile signoff" $MAKE tile-a1-signoff A1_SIGNOFF_JOBS="$STAGE2_JOBS"
+  step "A1 tile signoff" $MAKE tile-a1-signoff A1_SIGNOFF_JOBS="$STAGE2_JOBS" A1_SIGNOFF_ARGS="$RELEASE"
 }
 tile_lane &
 tile_lane_pid=$!
 step "top build" $MAKE top-gds
 
 # 3. Both top sign-offs and the checks, side by side
-step "top signoff" signoff run signoff/tsa_top.toml -j "$STAGE3_JOBS" &
+step "top signoff" signoff run signoff/tsa_top.toml -j "$STAGE3_JOBS" $RELEASE &
 check_lane() {
   step "top floorplan and scan" $MAKE "$OUT/floorplan_tsa_top.txt"
   step "clock trees" $MAKE $(for level in "$TILE" "$TOP"; do for corner in SS FF; do
@@ -86,7 +108,7 @@ check_lane &
 a1_top_lane() {
   wait "$tile_lane_pid"
   step "A1 top build" $MAKE top-a1
-  step "A1 top signoff" $MAKE top-a1-signoff A1_SIGNOFF_JOBS="$STAGE3_JOBS"
+  step "A1 top signoff" $MAKE top-a1-signoff A1_SIGNOFF_JOBS="$STAGE3_JOBS" A1_TOP_SIGNOFF_ARGS="$RELEASE"
   step "A1 flat timing, scan shift and four-state" $MAKE top-a1-checks
 }
 # The A1 top's lane waits for the tile's lane, so it runs in this shell.

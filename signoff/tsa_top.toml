@@ -41,6 +41,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+# GOALS
+# The top's own logic at most at its planned ceiling after synthesis, and an
+# outline no larger than that of release 1.0.
+[[goal]]
+figure = "synth_cells"
+max = 28000
+
+[[goal]]
+figure = "die_area_um2"
+max = 96300
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
