@@ -92,7 +92,8 @@ module tsa_command (
   // INGRESS
   logic        room_for_beat;
   logic        room_for_two;
-  logic [3:0]  beat_write;
+  logic        beat_take;
+  logic [3:0]  beat_targets;
   logic [7:0]  beat_address;
   logic [1:0]  beat_buffer;
   logic        beat_last;
@@ -114,7 +115,8 @@ module tsa_command (
     .s_axis_tlast     (s_axis_tlast),
     .room_for_beat    (room_for_beat),
     .room_for_two     (room_for_two),
-    .beat_write       (beat_write),
+    .beat_take        (beat_take),
+    .beat_targets     (beat_targets),
     .beat_address     (beat_address),
     .beat_buffer      (beat_buffer),
     .beat_last        (beat_last),
@@ -131,7 +133,8 @@ module tsa_command (
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .s_axis_tdata   (s_axis_tdata),
-    .beat_write     (beat_write),
+    .beat_take      (beat_take),
+    .beat_targets   (beat_targets),
     .beat_address   (beat_address),
     .beat_buffer    (beat_buffer),
     .beat_last      (beat_last),
@@ -182,7 +185,6 @@ module tsa_command (
   tsa_response_queue u_response_queue (
     .clk             (clk),
     .rst_n           (rst_n),
-    .scan_en         (scan_en),
     .matmul_valid    (matmul_done),
     .matmul_word     ({2'b00, 2'd1, matmul_done_tag}),
     .fill_valid      (fill_done),

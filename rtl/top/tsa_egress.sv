@@ -23,17 +23,15 @@ module tsa_egress (
 );
 
   // OUTPUT QUEUE CREDIT
-  // The queue is the output register and one spare entry. A grant is given
-  // when its beat will find a free entry even if nothing leaves in the next
-  // cycle, counting the beat that tready takes in this one.
-  logic main_valid;
-  logic spare_valid;
-  logic arrive_valid;
-  logic leaving;
-  logic credit;
+  // The queue is the output register and two spare entries. A grant is given
+  // only when its beat will find a free entry without any transfer, so tready
+  // reaches only the output load and the queue counters.
+  logic       main_valid;
+  logic [1:0] spare_count;
+  logic       arrive_valid;
+  logic       credit;
 
-  assign leaving = main_valid && m_axis_tready;
-  assign credit = ({1'b0, spare_valid} + {1'b0, main_valid} + {1'b0, arrive_valid} - {1'b0, leaving}) <= 2'd1;
+  assign credit = ({1'b0, spare_count} + {2'd0, main_valid} + {2'd0, arrive_valid}) <= 3'd2;
 
   // ROUND ROBIN
   // After a beat from buffer b the search starts at b + 1.
@@ -85,33 +83,47 @@ module tsa_egress (
 
   assign arrive_beat = {arrive_last, arrive_buffer, read_word[arrive_buffer], held_word[arrive_buffer]};
 
-  // SPARE ENTRY
+  // SPARE ENTRIES
   logic         main_load;
   logic         take_spare;
   logic         arrive_to_spare;
-  logic         spare_clock;
-  logic [258:0] spare;
+  logic         spare_write;
+  logic         spare_read;
+  logic [258:0] spare [2];
 
   assign main_load = !main_valid || m_axis_tready;
-  assign take_spare = main_load && spare_valid;
-  assign arrive_to_spare = arrive_valid && !(main_load && !spare_valid);
+  assign take_spare = main_load && spare_count != 2'd0;
+  assign arrive_to_spare = arrive_valid && !(main_load && spare_count == 2'd0);
 
-  tsa_clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (arrive_to_spare),
-    .test_enable (scan_en),
-    .clk_gated   (spare_clock)
-  );
+  for (genvar entry = 0; entry < 2; entry++) begin : g_spare
+    logic         spare_clock;
+    logic [258:0] stored;
 
-  always_ff @(posedge spare_clock) begin
-    spare <= arrive_beat;
+    // The arriving beat is written whether or not it stays, since the entry
+    // at the write pointer is free.
+    tsa_clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (arrive_valid && spare_write == 1'(entry)),
+      .test_enable (scan_en),
+      .clk_gated   (spare_clock)
+    );
+
+    always_ff @(posedge spare_clock) begin
+      stored <= arrive_beat;
+    end
+
+    assign spare[entry] = stored;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      spare_valid <= 1'b0;
+      spare_write <= 1'b0;
+      spare_read <= 1'b0;
+      spare_count <= 2'd0;
     end else begin
-      spare_valid <= arrive_to_spare || (spare_valid && !take_spare);
+      spare_write <= spare_write ^ arrive_to_spare;
+      spare_read <= spare_read ^ take_spare;
+      spare_count <= spare_count + 2'(arrive_to_spare) - 2'(take_spare);
     end
   end
 
@@ -120,8 +132,8 @@ module tsa_egress (
   logic         main_fill;
   logic         main_clock;
 
-  assign main_next = spare_valid ? spare : arrive_beat;
-  assign main_fill = main_load && (spare_valid || arrive_valid);
+  assign main_next = (spare_count != 2'd0) ? spare[spare_read] : arrive_beat;
+  assign main_fill = main_load && (spare_count != 2'd0 || arrive_valid);
 
   tsa_clock_gate u_main_gate (
     .clk         (clk),
@@ -146,7 +158,7 @@ module tsa_egress (
       m_axis_tid <= 2'd0;
     end else begin
       if (main_load) begin
-        main_valid <= spare_valid || arrive_valid;
+        main_valid <= spare_count != 2'd0 || arrive_valid;
       end
       if (main_fill) begin
         m_axis_tlast <= main_next[258];
@@ -168,6 +180,6 @@ module tsa_egress (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !arrive_to_spare || !spare_valid || take_spare);
+  assert property (@(posedge clk) disable iff (!rst_n) !arrive_to_spare || spare_count != 2'd2);
 
 endmodule

@@ -6,7 +6,8 @@ module tsa_fill_router (
 
   // beats from the ingress
   input  logic [255:0] s_axis_tdata,
-  input  logic [3:0]   beat_write,
+  input  logic         beat_take,
+  input  logic [3:0]   beat_targets,
   input  logic [7:0]   beat_address,
   input  logic [1:0]   beat_buffer,
   input  logic         beat_last,
@@ -33,14 +34,20 @@ module tsa_fill_router (
   logic [3:0]   owe_second [2];
   logic         older;                   // entry written first, when both hold a beat
 
+  logic [3:0]   beat_write;
   logic [1:0]   entry_used;
   logic         store_write;
   logic         write_entry;
 
+  assign beat_write = {4{beat_take}} & beat_targets;
   assign entry_used[0] = |{owe_first[0], owe_second[0]};
   assign entry_used[1] = |{owe_first[1], owe_second[1]};
-  assign store_write = |beat_write;
+  assign store_write = beat_take & |beat_targets;
   assign write_entry = entry_used[0];
+
+  // A free entry is clocked whenever a beat with targets may arrive, whether
+  // or not it does, so that s_axis_tvalid reaches no clock gate. Data loaded
+  // into a free entry without a beat is never read.
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
     logic         entry_clock;
@@ -51,7 +58,7 @@ module tsa_fill_router (
 
     tsa_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (store_write & (write_entry == entry[0])),
+      .enable      (|beat_targets & !entry_used[entry] & (write_entry == entry[0])),
       .test_enable (scan_en),
       .clk_gated   (entry_clock)
     );
@@ -152,9 +159,11 @@ module tsa_fill_router (
     assign send = store_send[tile] | bus_send[tile];
     assign head_data = entry_data[head_entry[tile]];
 
+    // The port register is clocked whenever the tile may take a strip, so
+    // that s_axis_tvalid reaches no clock gate. Only valid_q follows the send.
     tsa_clock_gate u_port_gate (
       .clk         (clk),
-      .enable      (send),
+      .enable      (fill_ready[tile] & (owing[tile] | beat_targets[tile])),
       .test_enable (scan_en),
       .clk_gated   (port_clock)
     );

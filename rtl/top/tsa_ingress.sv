@@ -17,7 +17,8 @@ module tsa_ingress (
   // beat store of the fill router
   input  logic        room_for_beat,
   input  logic        room_for_two,
-  output logic [3:0]  beat_write,
+  output logic        beat_take,       // s_axis_tvalid, late, and tready
+  output logic [3:0]  beat_targets,    // tiles of the next beat, early
   output logic [7:0]  beat_address,
   output logic [1:0]  beat_buffer,
   output logic        beat_last,       // last beat of the FILL for its tile
@@ -142,7 +143,8 @@ module tsa_ingress (
   assign s_axis_tready = ready_q & rst_n;
   assign beat_accept = s_axis_tvalid & s_axis_tready;
 
-  assign beat_write = {4{beat_accept}} & targets;
+  assign beat_take = beat_accept;
+  assign beat_targets = {4{ready_q}} & targets;
   assign beat_address = base + address_offset;
   assign beat_buffer = queue_buffer[slot];
   assign beat_last = scatter ? ({5'd0, mask_tiles} > beats_left) : beat_is_final;

@@ -2,7 +2,6 @@
 module tsa_response_queue (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   // completions, up to three in one cycle
   input  logic        matmul_valid,
@@ -35,29 +34,16 @@ module tsa_response_queue (
   assign push_count = {1'b0, matmul_valid} + {1'b0, fill_valid} + {1'b0, malformed_valid};
 
   // ENTRY WRITE
-  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    logic        take_matmul;
-    logic        take_fill;
-    logic        take_malformed;
-    logic        entry_clock;
-    logic [11:0] stored;
-
-    assign take_matmul = matmul_valid && write_pointer == 4'(index);
-    assign take_fill = fill_valid && fill_index == 4'(index);
-    assign take_malformed = malformed_valid && malformed_index == 4'(index);
-
-    tsa_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (take_matmul || take_fill || take_malformed),
-      .test_enable (scan_en),
-      .clk_gated   (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      stored <= take_matmul ? matmul_word : take_fill ? fill_word : malformed_word;
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < DEPTH; index++) begin
+      if (matmul_valid && (write_pointer == 4'(index))) begin
+        entry[index] <= matmul_word;
+      end else if (fill_valid && (fill_index == 4'(index))) begin
+        entry[index] <= fill_word;
+      end else if (malformed_valid && (malformed_index == 4'(index))) begin
+        entry[index] <= malformed_word;
+      end
     end
-
-    assign entry[index] = stored;
   end
 
   // PORT REGISTER
