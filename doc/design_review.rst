@@ -33,7 +33,9 @@ way (S1 and S2).
      - A command's first read issues only when the shadow registers are
        empty, and a result is copied as soon as they are. Holds stop read
        issue at strip boundaries.
-     - ``short``, ``backpressure``
+     - ``burst`` (runs of twelve one-strip commands under three egress
+       patterns), ``queues`` (egress held until the result buffers fill),
+       ``backpressure``
    * - R3
      - Registered ready signals overran full queues: two more beats were
        launched after the receiver ran out of room.
@@ -109,7 +111,12 @@ way (S1 and S2).
        and saturates to -128 instead of 127.
      - medium
      - Rounding without overflow, as a 33-bit add would give.
-     - ``splitk`` (INT32 extremes at every shift)
+     - ``requant`` (rounding ties and saturation edges at every shift, where a
+       floor of 127 rounds out of range at 11 shifts). A split-K sum reaches
+       at most 2^24 from the ports, so no bench run reaches the INT32
+       extreme. The model's own test checks it, and the requantizer's
+       assertion of exact rounding was proven by SAT over every value and
+       shift (run ``top-cells``).
    * - S1
      - Command A makes its last read in cycle 0; one-strip B and C wait.
        B reads in cycle 2 and C in cycle 4, both allowed since the shadow
@@ -118,7 +125,8 @@ way (S1 and S2).
      - high
      - A first read also waits while any command older than its immediate
        predecessor is uncopied.
-     - ``short`` (runs of one-strip commands)
+     - ``burst`` (runs of one-strip commands), ``queues`` (one- and
+       two-strip commands with the egress held)
    * - S2
      - With ``ROWS`` of 2 or 3, ``seq_p_half`` cannot reach some output
        rows, and a requantized output is less than one egress beat.
@@ -127,7 +135,7 @@ way (S1 and S2).
        names its first P row (0 to 7) and the tile port is
        ``seq_p_row[2:0]``; rows past the operand tile are zero. A
        requantized output is padded to one egress beat.
-     - ``products`` (every first P row), ``splitk`` (padded beats)
+     - ``products`` (every first P row), ``requant`` (padded beats)
 
 Revision A1
 -----------
@@ -267,3 +275,100 @@ These cases were worked with the same grant and showed no fault:
   flop that drives ``fill_slot`` today, and in the A0 sign-off timing at SS
   every path from that flop has at least +308 ps of slack (+341 ps to a macro
   pin).
+
+Release 1.1
+-----------
+
+The reorganised fill router and result path of release 1.1 were reviewed the
+same way: one reviewer with no part in them worked cases through the
+requirements, the specification's Top, Fill router and Result path sections
+and the interface note, and did not read the RTL. The cases and their
+outcome follow. Where no bench run produces a case, the row says so; the
+bench is frozen for this release, so a run for it belongs to a later one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - A broadcast beat while one tile's ``fill_ready`` is low and the others'
+       high. The slow tile keeps the entries that it owes and the others go
+       on, oldest entry first. The plan's sentence on the bus bypass did not
+       require the tile's ``fill_ready`` to be high.
+     - low
+     - The specification now says that only a tile whose ``fill_ready`` is
+       high takes a strip from the bus.
+     - ``core_reset`` phases 2 and 3 (a scatter that ends on tile 3, then a
+       broadcast to all tiles at once)
+   * - N2
+     - A broadcast followed at once by a unicast to one tile. The unicast
+       beat waits behind the strips that its tile owes, in order. A beat is
+       written only into an entry that is free at the start of its cycle, so
+       a write never meets a clear of the same entry.
+     - no fault
+     - The specification states the write rule.
+     - no A0 run offers the two beats back to back; ``stall_a1`` has
+       broadcasts and unicasts in A1 with commands between them
+   * - N3
+     - A scatter at full ingress rate over four tiles. The two entries
+       alternate, each tile holds at most two strips and its ``fill_ready``
+       stays high.
+     - no fault
+     -
+     - ``fills`` (256 beats to four tiles, ``FIGURE
+       scatter_beats_per_cycle`` 1.000, held to the recorded figure by
+       ``record``); its later commands read back 32 of the 128 words a tile
+   * - N4
+     - A core reset in mid-broadcast and the first beat after it. The reset
+       clears the owed bits and the port valid flags; the first beat after
+       release takes its first strip from the bus.
+     - no fault
+     -
+     - ``core_reset`` (reset inside the 96-beat broadcast, and a broadcast
+       offered in the first cycle after release)
+   * - N5
+     - Egress stalled with four lanes finishing in one cycle. Each lane
+       queue takes the four beats that its registered ``drain_ready`` loop
+       allows. The interface note still counted an input flop in the lane
+       queue.
+     - low
+     - The interface note now gives the four-slot rule.
+     - ``queues`` (egress held while 90 commands run on all tiles),
+       ``burst``
+   * - N6
+     - A split-K reduction while one lane's buffer is near full. The other
+       lanes hold through their own queues and no beat is lost. The interface
+       note said that a near-full buffer holds every tile; it holds its own.
+     - low
+     - The interface note now says that a near-full buffer holds its own
+       tile.
+     - no run fills a result buffer to its watermark, since a stalled egress
+       holds every tile first
+   * - N7
+     - An A1 tile taking even-cycle fills during a stall, broadcast at one
+       strip per cycle per tile. The entries are refilled before the tiles
+       reach them, and the ingress takes a beat every second cycle.
+     - no fault
+     -
+     - ``stall_a1`` (held fill 1.000 strip per cycle)
+   * - N8
+     - The ingress counts the entries that free in the cycle, so its ready
+       was read as combinational from the tiles' ``fill_ready`` pins.
+     - no fault
+     - The ready is a register, so the pins reach its input only. The
+       specification now says so, and why the count is needed: without it
+       two entries carry a scatter at two beats in three cycles.
+     - timing of the routed top (run ``top-1.1``)
+   * - N9
+     - ``m_axis_tready`` in the egress grant leaves about 470 ps to the
+       result buffers' read.
+     - medium
+     - The first build missed timing on it by 206 ps at the clock tree stage,
+       and the egress keeps its two spare entries and the grant without
+       ``m_axis_tready``.
+     - timing of the routed top (run ``top-1.1``)

@@ -376,8 +376,8 @@ Hold
 ----
 
 While the egress has a beat that it cannot send (``m_axis_tvalid`` high and
-``m_axis_tready`` low), and while a result buffer is near full, the top tells
-every tile to hold. A held tile issues no new strip read; strips already read
+``m_axis_tready`` low), the top tells every tile to hold, and a result buffer
+that is near full holds its own tile. A held tile issues no new strip read; strips already read
 finish into the accumulators, and results already made drain as far as the
 result path takes them. Hold onset and release each take at most 8 cycles from
 the egress cycle that starts or ends the stall to the first cycle in which the
@@ -568,8 +568,9 @@ high is a transfer, and the receiver must take it.
   free, counting its input flop as a slot.
 - Tile to top (``drain_*``): the tile registers ``drain_ready`` before using
   it, so a beat may arrive in cycle n + 2 when ready was high in cycle n. The
-  top keeps ``drain_ready`` high only while at least four slots of the lane
-  queue are free, counting its input flop.
+  top keeps ``drain_ready`` high only while all four slots of the lane queue
+  are free at the end of the cycle, that is while the queue is empty or its
+  one beat leaves in this cycle.
 
 The tile holds two commands waiting besides the one that it executes, and
 four fill strips.

@@ -246,11 +246,19 @@ Fill router
 The router writes every beat once into a store of two entries, whatever its
 targets, with a bit for each strip that each target tile still owes. A tile
 has one port register, which launches its oldest owed strip whenever the
-tile's ``fill_ready`` is high. A tile that owes nothing takes the first strip
-of an arriving beat straight from the ingress bus. An entry is free when no
-tile owes a strip of it. The ingress takes a beat only when an entry will be
-free in the next cycle, and it counts the entries whose last owed strip
-leaves in this cycle.
+tile's ``fill_ready`` is high. A tile whose ``fill_ready`` is high and that
+owes nothing takes the first strip of an arriving beat straight from the
+ingress bus. An entry is free when no tile owes a strip of it, and a beat is
+written only into an entry that is free at the start of its cycle. The
+ingress's ready is a register, so it promises a free entry a cycle ahead, and
+it counts the entries whose last owed strip leaves in this cycle. Without
+that count an entry would be seen free a cycle later, and two entries would
+carry a scatter at two beats in three cycles.
+
+A free entry and a port register are clocked whenever a beat may arrive,
+whether or not one does, so that ``s_axis_tvalid``, which comes late in the
+cycle, reaches no clock gate. Only the owed bits and the port's valid flag
+follow the beat.
 
 The two entries are derived from the two rates that the store must carry.
 
@@ -292,18 +300,20 @@ the shift of its next row.
 
 Lane 0 adds the four queue heads of a split-K beat in one cycle into its sum
 register, and lane 2 passes a phase register, so that tiles that run in step
-write their buffers in alternate cycles. The requantizers take each lane's
-beat from that register or from the queue head and write it into the packing
-slots of the lane's buffer in the same cycle. No other register stands
-between a queue and its buffer. The packing slots hold a word until it is
-written, and each buffer holds the first word of its next egress beat, so
-that the egress can send a beat from any buffer in the cycle after its grant.
+write their buffers in alternate cycles. Each lane then registers its beat
+with its shift, which may come from the table in the same cycle, and the
+requantizers write it into the packing slots of the lane's buffer in the next
+cycle. The packing slots hold a word until it is written, and each buffer
+holds the first word of its next egress beat, so that the egress can send a
+beat from any buffer in the cycle after its grant.
 
-The egress queue is the output register and one spare entry. A grant needs
-room for its beat even if nothing leaves in the next cycle, and it counts the
-beat that ``m_axis_tready`` takes in this one. One beat per cycle needs the
-output register and the spare, since a granted beat arrives a cycle after its
-grant. The requantizer shifts each value by its channel's shift
+The egress queue is the output register and two spare entries. A grant needs
+room for its beat even if nothing leaves in this cycle or the next, so that
+``m_axis_tready`` reaches only the output register and the queue counters. A
+granted beat arrives a cycle after its grant, so one beat per cycle needs both
+spares. Counting the beat that ``m_axis_tready`` takes would save a spare, but
+it puts the port's late input in front of the result buffers' read and
+pointers, which missed timing by 206 ps at the clock tree stage. The requantizer shifts each value by its channel's shift
 and rounds without overflow, as a 33-bit add would. It takes the floor, the
 bit below the shift and a sticky bit instead of a wide add, because a 32-bit
 rounding add overflows for 0x7FFFFFFF shifted by 1 and turns 127 into -128. Each result buffer
@@ -319,15 +329,17 @@ at the RTL freeze of release 1.0 gave 34,607, against a ceiling of 28,000.
 Two structures held most of the difference. The fill router kept a broadcast
 beat once in the queue of every tile that it went to, two beats per tile
 (2,164 flops), and the result path staged each lane's beats in an input
-register, a three-entry queue and a requantizer input register ahead of the
-requantizers' own result register. Release 1.1 keeps one store for all tiles
-and stages a beat only in the lane queue, as described above.
+register, a three-entry queue, a requantizer input register and the
+requantizers' own result register. Release 1.1 keeps one store for all tiles,
+and a lane's four queue slots and its requantizer input register, as
+described above.
 
 Release 1.1 also saves cells that the organisation does not set.
 
 - Entries written at a pointer have a clock gate each instead of a hold mux
-  (the ingress FILL queue, the response queue, the lane command queues and the
-  MATMUL tracker).
+  (the ingress FILL queue, the lane command queues and the MATMUL tracker).
+  The response queue keeps its muxes, since the enables of its gates come
+  late from the completion logic.
 - The kit's flops have only an inverted output. Registers that drive the tile
   pins, the buffer macros' data pins or the egress port hold their data
   inverted, so that no inverter follows them.
@@ -349,17 +361,17 @@ module apart (runs record ``top-cells``), and the flow's flat synthesis:
    * - fill router
      - 7,036
      - 2,716
-     - 5,608
+     - 5,748
      - 1,112
    * - ingress
      - 1,367
      - 197
-     - 932
+     - 921
      - 195
    * - command and sequencer
      - 4,155
      - 767
-     - 3,736
+     - 3,927
      - 764
    * - lane control and queues
      - 5,732
@@ -369,8 +381,8 @@ module apart (runs record ``top-cells``), and the flow's flat synthesis:
    * - reduction and requantizer
      - 8,395
      - 1,126
-     - 6,390
-     - 482
+     - 6,989
+     - 782
    * - result path and FIFOs
      - 5,056
      - 1,344
@@ -379,8 +391,8 @@ module apart (runs record ``top-cells``), and the flow's flat synthesis:
    * - egress
      - 3,986
      - 789
-     - 3,131
-     - 527
+     - 3,996
+     - 789
    * - APB
      - 217
      - 66
@@ -394,13 +406,21 @@ module apart (runs record ``top-cells``), and the flow's flat synthesis:
    * - total, modules apart
      - 35,962
      - 8,473
-     - 29,372
-     - 5,966
+     - 31,156
+     - 6,528
    * - flat synthesis (``synth_cells``)
      - 34,607
      - 8,457
-     - 27,794
-     - 5,950
+     - 29,530
+     - 6,512
+
+The top's own logic is therefore 29,530 cells, 1,530 over the ceiling. A
+form of 27,794 cells, without the requantizer input register and with one
+egress spare, missed timing at the clock tree stage by up to 223 ps (runs
+record ``top-cells``). What remains is mostly data path whose width the
+ports set: the fill ports' 512 bits with their five-way select, the eight
+requantizers, the packing slots and first words of the four result buffers,
+and the egress queue.
 
 APB and the clock crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,8 +3,9 @@ Run top-cells: the top's cells by unit, before and after release 1.1
 
 Release 1.0 synthesized the top's own logic to 34,607 cells against a
 ceiling of 28,000 (``cells`` in the top's limits). The flow's netlist is
-flat, so this run measured where the cells are, from a synthesis of the
-frozen RTL (commit 43279a4) that keeps every module apart.
+flat, so this run first measured where the cells are, from a synthesis of the
+frozen RTL (commit 43279a4) that keeps every module apart, and then measured
+each change of release 1.1 with the flow's own flat synthesis.
 
 How it was measured
 -------------------
@@ -15,7 +16,7 @@ synthesis, but keeps every instance as a module of its own (read_slang
 ``--keep-hierarchy``). ``flow/common/module_cells.py`` adds up the kit cells
 of every instance into the units of the specification. Nothing is optimized
 across a module boundary, so the total lies above the flat count (35,962
-against 34,607). The flat figures are
+against 34,607 at 1.0, 29,372 against 27,794 at 1.1). The flat figures are
 ``build/tsa_top/reports/1_synth_cells.txt`` of ``make top-synth``.
 
 Release 1.0
@@ -110,5 +111,153 @@ source). It hung on the tree's level-1 net, with 12 cells from the port where
 its 266 neighbours have 13, and a leaf of its own tree stood 4.1 um away. The
 only other register on a branch net was ``tile_reset_n[3]``, not a port
 register. Without the outlier the worst port register was 23.4 ps from the
-mean.
+mean. The top's clock tree stage now moves every register that hangs on a
+net that also drives clock buffers to the nearest leaf of its tree
+(``flow/top/cts.tcl``, SINGLE SINKS).
 
+Release 1.1, change by change
+-----------------------------
+
+Each change was measured with the flow's flat synthesis of the whole top,
+and the bench's fifteen items passed on the RTL after each one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - flat cells
+     - flops
+   * - release 1.0
+     - 34,607
+     - 8,457
+   * - one two-entry fill store for all tiles, with the first strip from the
+       bus; requantizer input registers dropped
+     - 32,959
+     - 6,553
+   * - lane queues written from the drain pins; egress with one spare; clock
+       gates on the pointer-written queues
+     - 31,000
+     - 6,297
+   * - requantizer with one shift and a sticky bit; requantized beats written
+       straight into the packing slots
+     - 30,219
+     - 6,017
+   * - port, packing and egress registers held inverted; requantizer output
+       mode-dependent in its low byte only
+     - 28,919
+     - 6,017
+   * - split-K sum in one register; tracker gated; tile command fields held
+       inverted
+     - 27,794
+     - 5,950
+   * - for timing: requantizer input register restored, egress with two
+       spares, response queue with hold muxes, fill store and port
+       registers clocked without ``s_axis_tvalid``
+     - 29,530
+     - 6,512
+
+Holding the entries of the lane queues, the shift table and the response
+queue inverted as well was tried on the last step and gave 28,139. ABC put
+the inverters back in front of the read muxes, so that change was not kept.
+
+The requantizer's new form was proven equal to the old one by a SAT miter in
+yosys over every value, shift and mode (two cycles from reset), and its own
+assertion of exact rounding (the 33-bit sum shifted, saturated to INT8) was
+proven over every value and shift (``sat -prove-asserts``). Both proofs were
+seen to fail when the negative-tie term was removed from the rounding. These
+were run by hand with yosys in a scratch folder and are not a make target.
+
+The first form of the fill store assigned the entries of an unpacked array
+from clocked blocks inside a generate loop. Simulation was right, but the
+synthesized netlist had no flops for the store (578 in the router where
+1,112 were due). Written as registers of each generate block and assigned to
+the array, as the rest of the RTL does, they were kept; the counts above are
+of that form.
+
+Why the smallest form did not stand
+-----------------------------------
+
+The form of 27,794 cells was built as far as the clock tree stage, where
+the flow's timing report (SS, placement parasitics) gave -226.9 ps and a
+total of -68,766 ps, against +3.9 ps for release 1.0 at the same stage. An
+OpenSTA session on that database grouped the failing paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - endpoints
+     - worst (ps)
+   * - ``u_result_path.granted_index`` (shift table lookup)
+     - packing slots, through the lane's shift and the requantizer
+     - 256
+     - -223
+   * - the lanes' requantize flags
+     - packing slots, through the requantizer's mode select
+     - 128
+     - -67
+   * - ``m_axis_tready``
+     - result buffer pointers, counts, output kinds and macro enable
+     - 96
+     - -206
+   * - lane queue read pointers
+     - requantized values
+     - 20
+     - -162
+   * - ``s_axis_tvalid``
+     - fill store and port clock gates, owed bits
+     - 18
+     - -122
+   * - ``u_command.u_sequencer.tracker_read``
+     - response queue clock gates
+     - 16
+     - -64
+
+Two smaller groups, ``scan_en`` to the APB crossing registers (-52 ps, 11
+endpoints) and the core reset's fan-out (-41 ps, 18 endpoints), were left to
+the flow's repair, as in release 1.0. Each of the others was removed at its
+cause: the requantizers take a registered beat and
+shift again, the egress keeps ``m_axis_tready`` out of its grant with two
+spare entries, the response queue keeps its hold muxes, and the fill store
+and port registers are clocked whenever a beat may arrive, so that
+``s_axis_tvalid`` reaches only data and flag inputs. That build was stopped
+and the top rebuilt from synthesis (run ``top-1.1``).
+
+The same form also failed the A1 held-fill run. Its fill rate was 1.000, but
+in the first stall window inside the fill the egress had no beat for 4 of
+the 64 stalled cycles. The run's commands (K = 8 on four tiles) make about
+12 egress beats in 16 cycles, so the egress idles four cycles in sixteen,
+and whether a stall begins in such a gap depends on the phase of the
+results against the stall schedule. A probe of the bench showed the gap at
+cycles 597 to 600 in that form, at 601 to 604 with the 1.0 RTL, where the
+stall began at 598 with a beat waiting, and the form with the 1.0 command
+unit or with the 1.0 result path each passed. With the requantizer input
+register restored the run passes again. The case relies on that phase, which
+we list as a weakness of the bench.
+
+Release 1.1
+-----------
+
+::
+
+    hierarchical synthesis of tsa_top: 31156 kit cells, 6528 flops, 186 clock gates, 6132 buffers and inverters
+
+    unit                           cells   flops  gates  buf/inv
+    fill router                     5748    1112      6      946
+    ingress                          921     195      4      164
+    command and sequencer           3927     764     15      814
+    lane control and queues         4712    1468     48      760
+    reduction and requantizer       6989     782     70     1326
+    result path and FIFOs           4628    1344     36      964
+    egress                          3996     789      3     1089
+    APB                              217      66      4       63
+    top and reset                     18       8      0        6
+
+The flow's flat synthesis gives 29,530 cells (6,512 flops, 186 clock gates,
+5,157 buffers and inverters), 1,530 over the goal of 28,000. The goal stays
+open in ``signoff/pending``. What limits it is data path that the ports
+size: the fill ports' 512 bits with a five-way select each (about six cells
+a bit as ABC maps it), the eight requantizers, the packing slots and first
+words of the four result buffers, and the egress queue of three 259-bit
+entries.

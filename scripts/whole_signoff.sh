@@ -40,22 +40,33 @@ mkdir -p "$OUT"
 : > "$OUT/summary.txt"
 
 # RELEASE BARS
-# With nothing open in signoff/pending, the four sign-off steps run with
-# --release, which applies the release bars and allows no open item. While a
-# row stands they run without it, and a step that ends SIGNOFF OPEN is listed
-# as OPEN, not signed off.
+# A sign-off step runs with --release, which applies the release bars and
+# allows no open item, when no row of signoff/pending names its
+# configuration; otherwise it runs without, and a step that ends SIGNOFF OPEN
+# is listed as OPEN, not signed off. The summary says which.
 if [ ! -f signoff/pending ]; then
   echo "whole_signoff.sh: signoff/pending is missing" >&2
   exit 1
 fi
-open_rows=$(grep -cv '^[[:space:]]*\(#\|$\)' signoff/pending || true)
-if [ "$open_rows" -eq 0 ]; then
-  RELEASE=--release
-  echo "release bars: on (signoff/pending is empty)" >> "$OUT/summary.txt"
-else
-  RELEASE=
-  echo "release bars: off ($open_rows rows in signoff/pending)" >> "$OUT/summary.txt"
-fi
+# release_for NAME: prints --release unless a pending row's key names NAME
+release_for() {
+  local key pattern
+  while read -r key _; do
+    case $key in ''|'#'*) continue ;; esac
+    pattern=${key%%:*}
+    # shellcheck disable=SC2053
+    if [[ $1 == $pattern || $1 == $pattern-* ]]; then
+      echo "release bars: off for $1 (signoff/pending: $key)" >> "$OUT/summary.txt"
+      return
+    fi
+  done < signoff/pending
+  echo "release bars: on for $1" >> "$OUT/summary.txt"
+  echo --release
+}
+TILE_RELEASE=$(release_for tsa_tile)
+TILE_A1_RELEASE=$(release_for tsa_tile_a1)
+TOP_RELEASE=$(release_for tsa_top)
+TOP_A1_RELEASE=$(release_for tsa_top_a1)
 
 # step NAME COMMAND...: runs one step into OUT/NAME.log and appends its verdict
 step() {
@@ -82,17 +93,17 @@ step "tile build" $MAKE tile
 
 # 2. The top's build, and the tile's sign-off and A1 beside it
 tile_lane() {
-  step "tile signoff" signoff run signoff/tsa_tile.toml -j "$STAGE2_JOBS" $RELEASE
+  step "tile signoff" signoff run signoff/tsa_tile.toml -j "$STAGE2_JOBS" $TILE_RELEASE
   step "tile floorplan and scan" $MAKE "$OUT/floorplan_tsa_tile.txt"
   step "A1 tile build" $MAKE tile-a1
-  step "A1 tile signoff" $MAKE tile-a1-signoff A1_SIGNOFF_JOBS="$STAGE2_JOBS" A1_SIGNOFF_ARGS="$RELEASE"
+  step "A1 tile signoff" $MAKE tile-a1-signoff A1_SIGNOFF_JOBS="$STAGE2_JOBS" A1_SIGNOFF_ARGS="$TILE_A1_RELEASE"
 }
 tile_lane &
 tile_lane_pid=$!
 step "top build" $MAKE top-gds
 
 # 3. Both top sign-offs and the checks, side by side
-step "top signoff" signoff run signoff/tsa_top.toml -j "$STAGE3_JOBS" $RELEASE &
+step "top signoff" signoff run signoff/tsa_top.toml -j "$STAGE3_JOBS" $TOP_RELEASE &
 check_lane() {
   step "top floorplan and scan" $MAKE "$OUT/floorplan_tsa_top.txt"
   step "clock trees" $MAKE $(for level in "$TILE" "$TOP"; do for corner in SS FF; do
@@ -108,7 +119,7 @@ check_lane &
 a1_top_lane() {
   wait "$tile_lane_pid"
   step "A1 top build" $MAKE top-a1
-  step "A1 top signoff" $MAKE top-a1-signoff A1_SIGNOFF_JOBS="$STAGE3_JOBS" A1_TOP_SIGNOFF_ARGS="$RELEASE"
+  step "A1 top signoff" $MAKE top-a1-signoff A1_SIGNOFF_JOBS="$STAGE3_JOBS" A1_TOP_SIGNOFF_ARGS="$TOP_A1_RELEASE"
   step "A1 flat timing, scan shift and four-state" $MAKE top-a1-checks
 }
 # The A1 top's lane waits for the tile's lane, so it runs in this shell.
