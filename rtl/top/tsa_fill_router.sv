@@ -116,18 +116,24 @@ module tsa_fill_router (
     assign left_second[entry] = owe_second[entry] & ~clear_second[entry];
     assign free_next[entry] = !(|{left_first[entry], left_second[entry]});
 
+    logic [3:0] first;
+    logic [3:0] second;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        owe_first[entry] <= 4'd0;
-        owe_second[entry] <= 4'd0;
+        first <= 4'd0;
+        second <= 4'd0;
       end else if (store_write && write_entry == entry[0]) begin
-        owe_first[entry] <= beat_write & ~bus_send;
-        owe_second[entry] <= beat_write;
+        first <= beat_write & ~bus_send;
+        second <= beat_write;
       end else begin
-        owe_first[entry] <= left_first[entry];
-        owe_second[entry] <= left_second[entry];
+        first <= left_first[entry];
+        second <= left_second[entry];
       end
     end
+
+    assign owe_first[entry] = first;
+    assign owe_second[entry] = second;
   end
 
   always_ff @(posedge clk) begin

@@ -220,7 +220,7 @@ module tsa_ingress (
     logic       entry_clock;
     logic [7:0] tag;
     logic [3:0] entry_mask;
-    logic [3:0] participants;
+    logic [3:1] participants;      // tile 0 takes part whenever it is in the mask
     logic       entry_scatter;
     logic [1:0] buffer;
     logic [7:0] entry_base;
@@ -236,7 +236,7 @@ module tsa_ingress (
     always_ff @(posedge entry_clock) begin
       tag <= push_tag;
       entry_mask <= push_mask;
-      participants <= push_participants;
+      participants <= push_participants[3:1];
       entry_scatter <= push_scatter;
       buffer <= push_buffer;
       entry_base <= push_base;
@@ -245,7 +245,7 @@ module tsa_ingress (
 
     assign queue_tag[index] = tag;
     assign queue_mask[index] = entry_mask;
-    assign queue_participants[index] = participants;
+    assign queue_participants[index] = {participants, entry_mask[0]};
     assign queue_scatter[index] = entry_scatter;
     assign queue_buffer[index] = buffer;
     assign queue_base[index] = entry_base;
