@@ -361,17 +361,17 @@ module apart (runs record ``top-cells``), and the flow's flat synthesis:
    * - fill router
      - 7,036
      - 2,716
-     - 5,748
-     - 1,112
+     - 5,247
+     - 1,111
    * - ingress
      - 1,367
      - 197
-     - 921
+     - 904
      - 195
    * - command and sequencer
      - 4,155
      - 767
-     - 3,927
+     - 3,930
      - 764
    * - lane control and queues
      - 5,732
@@ -381,7 +381,7 @@ module apart (runs record ``top-cells``), and the flow's flat synthesis:
    * - reduction and requantizer
      - 8,395
      - 1,126
-     - 6,989
+     - 6,954
      - 782
    * - result path and FIFOs
      - 5,056
@@ -406,15 +406,15 @@ module apart (runs record ``top-cells``), and the flow's flat synthesis:
    * - total, modules apart
      - 35,962
      - 8,473
-     - 31,156
-     - 6,528
+     - 30,606
+     - 6,527
    * - flat synthesis (``synth_cells``)
      - 34,607
      - 8,457
-     - 29,530
-     - 6,512
+     - 29,923
+     - 6,511
 
-The top's own logic is therefore 29,530 cells, 1,530 over the ceiling. A
+The top's own logic is therefore 29,923 cells, 1,923 over the ceiling. A
 form of 27,794 cells, without the requantizer input register and with one
 egress spare, missed timing at the clock tree stage by up to 223 ps (runs
 record ``top-cells``). What remains is mostly data path whose width the

@@ -16,7 +16,7 @@ synthesis, but keeps every instance as a module of its own (read_slang
 ``--keep-hierarchy``). ``flow/common/module_cells.py`` adds up the kit cells
 of every instance into the units of the specification. Nothing is optimized
 across a module boundary, so the total lies above the flat count (35,962
-against 34,607 at 1.0, 29,372 against 27,794 at 1.1). The flat figures are
+against 34,607 at 1.0, 30,606 against 29,923 at 1.1). The flat figures are
 ``build/tsa_top/reports/1_synth_cells.txt`` of ``make top-synth``.
 
 Release 1.0
@@ -155,6 +155,11 @@ and the bench's fifteen items passed on the RTL after each one.
        registers clocked without ``s_axis_tvalid``
      - 29,530
      - 6,512
+   * - tile 0's participation bit of the FILL queue dropped (it equals the
+       mask bit) and the owed bits made registers of each entry, so that
+       signoff's rtl check pairs every register (commit 0f5a0e7)
+     - 29,923
+     - 6,511
 
 Holding the entries of the lane queues, the shift table and the response
 queue inverted as well was tried on the last step and gave 28,139. ABC put
@@ -241,7 +246,18 @@ Release 1.1
 
 ::
 
-    hierarchical synthesis of tsa_top: 31156 kit cells, 6528 flops, 186 clock gates, 6132 buffers and inverters
+    hierarchical synthesis of tsa_top: 30606 kit cells, 6527 flops, 186 clock gates, 5759 buffers and inverters
+
+    unit                           cells   flops  gates  buf/inv
+    fill router                     5247    1111      6      624
+    ingress                          904     195      4      140
+    command and sequencer           3930     764     15      810
+    lane control and queues         4712    1468     48      760
+    reduction and requantizer       6954     782     70     1303
+    result path and FIFOs           4628    1344     36      964
+    egress                          3996     789      3     1089
+    APB                              217      66      4       63
+    top and reset                     18       8      0        6
 
     unit                           cells   flops  gates  buf/inv
     fill router                     5748    1112      6      946
@@ -254,8 +270,11 @@ Release 1.1
     APB                              217      66      4       63
     top and reset                     18       8      0        6
 
-The flow's flat synthesis gives 29,530 cells (6,512 flops, 186 clock gates,
-5,157 buffers and inverters), 1,530 over the goal of 28,000. The goal stays
+The flow's flat synthesis gives 29,923 cells (6,511 flops, 186 clock gates,
+5,078 buffers and inverters), 1,923 over the goal of 28,000. The last change
+removed four flops and renamed eight, and ABC mapped the rest 393 cells
+larger; the mapping of this top moves by a few hundred cells with such
+changes, as the inverted entries tried earlier showed. The goal stays
 open in ``signoff/pending``. What limits it is data path that the ports
 size: the fill ports' 512 bits with a five-way select each (about six cells
 a bit as ABC maps it), the eight requantizers, the packing slots and first
