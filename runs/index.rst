@@ -194,3 +194,26 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      - no judged marker, LVS clean; SIGNOFF PASS at all four levels
      - 40,263 placed top cells; the top byte for byte that of ``top-repeat``
      - ``release-1.0b.rst``
+   * - top-cells
+     - top
+     - synthesis with modules apart, 1.0 and 1.1; each 1.1 change by flat
+       synthesis; the first 1.1 top to its clock tree stage
+     - -226.9 at the clock tree stage (first form)
+     - -68,766
+     -
+     -
+     -
+     - 34,607 to 29,923 own cells after synthesis
+     - ``top-cells.rst``
+   * - top-1.1
+     - top, A0 and A1
+     - the 1.1 top from synthesis to its ECO stage, whole sign-off runs of
+       all four levels with ``--record`` at the tops, own checks
+     - +19.2 (sign-off)
+     - 0
+     - +4.8 (FF); +4.8 (FF) flat
+     - 0
+     - no judged marker, LVS clean; ``tsa_top`` SIGNOFF OPEN on the cells
+       goal
+     - 35,939 placed top cells, 4,059 hold buffers
+     - ``top-1.1.rst``

@@ -20,67 +20,85 @@ is on the spine edge at the bottom.
 
 ## Status
 
-**Release 1.0 (tag `v1.0`, commit 43279a4): both levels of both revisions
-are signed off.** One run of `make signoff` from a clean checkout of
-43279a4 with an empty build folder (run `release-1.0b`, 2 h 16 min on this
-machine) gave SIGNOFF PASS at `tsa_tile`, `tsa_tile_a1`, `tsa_top` and
-`tsa_top_a1`, and every own check passed: flat timing, four-state and scan
-shift on both revisions, the floorplan and scan check at both levels, and
-`make views`. Its top came out byte for byte as the build it was recorded
-from (run `top-repeat`), now that the top is built without the mirroring
-step that made the first release run (`release-1.0`) fail `record`.
+| release | commit | run of `make signoff` | outcome |
+|---|---|---|---|
+| 1.0 | 43279a4 | `release-1.0b` | SIGNOFF PASS at `tsa_tile`, `tsa_tile_a1`, `tsa_top` and `tsa_top_a1`, without `--release` |
+| 1.1 | named by the record of run `release-1.1` | `release-1.1` | figures below from run `top-1.1`, the build of the same RTL and flow; the release run's verdicts go into its record |
+
+Release 1.1 recovers area and power in the top's own logic; the tile is that
+of 1.0, with its RTL, scripts and databases. The fill router keeps each
+beat once for all tiles, and the result path stages a beat only in its lane
+queue and one requantizer input register (specification, Fill router,
+Result path and Top size). The top's own logic went from 34,607 to 29,923
+cells after synthesis, and from 40,263 to 35,939 placed cells. The
+goal of at most 28,000 cells after synthesis is not met: it stays open in
+`signoff/pending`, so the top is not signed off at 1.1's goal, and its
+sign-off runs without `--release` (runs record `top-cells` gives the
+attempts and what limits the figure).
+
+Release 1.0 stays buildable: a clean checkout of 43279a4 with the lock beside
+it and `make signoff` rebuilds it (run `release-1.0b`).
 
 Sign-off is the installed `signoff` command; only its SIGNOFF PASS counts.
 The runs are recorded in `runs/`; the weaknesses that are known are listed
 below.
 
-![routed top](runs/pictures/tsa_top_repeat.png)
+![routed top](runs/pictures/tsa_top_1.1.png)
 
-The routed top (`6_final`, before its ECO stage added nine buffers) of run
-`top-repeat`. The lower tiles are flipped about the horizontal axis so that
-all four face the spine, the result buffers stand in two pairs at the east
-end, and the keep-out sits in the channel between `u_tile0` and `u_tile1`.
+The routed top of release 1.1 (run `top-1.1`). The lower tiles are flipped
+about the horizontal axis so that all four face the spine, the result
+buffers stand in two pairs at the east end, and the keep-out sits in the
+channel between `u_tile0` and `u_tile1`.
 
 ## Targets and results
 
-Figures are from the release run of `make signoff` (run `release-1.0b`,
-commit 43279a4), which built both levels of both revisions from an
-empty build folder, unless the row names another run. Slacks are at SS
-(0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty; hold is at FF
-with 8 ps of uncertainty (23 ps at the tiles' clock pins in the top's SDC).
+The 1.0 figures are from run `release-1.0b` (commit 43279a4), a `make
+signoff` that built both levels of both revisions from an empty build
+folder. The 1.1 figures are from run `top-1.1` (the top of commits 0f5a0e7
+and a786247 over the tile of 1.0, with fresh sign-off runs of both tile
+revisions), unless the row names another run. A0 and A1 share a figure unless the cell gives
+both. Slacks are at SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup
+uncertainty; hold is at FF with 8 ps of uncertainty (23 ps at the tiles'
+clock pins in the top's SDC).
 
-| target | specification | A0 | A1 | run, commit |
-|---|---|---|---|---|
-| tile setup, SS | slack >= 0 at 1.0 GHz | +34.2 ps | +34.2 ps | `release-1.0b` at 43279a4 |
-| tile hold, FF | slack >= 0 | +9.9 ps | +9.9 ps | `release-1.0b` at 43279a4 |
-| top setup, SS | slack >= 0 at 1.0 GHz | +31.7 ps | +31.7 ps | `release-1.0b` at 43279a4 |
-| top hold, FF | slack >= 0 | +8.0 ps | +8.0 ps | `release-1.0b` at 43279a4 |
-| flat timing, both levels' routed netlists and parasitics | slack >= 0 | setup +31.3 ps (SS); hold +8.0 ps (FF), func and shift | setup +31.3 ps (SS); hold +8.0 ps (FF), func and shift | `release-1.0b` at 43279a4 |
-| clock, tile | insertion about 250 ps | latency 230 ps, skew 34.2 ps, port skew 17.6 ps | the same tree | `release-1.0b` at 43279a4 |
-| clock, top | slew 60 ps (TT), port skew 50 ps on `clk` | latency 451 ps, skew 67.8 ps, port skew 36.6 ps, slew 36.5 ps | the same | `release-1.0b` at 43279a4 |
-| throughput | 96 MACs per cycle (three array rows) | 96 | 96 | bench `workload`, `release-1.0b` at 43279a4 |
-| fill rate in stalls | A0 one strip every other cycle; A1 one strip per cycle | 0.50 strip per cycle | 1.0 strip per cycle | benches `stall` and `stall_a1`, `release-1.0b` at 43279a4 |
-| scatter fill to four tiles | ingress at full rate | 1.00 beat per cycle | 1.00 beat per cycle | bench `fills`, `release-1.0b` at 43279a4 |
-| tile static IR drop | 1% (of the 3% total) | 0.51% | 0.51% | `release-1.0b` at 43279a4 |
-| top static IR drop | 2% | VDD 1.39% (9.72 mV), VSS 1.24% (8.64 mV) | the same | `release-1.0b` at 43279a4 |
-| power on the workload (TT) | | tile 65.5 mW; top with four tiles 302.1 mW | the same | `release-1.0b` at 43279a4 |
-| A1 tile ECO | at most 400 cells added or moved; pins, clock tree and grid kept | | 2 of 400 (one AND2 and a renamed register), 3 nets rerouted | `release-1.0b` at 43279a4; nets: `tile-a1-eco` at 0bfaf5d (rebuilt at 122d268) |
-| DRC, LVS | clean | no judged marker at either level (top: 198 of 990 windows), LVS clean | the same | `release-1.0b` at 43279a4 |
-| control outputs after reset (four-state) | none unknown | none, RTL and routed netlists | none, A1 RTL and routed netlists | `release-1.0b` at 43279a4 |
-| scan chains | 4 a tile; top chains through the tiles, and a `pclk` chain | every chain shifts with the kit's cell models, 20,585 scan flops | the same, 20,585 scan flops | `release-1.0b` at 43279a4 |
-| tile utilization, aspect | 52%, at most 1.3 | 51.9% at the floorplan (54.3% routed), 1.01 | the same outline | `tile-place` at 6f1acc2, `tile-route` at fc84bf5 (signoff at bc12c28) |
-| tile outline (die) | at most 15,371 um2 | 15,370.4 um2 (122.688 x 125.28 um) | the same | `release-1.0b` at 43279a4 |
-| routing layers | tile M1 to M6, pins on the spine edge; top signals to M7 | tile M1 to M6, 251 pins on the south edge; top M1 to M7 | the same | `release-1.0b` at 43279a4 (floorplan check) |
-| top channels, keep-out | at most 12 um, 20 x 20 um | 9.936 um, 20 x 20 um clear | the same | `release-1.0b` at 43279a4 (floorplan check) |
-| SLVT share | at most 25% | 0% at both levels | 0% | `release-1.0b` at 43279a4 |
-| cells | tile about 27,000; top's own about 14,000 | tile 25,935 and top 34,607 after synthesis (reasons in the specification, Top size); 40,263 placed at the top; 129,437 at both levels | tile 25,691 after A1 synthesis; 128,441 at both levels | `release-1.0b` at 43279a4 |
+| target | specification | 1.0 | 1.1 |
+|---|---|---|---|
+| tile setup, SS | slack >= 0 at 1.0 GHz | +34.2 ps | +34.2 ps (the same tile) |
+| tile hold, FF | slack >= 0 | +9.9 ps | +9.9 ps |
+| top setup, SS | slack >= 0 at 1.0 GHz | +31.7 ps | +19.2 ps |
+| top hold, FF | slack >= 0 | +8.0 ps | +4.8 ps |
+| flat timing, both levels' routed netlists and parasitics | slack >= 0 | setup +31.3 ps (SS); hold +8.0 ps (FF), func and shift | setup +19.2 ps (SS); hold +4.8 ps (FF), func and shift |
+| clock, tile | insertion about 250 ps | latency 230 ps, skew 34.2 ps, port skew 17.6 ps | the same tree |
+| clock, top | slew 60 ps (TT), port skew 50 ps on `clk` | latency 451 ps, skew 67.8 ps, port skew 36.6 ps, slew 36.5 ps | latency 454 ps, skew 67.3 ps, port skew 26.4 ps, slew 27.5 ps |
+| throughput | 96 MACs per cycle (three array rows) | 96 | 96 |
+| fill rate in stalls | A0 one strip every other cycle; A1 one strip per cycle | A0 0.50, A1 1.0 strip per cycle | A0 0.50, A1 1.0 strip per cycle |
+| scatter fill to four tiles | ingress at full rate | 1.00 beat per cycle | 1.00 beat per cycle |
+| tile static IR drop | 1% (of the 3% total) | 0.51% | 0.51% |
+| top static IR drop | 2% | VDD 1.39% (9.72 mV), VSS 1.24% (8.64 mV) | VDD 1.39% (9.71 mV), VSS 1.24% (8.65 mV) |
+| power on the workload (TT) | | tile 65.5 mW; top with four tiles 302.1 mW | tile 65.5 mW; top with four tiles 300.6 mW, of it the top's own 39.0 mW (40.2 mW at 1.0) |
+| A1 tile ECO | at most 400 cells added or moved; pins, clock tree and grid kept | 2 of 400 (one AND2 and a renamed register), 3 nets rerouted | the same |
+| DRC, LVS | clean | no judged marker at either level (top: 198 of 990 windows), LVS clean | no judged marker at either level, LVS clean |
+| control outputs after reset (four-state) | none unknown | none, RTL and routed netlists, A0 and A1 | none, RTL and routed netlists, A0 and A1 |
+| scan chains | 4 a tile; top chains through the tiles, and a `pclk` chain | every chain shifts with the kit's cell models, 20,585 scan flops | every chain shifts with the kit's cell models; 6,507 scan flops at the top |
+| tile utilization, aspect | 52%, at most 1.3 | 51.9% at the floorplan (54.3% routed), 1.01 (runs `tile-place` at 6f1acc2, `tile-route` at fc84bf5) | the same outline |
+| tile outline (die) | at most 15,371 um2 | 15,370.4 um2 (122.688 x 125.28 um) | the same |
+| top outline (die) | no larger than 1.0 (goal) | 96,299.6 um2 | 96,299.6 um2; the spine carries the same crossing nets, so it stays 40 um |
+| routing layers | tile M1 to M6, pins on the spine edge; top signals to M7 | tile M1 to M6, 251 pins on the south edge; top M1 to M7 | the same |
+| top channels, keep-out | at most 12 um, 20 x 20 um | 9.936 um, 20 x 20 um clear | the same |
+| SLVT share | at most 25% | 0% at both levels | 0% at both levels |
+| top's own cells after synthesis | about 14,000 planned; at most 28,000 (goal of 1.1) | 34,607 (8,457 flops) | 29,923 (6,511 flops); goal not met |
+| top placed cells | fewer than 1.0 | 40,263, of them 3,601 hold buffers | 35,939, of them 4,059 hold buffers (31,880 without, against 36,662) |
+| top wire length | | 348,966 um | 337,872 um |
+| top route times, 12 threads | | global route with repairs 22 min, detailed route 37 min | global route with repairs 4 min, detailed route 32 min (run `top-1.1`) |
+| cells, both levels | tile about 27,000 | tile 25,935 after synthesis (A1 25,691); 129,437 placed at both levels (A1 128,441) | tile the same; 125,113 placed at both levels (A1 124,117) |
 
 ## RTL freeze
 
-The RTL is frozen at commit bddd21e ("Register the shift-table lookup index
-in the result path"). From here an RTL change needs a reason from a report, a
-review or a failing test; none was needed by the top's runs. The tile outline
-that 52% utilization gives is:
+The RTL was frozen for release 1.0 at commit bddd21e ("Register the
+shift-table lookup index in the result path"). Release 1.1 changes only the
+top's RTL, for area and power recovery, in commits 8e87e34, 1d4d37b and
+0f5a0e7; the tile's RTL is that of 1.0. The tile outline that 52%
+utilization gives is:
 
 | outline | size (um) | area (um2) |
 |---|---|---|
@@ -90,29 +108,30 @@ that 52% utilization gives is:
 ## What is closed and what is open
 
 Closed:
-- The bench passes its eleven runs on the RTL of both levels, and on the
-  synthesized and routed top (signoff's gatesim, 22 runs). Mutants: 29 of 30
-  at the top and 27 of 30 at the tile, 20 of 20 in control logic at both.
-  Coverage: 100% of lines and branches at the tile, 100% and 99.7% at the
-  top. The A1 configurations pass the same runs with the A1 patches; CI runs
-  their design, bench, coverage and mutants too.
-- `tsa_tile`, `tsa_tile_a1`, `tsa_top` and `tsa_top_a1` give SIGNOFF PASS
-  in one release run (`release-1.0b`), each with its `record` met.
-  The runs judged the outline goal of the tile, the `[frozen]` tables of
-  both A1 levels (ports, pins, pin order, outline, clock tree, and at the
-  top the netlist, placement and base layers, all unchanged) and the A1
-  tile's goals (2 of 400 cells added or moved, held fill 1.0 strip per
-  cycle).
+- The bench passes its runs on the RTL of both levels, and on the
+  synthesized and routed top (signoff's gatesim, 22 runs), in both
+  revisions. Mutants at the top: 29 of 30, 20 of 20 in control logic; at the
+  tile 27 of 30 and 20 of 20. Coverage: 100% of lines and branches at the
+  tile, 100% of lines and 99.7% of branches at the top (the branch not
+  taken is the reset synchronizer's `test_mode` bypass). These equal 1.0's,
+  and the one survivor at the top is 1.0's (tile fill queue entry 2,
+  equivalent). The A1 configurations pass the same runs with the A1
+  patches; CI runs their design, bench, coverage and mutants too.
+- Run `top-1.1`: `tsa_tile` and `tsa_tile_a1` give SIGNOFF PASS (29
+  checks each) with the 1.1 top in their bench, and `tsa_top` gives SIGNOFF
+  OPEN with 28 checks passed and only the cells goal open. The runs judged
+  the outline goals of the tile and the top, the `[frozen]` tables of both
+  A1 levels and the A1 tile's goals (2 of 400 cells added or moved, held
+  fill 1.0 strip per cycle).
 - The top's ECO stage is part of the chain (`make top-gds`): it repairs what
-  the extracted route shows (four slew and five hold buffers in run
-  `top-repeat`), routes only the nets it changed, and blocks every
-  corner-spacing marker that a fresh check finds until the check is clean.
-- Own checks in the release run (`release-1.0b`): flat timing of both levels' routed
+  the extracted route shows, routes only the nets it changed, and blocks
+  every corner-spacing marker that a fresh check finds until the check is
+  clean.
+- Own checks in the release run: flat timing of both levels' routed
   netlists, the four-state runs, the scan shift runs with the kit's cell
   models and the floorplan and scan check pass on A0, and flat timing,
   four-state and scan shift on A1; each check's spoiled inputs are
-  rejected. The floorplan check now reads the routed wiring as well, so a
-  signal wire above the top layer set by `MAX_ROUTING_LAYER` fails it.
+  rejected.
 - `make views` builds the hand-off views of each level and revision under
   `build/views` (GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF with
   supply pins as `pg_pin`, each corner in a session of its own, SDC for each
@@ -122,13 +141,39 @@ Closed:
 - `make` decides reruns by the content of each stage's committed inputs
   (stamps under `build/stamps`), so a fresh checkout over an existing build
   folder reruns only what changed.
+- `make signoff` runs a level's sign-off with `--release` when no row of
+  `signoff/pending` names it, and its summary says which levels did.
 
-Open: nothing; `signoff/pending` is empty.
+Open (`signoff/pending`):
+- `tsa_top:goals:synth_cells`: the top's own logic is 29,923 cells after
+  synthesis against the goal of 28,000. A form of 27,794 cells missed
+  timing by up to 223 ps at the clock tree stage (runs record `top-cells`).
 
 Known weaknesses:
-- The top's own logic is 34,607 cells against the plan's 14,000 (reasons in
-  the specification, Top size). Detailed route of the top took 37 minutes
-  on 12 threads in run `release-1.0b`, and global route with its repairs 22.
+- The top's own logic is still about twice the plan's 14,000 cells. What
+  remains is mostly data path that the ports size: the fill ports' 512 bits
+  with a five-way select each, eight requantizers, the packing slots and
+  first words of the four result buffers, and the egress queue.
+- The top's hold buffers rose from 3,601 to 4,059 (run `top-1.1`). The
+  input ports' minimum delay is 0 against a clock that reaches the registers
+  about 450 ps later, so every path from an input port needs that much delay
+  at FF; in 1.1 the low half of `s_axis_tdata` also reaches the four fill
+  port registers, and the packing slots drive the result buffers' data pins
+  without an inverter between.
+- The design review of 1.1 found cases that no bench run produces: a
+  broadcast followed at once by a unicast in A0, and a result buffer filled
+  to its watermark (rows N2 and N6). The bench is frozen for this release,
+  so runs for them belong to a later one.
+- The A1 held-fill run (`stall_a1`) needs a beat waiting at the egress in
+  every stall window inside the fill, and its commands leave the egress idle
+  four cycles in sixteen, so it passes only where the results' phase keeps
+  stall starts out of those gaps. The smallest form of 1.1 failed it for
+  that reason in one window (runs record `top-cells`).
+- The fourth entry of the tile fill queue (140 flops and a clock gate in the
+  tile's synthesized netlist, with its select logic) is never used in either
+  revision, because the `fill_ready` watermark stops the top at three strips
+  in the queue (runs record `mutants-1`, review finding A1-R3). The tile is
+  frozen in 1.1, so removing it belongs to a later tile revision.
 - The static drop was judged with each tile's pin pieces tied together by
   the analysis, so a tile's own drop (0.51% in its own sign-off) adds to the
   top's figure; the two stay within the 3% of the specification.
@@ -137,32 +182,24 @@ Known weaknesses:
   uncertainty, and no setup margin stands in for the derate. The kit's
   extraction rules give one corner, so one SPEF stands for every corner.
 - Global route's slew estimate ran about 20% below the extracted figure on
-  the top's long high-fanout nets (271 ps against 337 ps on one 89-load net
-  in run `top-views`); the ECO stage repairs what the extraction shows.
+  the top's long high-fanout nets (run `top-views`); the ECO stage repairs
+  what the extraction shows.
 - The detailed router does not check corner spacing against wires that it
   holds as special wiring. The ECO stage's fresh check and blockages stand
   in, with at most three routes; a fourth would stop the stage.
 - The tile's flow still runs `optimize_mirroring` after detailed placement
-  and after its clock tree (revision A0's scripts are frozen). The step
-  visits tied candidates in an order that follows memory addresses, which
-  made the top come out two ways (run `release-1.0`); the tile has come out
-  the same in every build on record (run `release-1.0b` gave the same
-  routed database again), and three repeats of both its stages in run
-  `top-repeat` matched the build, but the cause is there. The top
-  is built without the step, at a cost of about 0.7% of placed wire length.
-- The fourth entry of the tile fill queue is never used in either revision,
-  because the `fill_ready` watermark stops the top at three strips in the
-  queue (runs record `mutants-1`, review finding A1-R3).
+  and after its clock tree (the tile's scripts are frozen). The step visits
+  tied candidates in an order that follows memory addresses, which made the
+  top come out two ways (run `release-1.0`); the tile has come out the same
+  in every build on record, but the cause is there.
 - A tile mutant that takes the next command one cycle later survives; it
-  changes no data, order or stated bound. Three other survivors are
+  changes no data, order or stated bound. Two other tile survivors are
   equivalent (runs record `mutants-1`).
 - The SRAM timing views are typical only, so every SRAM figure rests on them
   with a 10% derate and is an estimate.
 - CI runs no scan shift simulation; `make signoff` runs it.
-- The top's port skew on `clk` is 36.6 ps at SS against 50 since the top is
-  built without the mirroring step (16.1 ps before): one fill-router
-  register is clocked 37 ps ahead of the mean (run `top-repeat`).
-- No sign-off run used `--release`.
+- The tile's GDS differs in bytes between two builds whose routed databases
+  are identical; not looked into.
 
 ## Repository
 
