@@ -282,7 +282,7 @@ add.
      - 2%
      - 1.39%
      - 1.24%
-     - ``top-eco``
+     - ``top-1.1`` (the same figures in ``top-eco`` of release 1.0)
    * - sum
      - 3%
      - at most 1.90%
@@ -292,8 +292,8 @@ add.
 The tile's sign-off gives one figure, 0.51% (3.6 mV), for its worse rail.
 The top's analysis ties each tile's pin pieces together, so it leaves out
 the tile's own drop, which is why the two figures add. Both analyses take
-each 256x32 bank at 2 mW and each 256x128 result buffer at 5 mW. The whole engine draws 302 mW on
-the bench workload at TT (run ``top-eco``), of which each tile takes
+each 256x32 bank at 2 mW and each 256x128 result buffer at 5 mW. The whole engine draws 301 mW on
+the bench workload at TT (run ``top-1.1``), of which each tile takes
 65.5 mW with 57.9 mW in its SRAMs (run ``tile-route``). These power figures
 come from the typical-only SRAM views and are estimates.
 
@@ -450,22 +450,23 @@ the customer's approval, so both are delivered.
 Status at hand-off
 ------------------
 
-Release 1.0 is the tag ``v1.0`` on commit 43279a4. The README gives each
-level's and revision's figures with the run and commit that made them.
+Release 1.1 changes only the top's own logic; the tile is that of release
+1.0. The README names each release by its commit and gives each level's and
+revision's figures with the run that made them. Release 1.0 (commit 43279a4,
+run ``release-1.0b``) stays buildable from a clean checkout of that commit.
 
-- The release run of ``make signoff`` (run ``release-1.0b``, a clean
-  checkout of 43279a4 with an empty build folder) gave SIGNOFF PASS at
-  ``tsa_tile``, ``tsa_tile_a1``, ``tsa_top`` and ``tsa_top_a1``, each with
-  its ``record`` met, and every own check passed: flat timing, four-state
-  and scan shift on both revisions, the floorplan and scan check at both
-  levels, and ``make views``.
-- Top: setup +31.7 ps at SS, hold +8.0 ps at FF, static drop 1.39% on VDD
-  and 1.24% on VSS, port skew 36.6 ps on ``clk`` (at most 50). Tile: setup
-  +34.2 ps, hold +9.9 ps, static drop 0.51%.
+- In run ``top-1.1``, ``tsa_tile``, ``tsa_tile_a1`` and ``tsa_top_a1`` gave
+  SIGNOFF PASS, and ``tsa_top`` gave SIGNOFF OPEN with 28 checks passed and
+  one item open: the top's own logic is 29,923 cells after synthesis against
+  a goal of 28,000 (``signoff/pending``). The top is therefore not signed
+  off at 1.1's goal, and its sign-off runs without ``--release``.
+- Top: setup +19.2 ps at SS, hold +4.8 ps at FF, static drop 1.39% on VDD
+  and 1.24% on VSS, port skew 26.4 ps on ``clk`` (at most 50), 300.6 mW on
+  the workload at TT with four tiles. Tile: setup +34.2 ps, hold +9.9 ps,
+  static drop 0.51%.
+- The ports, pins, outline, supply bumps and views of both levels are those
+  of release 1.0; the top's timing views change with its logic.
 - The A1 tile's ECO added one AND2 and moved no cell, and the held fill
   reaches 1.0 strip per cycle; the A1 tile's abstract is identical to A0's.
 - The top is built without the placer's mirroring step, so that one input
-  gives one layout; the release run's top was byte for byte the build its
-  record rows came from.
-- ``make views`` built the four view folders in the release run, and the
-  five spoiled Liberty copies are rejected.
+  gives one layout.
