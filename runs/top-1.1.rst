@@ -115,12 +115,47 @@ goals passed (96 MACs per cycle; die 96,300 um2 against at most 96,300).
 
 Power falls by 1.5 mW only: four tiles take 262 mW of the 301 and the
 result buffers are taken at 5 mW each, and the logic that left the top was
-mostly storage that the clock gates kept idle. Hold buffers rose by 458.
-In the second build, whose hold buffers were grouped by the path they
-serve, the low half of ``s_axis_tdata`` reached the four port registers as
-well as both store entries (1,811 buffers against 1,295), and the packing
-slots drove the result buffers' data pins without an inverter (1,032 against
-531). The port
+mostly storage that the clock gates kept idle. Hold buffers rose by 458. Each was grouped by the worst hold path at FF
+through it, as for 1.0 in runs record ``top-cells``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 1.0
+     - 1.1
+   * - ``s_axis_tdata``
+     - 1,295
+     - 1,682
+   * - ``cmd_data``
+     - 465
+     - 260
+   * - other input ports
+     - 85
+     - 82
+   * - scan paths
+     - 906
+     - 746
+   * - result buffer inputs
+     - 531
+     - 1,081
+   * - tile outputs into registers
+     - 173
+     - 84
+   * - register to register
+     - 146
+     - 124
+   * - tile input pins
+     - 0
+     - 0
+
+A low bit of ``s_axis_tdata`` now reaches six registers (both store entries
+and the four fill port registers) and a high bit two, each bit through one
+shared chain of 5 to 8 buffers, and the packing slots drive the result
+buffers' data pins without an inverter between. Both paths therefore need
+more delay at FF. The ``s_axis_tdata`` paths end with at least 21.7 ps of
+hold slack (3.9 ps in 1.0), so the repair added more than they need; why
+was not found. The port
 skew falls from 36.6 to 26.4 ps, short of the aim of 25 ps: the latest port
 register (``u_command.u_input.in_flight[3]``) sits 26 ps after the mean.
 
