@@ -217,3 +217,14 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
        goal
      - 35,939 placed top cells, 4,059 hold buffers
      - ``top-1.1.rst``
+   * - release-1.1
+     - both, A0 and A1
+     - make signoff from a clean checkout of b5a3eab, every step
+     - +19.2 (sign-off)
+     - 0
+     - +4.8 (FF); +4.8 (FF) flat
+     - 0
+     - SIGNOFF PASS at the tiles and the A1 top with ``--release``;
+       ``tsa_top`` OPEN on the cells goal
+     - the top byte for byte that of ``top-1.1``
+     - ``release-1.1.rst``

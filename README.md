@@ -23,7 +23,7 @@ is on the spine edge at the bottom.
 | release | commit | run of `make signoff` | outcome |
 |---|---|---|---|
 | 1.0 | 43279a4 | `release-1.0b` | SIGNOFF PASS at `tsa_tile`, `tsa_tile_a1`, `tsa_top` and `tsa_top_a1`, without `--release` |
-| 1.1 | named by the record of run `release-1.1` | `release-1.1` | figures below from run `top-1.1`, the build of the same RTL and flow; the release run's verdicts go into its record |
+| 1.1 | b5a3eab | `release-1.1` | SIGNOFF PASS at `tsa_tile`, `tsa_tile_a1` and `tsa_top_a1` with `--release`; `tsa_top` SIGNOFF OPEN, its only open item the cells goal |
 
 Release 1.1 recovers area and power in the top's own logic; the tile is that
 of 1.0, with its RTL, scripts and databases. The fill router keeps each
@@ -56,7 +56,8 @@ The 1.0 figures are from run `release-1.0b` (commit 43279a4), a `make
 signoff` that built both levels of both revisions from an empty build
 folder. The 1.1 figures are from run `top-1.1` (the top of commits 0f5a0e7
 and a786247 over the tile of 1.0, with fresh sign-off runs of both tile
-revisions), unless the row names another run. A0 and A1 share a figure unless the cell gives
+revisions), unless the row names another run; the release run `release-1.1`
+(commit b5a3eab, 1 h 46 min) built a top byte for byte the same. A0 and A1 share a figure unless the cell gives
 both. Slacks are at SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup
 uncertainty; hold is at FF with 8 ps of uncertainty (23 ps at the tiles'
 clock pins in the top's SDC).
