@@ -235,9 +235,9 @@ It runs `signoff` on the RTL of both levels and of both A1 configurations
 (lock, design, bench, coverage, mutants), the tile through global placement
 with its constraint, macro and supply checks, `signoff --early` on the placed
 tile and on the top's synthesized netlist, and the floorplan and scan check
-with its bad inputs. From a fresh clone of commit 02389b4, with an
-empty HOME, it took 620 s alone on this machine and ended `11 passed,
-0 failed`.
+with its bad inputs. From a fresh clone of commit b5a3eab, with an
+empty HOME, it ended `11 passed, 0 failed` in 683 s, beside the release run
+for part of that time (620 s alone on this machine at 02389b4).
 
 The whole sign-off, outside CI, builds both levels of both revisions to GDS,
 runs `signoff` on each and then the own checks, and lists each step's verdict
@@ -253,8 +253,9 @@ for the top, 2 for the A1 stages), so the databases are those of a
 step-by-step build. `make` decides reruns by the content of the committed
 files each stage reads, so over an existing build folder only the stages
 whose inputs changed run again; an empty build folder rebuilds everything
-from synthesis. From a clean checkout of commit 43279a4 the
-whole sequence took 2 h 16 min on this machine (run `release-1.0b`).
+from synthesis. From a clean checkout of commit b5a3eab the
+whole sequence took 1 h 46 min on this machine (run `release-1.1`; 2 h 16 min
+for 1.0 in run `release-1.0b`).
 
 Its steps can also run alone, each from the checkpoint of the one before,
 under `build/`:
