@@ -79,8 +79,8 @@ clock pins in the top's SDC).
 | power on the workload (TT) | | tile 65.5 mW; top with four tiles 302.1 mW | tile 65.5 mW; top with four tiles 300.6 mW, of it the top's own 39.0 mW (40.2 mW at 1.0) |
 | A1 tile ECO | at most 400 cells added or moved; pins, clock tree and grid kept | 2 of 400 (one AND2 and a renamed register), 3 nets rerouted | the same |
 | DRC, LVS | clean | no judged marker at either level (top: 198 of 990 windows), LVS clean | no judged marker at either level, LVS clean |
-| control outputs after reset (four-state) | none unknown | none, RTL and routed netlists, A0 and A1 | none, RTL and routed netlists, A0 and A1 |
-| scan chains | 4 a tile; top chains through the tiles, and a `pclk` chain | every chain shifts with the kit's cell models, 20,585 scan flops | every chain shifts with the kit's cell models; 6,507 scan flops at the top |
+| control outputs after reset (four-state) | none unknown | none, RTL and routed netlists, A0 and A1 (run `release-1.1`; A0 also in `top-1.1`) | none, RTL and routed netlists, A0 and A1 |
+| scan chains | 4 a tile; top chains through the tiles, and a `pclk` chain | every chain shifts with the kit's cell models, 20,585 scan flops | every chain shifts with the kit's cell models, A0 and A1 (run `release-1.1`); 6,507 scan flops at the top |
 | tile utilization, aspect | 52%, at most 1.3 | 51.9% at the floorplan (54.3% routed), 1.01 (runs `tile-place` at 6f1acc2, `tile-route` at fc84bf5) | the same outline |
 | tile outline (die) | at most 15,371 um2 | 15,370.4 um2 (122.688 x 125.28 um) | the same |
 | top outline (die) | no larger than 1.0 (goal) | 96,299.6 um2 | 96,299.6 um2; the spine carries the same crossing nets, so it stays 40 um |
