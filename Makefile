@@ -21,6 +21,7 @@ include flow/checks.mk
 include flow/a1.mk
 include flow/a1_top.mk
 include flow/views.mk
+include flow/formal.mk
 
 # Every stamp named above is brought up to date here, once, while make reads
 # the makefiles and before it decides what to rebuild (under -n and -q too).

@@ -64,6 +64,7 @@
       "+test=backpressure",
       "+test=burst",
       "+test=queues",
+      "+test=fill_order",
       "+test=malformed",
       "+test=core_reset",
       "+test=apb_reset",

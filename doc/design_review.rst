@@ -312,8 +312,11 @@ bench is frozen for this release, so a run for it belongs to a later one.
        a write never meets a clear of the same entry.
      - no fault
      - The specification states the write rule.
-     - no A0 run offers the two beats back to back; ``stall_a1`` has
-       broadcasts and unicasts in A1 with commands between them
+     - ``fill_order`` (model/gen_cases.py): 32 unicast beats taken in the
+       cycle after a broadcast beat, the target's ``fill_ready`` high in 24
+       and low in 8 (``make bench-probe``); the 16 of phase 1 are marked,
+       and the bench fails a marked beat not taken at once. Waiting MATMULs
+       read every word back against the model
    * - N3
      - A scatter at full ingress rate over four tiles. The two entries
        alternate, each tile holds at most two strips and its ``fill_ready``
@@ -346,9 +349,12 @@ bench is frozen for this release, so a run for it belongs to a later one.
        note said that a near-full buffer holds every tile; it holds its own.
      - low
      - The interface note now says that a near-full buffer holds its own
-       tile.
-     - no run fills a result buffer to its watermark, since a stalled egress
-       holds every tile first
+       tile. The state cannot be reached: a stalled egress holds every tile
+       first, and no bench run brings a buffer above two output tiles. The
+       watermark serves no function (specification, Result path).
+     - every bench run checks from the ports that no lane can hold more than
+       30 output tiles; ``make bench-probe`` shows that the watermark never
+       acts in any run (peak of two output tiles)
    * - N7
      - An A1 tile taking even-cycle fills during a stall, broadcast at one
        strip per cycle per tile. The entries are refilled before the tiles

@@ -225,6 +225,14 @@ Two timing points are fixed, and RTL assertions hold them:
   the edge registers by c + 6, inside the budget of 8 cycles.
 - An output leaves the tile within 24 cycles of its last k step.
 
+The cycle in which a tile moves a queued command into execution is free
+within these points, the drain bound and the sustained rate. The tile takes
+it in the cycle of its predecessor's last read. Taken one cycle later, the
+command would still issue its first read in the next even cycle, and only the
+tile's command ready, and with it the cycle in which the top accepts later
+commands, would move. No figure that the bench measures changes then (runs
+record ``bench-1.2``).
+
 Top
 ---
 
@@ -316,10 +324,28 @@ it puts the port's late input in front of the result buffers' read and
 pointers, which missed timing by 206 ps at the clock tree stage. The requantizer shifts each value by its channel's shift
 and rounds without overflow, as a 33-bit add would. It takes the floor, the
 bit below the shift and a sticky bit instead of a wide add, because a 32-bit
-rounding add overflows for 0x7FFFFFFF shifted by 1 and turns 127 into -128. Each result buffer
+rounding add overflows for 0x7FFFFFFF shifted by 1 and turns 127 into -128.
+``make requant-proofs`` proves with Yosys SAT, over every value and shift,
+that the INT8 byte equals the rounding of the interface note, that the other
+bits pass the value through, and that the result equals that of the 1.0
+requantizer (whole when not saturating, the INT8 byte when saturating, since
+1.0 sign-extended it). Both proofs reject a copy without the negative-tie term.
+Each result buffer
 (``fakeram_256x128``) is a circular FIFO for its lane and absorbs the four
 lanes' bursts, up to 256 bits per cycle for short commands, against the
 egress's one beat per cycle.
+
+A lane whose buffer holds more than 30 output tiles holds its own tile, as the
+comment in the RTL derives. This watermark never acts. A stalled egress holds
+every tile three cycles after the stall begins, and an unstalled egress takes
+a beat in every cycle, which is as much as the four drains can deliver. No
+bench run brings a buffer above two output tiles (``make bench-probe``, with
+monitors bound into the RTL), and the bench checks in every run, from the
+ports, that no lane can hold more than 30. The outputs of a lane's accepted
+MATMULs, less those whose last beat has left, bound its buffer's count from
+above. The watermark, its term in ``drain_ready`` and the 32-entry depth of the
+output-kind FIFO that it sizes (303 cells a lane) serve no function, and the
+next area job can remove them.
 
 Top size
 ~~~~~~~~

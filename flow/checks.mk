@@ -50,3 +50,13 @@ $(FINAL_CHECKS)/floorplan_tsa_top.txt: $(TOP_FINAL).odb $(TOP)/2_floorplan.odb $
 .PHONY: signoff
 signoff:
 	MAKE="$(MAKE)" OUT=$(FINAL_CHECKS) TILE=$(TILE) TOP=$(TOP) scripts/whole_signoff.sh
+
+# BENCH PROBE
+# Monitors bound into the RTL show that no bench run lets a result buffer's
+# watermark hold its lane, and that the fill_order run offers a unicast beat
+# right after a broadcast beat with the target's fill_ready low and high. The
+# spoiled inputs must be rejected.
+.PHONY: bench-probe
+bench-probe:
+	scripts/bench_probe.sh
+	scripts/bench_probe.sh --bad

@@ -1,7 +1,7 @@
 CI_BUILD ?= build/ci
 TOP ?= build/tsa_top
 CI_FUNCTION := lock,design,bench,coverage,mutants
-CI_STEPS := top-function tile-function tile-flow tile-early top-early tile-floorplan bad-cases a1-tile-function a1-top-function
+CI_STEPS := top-function tile-function tile-flow tile-early top-early tile-floorplan bad-cases bench-probe requant-proofs a1-tile-function a1-top-function
 
 # Every step runs, whatever the ones before it gave, and its verdict goes to
 # $(CI_BUILD)/steps.txt. make ci fails when any step failed.
@@ -66,6 +66,14 @@ ci-bad-cases: export THREADS := $(THREADS)
 ci-bad-cases: export MACRO_LIBS := $(TILE_MACRO_LIBS)
 ci-bad-cases: $(TILE)/4_1_global.odb $(TILE)/2_floorplan.odb $(KIT_LIBS)
 	scripts/run_bad_cases.sh $(TILE) $(CI_BUILD)/bad_cases 2>&1 | tee $(CI_BUILD)/bad_cases.log
+
+# BENCH PROBE
+ci-bench-probe:
+	PROBE_BUILD=$(CI_BUILD)/bench_probe PROBE_JOBS=$(THREADS) scripts/bench_probe.sh
+	PROBE_BUILD=$(CI_BUILD)/bench_probe PROBE_JOBS=$(THREADS) scripts/bench_probe.sh --bad
+
+# REQUANTIZER PROOFS
+ci-requant-proofs: requant-proofs
 
 # REVISION A1
 # The lock is compared from the main root, because the patched copy has no

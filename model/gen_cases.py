@@ -64,15 +64,18 @@ class Case:
         return self.tag
 
     # COMMANDS
-    def send(self, word, beats=(), gap=0, beat_gap=0, after_responses=0, aligned=False):
-        """aligned: the gap starts in the first clk cycle after a pclk rising edge."""
+    def send(self, word, beats=(), gap=0, beat_gap=0, after_responses=0, aligned=False, adjacent=False):
+        """aligned: the gap starts in the first clk cycle after a pclk rising edge.
+
+        adjacent: the first beat must be taken in the cycle after the beat ahead of it.
+        """
         flags = int(self.barrier_next) | int(aligned) << 1
         self.barrier_next = False
         self.commands.append((self.current, flags, gap, word))
         beats = list(beats)
         for n, (tlast, data) in enumerate(beats):
             self.beats.append((self.current, after_responses if n == 0 else 0,
-                               beat_gap if n == 0 else 0, tlast, data))
+                               beat_gap if n == 0 else 0, tlast, data, int(adjacent and n == 0)))
         response, egress = self.engine.execute(word, iter(beats))
         self.responses.append((self.current, response))
         self.outputs.extend((self.current, tid, tlast, data) for tid, tlast, data in egress)
@@ -144,7 +147,8 @@ class Case:
     #   phase  16-bit knobs: egress mode, parameter, response mode, parameter, ingress mode, parameter,
     #          command mode, parameter, measure, parameter, action, parameter
     #   cmd    command word, flags (bit 64 barrier, bit 65 gap from a pclk edge), phase at 72, gap at 80
-    #   in     beat data, tlast at 256, phase at 264, gap at 272, completions awaited at 288
+    #   in     beat data, tlast at 256, taken in the cycle after the beat ahead at 257, phase at 264, gap at 272,
+    #          completions awaited at 288
     #   out    beat data, tlast at 256, tid at 257, phase at 264
     #   rsp    completion word, phase at 16
     #   apb    data, address at 32, operation at 44, start or end of phase or after a command at 48, phase at 56,
@@ -161,8 +165,8 @@ class Case:
             "phase": (64, phases),
             "cmd": (24, [word | flags << 64 | phase << 72 | gap << 80
                          for phase, flags, gap, word in self.commands]),
-            "in": (76, [data | tlast << 256 | phase << 264 | gap << 272 | after << 288
-                        for phase, after, gap, tlast, data in self.beats]),
+            "in": (76, [data | tlast << 256 | adjacent << 257 | phase << 264 | gap << 272 | after << 288
+                        for phase, after, gap, tlast, data, adjacent in self.beats]),
             "out": (68, [data | tlast << 256 | tid << 257 | phase << 264
                          for phase, tid, tlast, data in self.outputs]),
             "rsp": (6, [word | phase << 16 for phase, word in self.responses]),
@@ -614,14 +618,59 @@ def workload():
     return case
 
 
+def fill_order():
+    case = Case("fill_order", 113)
+    case.phase()
+    fill_everything(case, words=64, buffers=(W, G))
+
+    # Each trial sends a unicast FILL, then a one-beat broadcast and a one-beat unicast to the target
+    # tile right behind it. The unicast rewrites the second broadcast word on the target, so its strips
+    # must land after the broadcast's. Waiting MATMULs read back every word written, on every tile.
+    def trial(first, mask, tile, n, first_gap=0, broadcast_gap=0, store_empty=False):
+        case.barrier()
+        case.fill(1 << first, G, 0, case.random_beats(3), after_responses=len(case.responses), beat_gap=first_gap)
+        after = len(case.responses) if store_empty else 0
+        case.fill(mask, G, 16, case.random_beats(1), after_responses=after, beat_gap=broadcast_gap)
+        case.fill(1 << tile, G, 17, case.random_beats(1), adjacent=store_empty)
+        case.matmul(mask, 1, 4 * (n % 4), 16, n % 6, 4)
+        case.matmul(1 << first, 1, 0, 0, n % 6, 6)
+
+    # The broadcast beat is held until the first FILL has completed, so both store entries are free
+    # when it arrives and the unicast beat is marked to be taken in the next cycle. The target has just
+    # taken the first FILL, or it is idle. Its fill_ready is high in both, because the completion comes
+    # three cycles after the last strip is handed over and the tile writes a strip every other cycle.
+    case.phase()
+    n = 0
+    for tile in range(4):
+        pair = 1 << tile | 1 << (tile + 1) % 4
+        for first, mask, hold in ((tile, ALL, 0), (tile, ALL, 1), ((tile + 2) % 4, ALL, 0), ((tile + 2) % 4, pair, 6)):
+            trial(first, mask, tile, n, broadcast_gap=hold, store_empty=True)
+            n += 1
+
+    # The broadcast beat follows the first FILL's beats while the target still takes their strips, so
+    # the target's fill_ready can be low when the unicast beat arrives. The first beat waits 4 or 5
+    # cycles after the last completion of the trial before, to try both write phases of the tile. These
+    # beats are not marked, since the store may still hold strips of the first FILL.
+    case.phase()
+    for tile in range(4):
+        for first_gap in (4, 5):
+            for hold in (2, 4, 7):
+                trial(tile, ALL, tile, n, first_gap=first_gap, broadcast_gap=hold)
+                n += 1
+    return case
+
+
 # REVISION A1 RUNS
+PERIODIC_ON_BEAT = 4  # egress mode of the A1 bench
+
+
 def stall_a1():
     case = Case("stall_a1", 112)
     case.phase()
     fill_everything(case, words=64, buffers=(W, A))
 
     # quarter-time egress stall with broadcast fills streaming into G
-    case.phase(egress=(PERIODIC, 64), measure=(MEASURE_HELD_FILL, 100))
+    case.phase(egress=(PERIODIC_ON_BEAT, 64), measure=(MEASURE_HELD_FILL, 100))
     case.matmul(ALL, 0, 0, 0, 0, 8)
     for base in (0, 128, 0):
         case.fill(ALL, G, base, case.random_beats(128))
@@ -647,7 +696,8 @@ def stall_a1():
     return case
 
 
-RUNS = [products, requant, fills, backpressure, queues, burst, malformed, core_reset, apb_reset, stall, workload]
+RUNS = [products, requant, fills, backpressure, queues, burst, malformed, core_reset, apb_reset, stall, workload,
+        fill_order]
 RUNS_A1 = [stall_a1]
 
 

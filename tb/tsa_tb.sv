@@ -45,6 +45,8 @@ module tsa_tb;
   localparam int APB_RESET_NEWS = 4;     // pclk cycles after rst_n rises in which an access may still see the reset
   localparam int TIED_ACCESS_LIMIT = 120; // clk cycles from a command's acceptance to the end of an access tied to it
 
+  localparam int BUFFER_NEAR_FULL = 30;  // output tiles above which a result buffer holds its own tile
+
   real period_ns;
   string test;
 
@@ -138,6 +140,25 @@ module tsa_tb;
   int matmul_queue [$];
   int malformed_list [$];
   int results_seen [4];
+
+  // FILL ORDER AND LANE COUNTS
+  bit marked_run;                        // the case marks beats that must follow the beat ahead at once
+  int marked_total [PHASES];
+  int marked_taken [PHASES];
+  int unicast_after_broadcast [PHASES];  // beats to one tile taken in the cycle after a beat to several
+  longint order_cycle;                   // own count, so that the order block does not race the main one
+  int order_row;                         // ingress row of the next beat taken
+  int order_fill_beats [$];              // beats of each accepted FILL still to complete
+  int order_beats_left [$];              // beats of each accepted FILL still to be taken
+  bit order_broadcast [$];               // that FILL sends each beat to several tiles
+  bit order_last_broadcast;
+  int order_beats_accepted;
+  int order_beats_taken;
+  int order_beats_completed;
+  longint order_last_cycle;              // cycle of the last beat taken
+  bit order_last_armed;                  // that beat was taken with the store empty and more beats owed
+  int lane_outputs [4];                  // outputs accepted and not yet sent, per m_axis_tid
+  int lane_peak [4];
 
   // RUN STATE
   longint cycle;
@@ -470,6 +491,16 @@ module tsa_tb;
     fill_ends.delete();
     matmul_stalls.delete();
     stall_since = -1;
+    order_row = ingress_last[p] + 1;
+    order_fill_beats.delete();
+    order_beats_left.delete();
+    order_broadcast.delete();
+    order_beats_accepted = 0;
+    order_beats_taken = 0;
+    order_beats_completed = 0;
+    order_last_armed = 1'b0;
+    order_last_broadcast = 1'b0;
+    for (int tid = 0; tid < 4; tid++) lane_outputs[tid] = 0;
   endfunction
 
   always @(posedge clk) begin
@@ -628,6 +659,92 @@ module tsa_tb;
     if (cycle - last_progress > IDLE_LIMIT)
       fail($sformatf("watchdog: no transfer for %0d cycles; %s", IDLE_LIMIT, pending_summary()));
     if (cycle > CYCLE_LIMIT) fail($sformatf("watchdog: run longer than %0d cycles; %s", CYCLE_LIMIT, pending_summary()));
+  end
+
+  // FILL ORDER
+  // The ingress ready is a register that promises a free store entry a cycle ahead. A beat taken while
+  // every earlier FILL has completed finds both entries free, so when another accepted FILL waits for
+  // data, its beat offered right behind is taken in the next cycle. The case marks such beats, and the
+  // bench checks that the beat ahead of each mark met the rule, so that no mark can fail by phase.
+  // Commands and completions of this cycle are counted after the beat, so the rule sees earlier cycles only.
+  always @(posedge clk) begin
+    int p;
+    bit broadcast;
+    order_cycle++;
+
+    if (s_axis_tvalid && s_axis_tready) begin
+      p = order_row <= ingress_count ? int'(ingress_table[order_row][271:264]) : 0;
+      broadcast = order_broadcast.size() > 0 && order_broadcast[0];
+      if (order_broadcast.size() > 0 && !broadcast && order_last_broadcast && order_last_cycle == order_cycle - 1 && p < PHASES)
+        unicast_after_broadcast[p]++;
+      if (order_row <= ingress_count && ingress_table[order_row][257]) begin
+        if (!order_last_armed)
+          fail($sformatf("fill order: beat %0d is marked, but the beat ahead of it was taken with a FILL open or no beat owed after it",
+                         order_row));
+        if (order_last_cycle != order_cycle - 1)
+          fail($sformatf("fill order: marked beat %0d was taken %0d cycles after the beat ahead of it, not in the next cycle",
+                         order_row, order_cycle - order_last_cycle));
+        marked_taken[p]++;
+      end
+      order_last_armed = order_beats_taken == order_beats_completed && order_beats_accepted > order_beats_taken + 1;
+      order_last_broadcast = broadcast;
+      order_last_cycle = order_cycle;
+      if (order_beats_left.size() > 0) begin
+        order_beats_left[0]--;
+        if (order_beats_left[0] == 0) begin
+          void'(order_beats_left.pop_front());
+          void'(order_broadcast.pop_front());
+        end
+      end
+      order_beats_taken++;
+      order_row++;
+    end
+
+    if (cmd_valid && cmd_ready && cmd_data[1:0] == 2'd0 && cmd_data[13:10] != 4'd0 && cmd_data[16:15] != 2'd3) begin
+      order_fill_beats.push_back(int'(cmd_data[32:25]) + 1);
+      order_beats_left.push_back(int'(cmd_data[32:25]) + 1);
+      order_broadcast.push_back(!cmd_data[14] && $countones(cmd_data[13:10]) > 1);
+      order_beats_accepted += int'(cmd_data[32:25]) + 1;
+    end
+    if (cmd_rsp_valid && cmd_rsp_ready && cmd_rsp_data[10:8] == 3'd0 && order_fill_beats.size() > 0)
+      order_beats_completed += order_fill_beats.pop_front();
+  end
+
+  task automatic load_marks();
+    int p;
+    marked_run = 1'b0;
+    for (int q = 0; q < PHASES; q++) begin
+      marked_total[q] = 0;
+      marked_taken[q] = 0;
+      unicast_after_broadcast[q] = 0;
+    end
+    for (int n = 1; n <= ingress_count; n++) begin
+      if (ingress_table[n][257]) begin
+        p = int'(ingress_table[n][271:264]);
+        if (n == 1 || ingress_table[n - 1][271:264] != ingress_table[n][271:264] || p >= phase_count
+            || ingress_table[n][303:272] != '0 || knob(p, 4) != ALWAYS)
+          fail($sformatf("case tables: marked beat %0d is held, withheld or first in its phase", n));
+        marked_total[p]++;
+        marked_run = 1'b1;
+      end
+    end
+  endtask
+
+  // RESULT BUFFER BOUND
+  // A lane's outputs count from the acceptance of their MATMUL to their last egress beat, so the count
+  // bounds from above the output tiles in the lane's result buffer. A split-K output goes to lane 0.
+  always @(posedge clk) begin
+    if (cmd_valid && cmd_ready && matmul_well_formed(cmd_data)) begin
+      if (cmd_data[43]) lane_outputs[0]++;
+      else for (int tid = 0; tid < 4; tid++) lane_outputs[tid] += int'(cmd_data[10 + tid]);
+    end
+    if (m_axis_tvalid && m_axis_tready && m_axis_tlast) lane_outputs[m_axis_tid]--;
+    for (int tid = 0; tid < 4; tid++) begin
+      if (lane_outputs[tid] > lane_peak[tid]) lane_peak[tid] = lane_outputs[tid];
+      if (lane_outputs[tid] > BUFFER_NEAR_FULL)
+        fail($sformatf("result buffer %0d: %0d outputs accepted and not sent, above the %0d at which the buffer is near full and holds its tile",
+                       tid, lane_outputs[tid], BUFFER_NEAR_FULL));
+    end
   end
 
   // APB
@@ -835,6 +952,9 @@ module tsa_tb;
     finish_measurement();
     phase_live = 1'b0;
     $display("phase %0d done after %0d cycles", p, cycle - phase_start);
+    if (marked_run)
+      $display("fill order: phase %0d, %0d unicast beats taken in the cycle after a broadcast beat, %0d of %0d marked beats in the cycle after the beat ahead",
+               p, unicast_after_broadcast[p], marked_taken[p], marked_total[p]);
     run_accesses(p, AT_END);
   endtask
 
@@ -1085,9 +1205,22 @@ module tsa_tb;
     egress_param = 0;
     for (int n = 0; n < 64; n++) shadow[n] = '0;
     for (int tid = 0; tid < 4; tid++) results_seen[tid] = 0;
+    order_cycle = 0;
+    order_row = 1;
+    order_beats_accepted = 0;
+    order_beats_taken = 0;
+    order_beats_completed = 0;
+    order_last_cycle = -2;
+    order_last_armed = 1'b0;
+    order_last_broadcast = 1'b0;
+    for (int tid = 0; tid < 4; tid++) begin
+      lane_outputs[tid] = 0;
+      lane_peak[tid] = 0;
+    end
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     if (!$value$plusargs("test=%s", test)) test = "products";
     load_cases();
+    load_marks();
 
     // reset at power-up, with a falling edge so that the asynchronous resets act at once; outputs are
     // judged from the second pclk edge on
@@ -1134,6 +1267,10 @@ module tsa_tb;
     if (fill_queue.size() + matmul_queue.size() + malformed_list.size() > 0) fail({"completions missing: ", pending_summary()});
     for (int tid = 0; tid < 4; tid++)
       if (result_queue[tid].size() > 0) fail({"egress beats missing: ", pending_summary()});
+    if (marked_taken.sum() != marked_total.sum())
+      fail($sformatf("fill order: %0d of %0d marked beats taken", marked_taken.sum(), marked_total.sum()));
+    $display("result buffers: peak of %0d/%0d/%0d/%0d outputs accepted and not sent on tid 0 to 3, near full above %0d",
+             lane_peak[0], lane_peak[1], lane_peak[2], lane_peak[3], BUFFER_NEAR_FULL);
     $display("run %s: %0d cycles", test, cycle);
     $display("BENCH PASS");
     $finish;

@@ -1,0 +1,114 @@
+#!/bin/bash
+# Usage: scripts/bench_probe.sh [--bad]
+set -u
+out=${PROBE_BUILD:-build/bench_probe}
+pair_run=${PROBE_PAIR_RUN:-fill_order}
+jobs=${PROBE_JOBS:-4}
+bad_edit=tests/cases/probe_bad/watermark_one_tile.sed
+mkdir -p $out
+failed=0
+
+for tool in verilator make python3 timeout; do
+  if ! command -v $tool > /dev/null; then
+    echo "bench probe: FAIL: $tool not found"
+    exit 1
+  fi
+done
+
+runs=$(python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# BUILD
+# $1 folder, then the RTL files
+build() {
+  local folder=$1
+  shift
+  mkdir -p $folder
+  if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+      -Wno-TIMESCALEMOD --cc --main --exe --top-module tsa_tb --prefix Vbench -o bench --Mdir $folder/obj \
+      sim/asap7_cells.sv sim/fakeram7_256x32.sv sim/fakeram_256x128.sv "$@" tb/tsa_tb.sv tb/tsa_probe.sv \
+      > $folder/build.log 2>&1 || ! make -s -C $folder/obj -f Vbench.mk -j $jobs OPT_FAST=-O1 >> $folder/build.log 2>&1; then
+    echo "bench probe: FAIL: the bench did not build (see $folder/build.log)"
+    exit 1
+  fi
+}
+
+# Runs every run, $jobs at a time, from the project's root
+simulate() {
+  local folder=$1
+  printf '%s\n' $runs | xargs -P $jobs -I{} sh -c "timeout 300 $folder/obj/bench +test={} +period_ns=1 > $folder/{}.log 2>&1"
+}
+
+# The watermark never holds a lane, and every run passes
+watermark() {
+  local folder=$1 run lines held
+  for run in $runs; do
+    lines=$(grep -c '^PROBE buffer' $folder/$run.log)
+    held=$(grep '^PROBE buffer' $folder/$run.log | awk '{s += $(NF-5)} END {print s + 0}')
+    peak=$(grep '^PROBE buffer' $folder/$run.log | awk '{if ($5 > p) p = $5} END {print p + 0}')
+    if ! grep -q '^BENCH PASS' $folder/$run.log; then
+      echo "FAIL $run: the run did not pass (see $folder/$run.log)"
+    elif [ $lines -ne 4 ]; then
+      echo "FAIL $run: $lines buffer lines, 4 expected"
+    elif [ $held -ne 0 ]; then
+      echo "FAIL $run: the watermark held a lane in $held cycles, peak $peak output tiles"
+    else
+      echo "PASS $run: peak $peak output tiles, the watermark never held a lane"
+    fi
+  done
+}
+
+# The pair run offers a unicast beat right after a broadcast beat with the
+# target's fill_ready low and with it high
+pairs() {
+  local log=$1
+  if [ ! -f $log ]; then
+    echo "FAIL pairs: $log not found"
+    return
+  fi
+  local low=$(grep -c '^PROBE pair.*target *low' $log)
+  local high=$(grep -c '^PROBE pair.*target *high' $log)
+  if grep -q '^BENCH PASS' $log && [ $low -gt 0 ] && [ $high -gt 0 ]; then
+    echo "PASS pairs: $low with the target's fill_ready low, $high with it high"
+  else
+    echo "FAIL pairs: $low with the target's fill_ready low, $high with it high, in $log"
+  fi
+}
+
+# BAD INPUTS
+# A watermark of one output tile must be seen holding a lane, and a run
+# without broadcast and unicast pairs (fills, from the good runs) must fail
+# the pair check.
+if [ "${1:-}" = --bad ]; then
+  mkdir -p $out/bad
+  sed -f $bad_edit rtl/top/tsa_result_fifo.sv > $out/bad/tsa_result_fifo.sv
+  if cmp -s rtl/top/tsa_result_fifo.sv $out/bad/tsa_result_fifo.sv; then
+    echo "bench probe bad: FAIL: the edit changed nothing in rtl/top/tsa_result_fifo.sv"
+    exit 1
+  fi
+  build $out/bad $(printf '%s\n' $rtl_files | grep -v '/tsa_result_fifo\.sv$') $out/bad/tsa_result_fifo.sv
+  runs=queues simulate $out/bad
+  verdict=$(runs=queues watermark $out/bad)
+  echo "bench probe bad, watermark of one tile: $verdict"
+  [[ $verdict == FAIL* ]] || failed=1
+  verdict=$(pairs $out/good/fills.log)
+  echo "bench probe bad, pairs in fills: $verdict"
+  [[ $verdict == FAIL* ]] || failed=1
+  if [ $failed -eq 0 ]; then
+    echo "bench probe bad: PASS (both spoiled inputs rejected)"
+  else
+    echo "bench probe bad: FAIL (a spoiled input was accepted)"
+  fi
+  exit $failed
+fi
+
+# GOOD RUNS
+build $out/good $rtl_files
+simulate $out/good
+results=$(watermark $out/good; pairs $out/good/$pair_run.log)
+echo "$results" | sed 's/^/bench probe: /'
+if echo "$results" | grep -q '^FAIL'; then
+  echo "bench probe: FAIL"
+  exit 1
+fi
+echo "bench probe: PASS"
