@@ -60,3 +60,12 @@ signoff:
 bench-probe:
 	scripts/bench_probe.sh
 	scripts/bench_probe.sh --bad
+
+# PHASE PROBE
+# The held-fill run stall_a1 with its results at 64 phases against the egress
+# stalls: this commit, release 1.1, each with the top RTL of commit 8e87e34,
+# and A0 against A1's bar (scripts/phase_probe.sh, runs record bench-1.2).
+# A measurement, not a check; not part of CI.
+.PHONY: phase-probe
+phase-probe:
+	scripts/phase_probe.sh --jobs 4

@@ -228,3 +228,15 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
        ``tsa_top`` OPEN on the cells goal
      - the top byte for byte that of ``top-1.1``
      - ``release-1.1.rst``
+   * - bench-1.2
+     - both, A0 and A1
+     - the bench of release 1.2 on the RTL: held fill at 64 phases, review
+       rows N2 and N6, tile mutant 23, requantizer proofs
+     -
+     -
+     -
+     -
+     - ``stall_a1`` 64 of 64 phases on 1.1 and on the top of 8e87e34 (1.1's
+       case 48 of 64); A0 0 of 64
+     - 12 runs a level (11 in 1.1)
+     - ``bench-1.2.rst``
