@@ -240,3 +240,15 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
        case 48 of 64); A0 0 of 64
      - 12 runs a level (11 in 1.1)
      - ``bench-1.2.rst``
+   * - release-1.2
+     - both, A0 and A1
+     - make signoff from a clean checkout of 1ba3c60, every step
+     - +19.2 (sign-off)
+     - 0
+     - +4.8 (FF); +4.8 (FF) flat
+     - 0
+     - SIGNOFF PASS at the tiles and the A1 top with ``--release``;
+       ``tsa_top`` OPEN on the cells goal
+     - routed databases with release 1.1's md5; 29 stage files the same as
+       a rebuild of 1.1
+     - ``release-1.2.rst``

@@ -24,6 +24,14 @@ is on the spine edge at the bottom.
 |---|---|---|---|
 | 1.0 | 43279a4 | `release-1.0b` | SIGNOFF PASS at `tsa_tile`, `tsa_tile_a1`, `tsa_top` and `tsa_top_a1`, without `--release` |
 | 1.1 | b5a3eab | `release-1.1` | SIGNOFF PASS at `tsa_tile`, `tsa_tile_a1` and `tsa_top_a1` with `--release`; `tsa_top` SIGNOFF OPEN, its only open item the cells goal |
+| 1.2 | 1ba3c60 | `release-1.2` | as 1.1: SIGNOFF PASS at `tsa_tile`, `tsa_tile_a1` and `tsa_top_a1` with `--release`; `tsa_top` SIGNOFF OPEN, its only open item the cells goal |
+
+Release 1.2 changes the bench, its cases and its proofs, not the design
+(runs record `bench-1.2`): the RTL, constraints and flow scripts are 1.1's.
+Its release run built the tile's and the top's routed databases with the
+md5 that run `release-1.1` recorded, and every stage file that a rebuild of
+1.1 reached was the same (runs record `release-1.2`), so the figures below
+for 1.1 are 1.2's too.
 
 Release 1.1 recovers area and power in the top's own logic; the tile is that
 of 1.0, with its RTL, scripts and databases. The fill router keeps each
@@ -110,7 +118,7 @@ utilization gives is:
 
 Closed:
 - The bench passes its runs on the RTL of both levels, and on the
-  synthesized and routed top (signoff's gatesim, 22 runs), in both
+  synthesized and routed top (signoff's gatesim, 24 runs in 1.2), in both
   revisions. Mutants at the top: 29 of 30, 20 of 20 in control logic; at the
   tile 27 of 30 and 20 of 20. Coverage: 100% of lines and branches at the
   tile, 100% of lines and 99.7% of branches at the top (the branch not
@@ -118,6 +126,14 @@ Closed:
   and the one survivor at the top is 1.0's (tile fill queue entry 2,
   equivalent). The A1 configurations pass the same runs with the A1
   patches; CI runs their design, bench, coverage and mutants too.
+- The bench of 1.2 (runs record `bench-1.2`): `stall_a1` opens each stall
+  window on an offered beat, so its held fill passes at all 64 phases of the
+  results on 1.1's RTL and on the 27,794-cell top of commit 8e87e34, where
+  1.1's case failed at 16, and A0 fails it at every phase (`make
+  phase-probe`). `fill_order` runs review row N2 in A0. Every run bounds each
+  lane's outputs below the result buffer watermark, and `make bench-probe`
+  shows the watermark never acting (row N6). `make requant-proofs` runs the
+  requantizer's two SAT proofs, each seen to fail on a spoiled copy.
 - Run `top-1.1`: `tsa_tile` and `tsa_tile_a1` give SIGNOFF PASS (29
   checks each) with the 1.1 top in their bench, and `tsa_top` gives SIGNOFF
   OPEN with 28 checks passed and only the cells goal open. The runs judged
@@ -144,6 +160,9 @@ Closed:
   folder reruns only what changed.
 - `make signoff` runs a level's sign-off with `--release` when no row of
   `signoff/pending` names it, and its summary says which levels did.
+- The tile's GDS of two builds differs in bytes only in the times of writing
+  in its library and structure records (480 bytes; runs record
+  `release-1.2`); `scripts/compare_builds.py` compares builds without them.
 
 Open (`signoff/pending`):
 - `tsa_top:goals:synth_cells`: the top's own logic is 29,923 cells after
@@ -161,15 +180,25 @@ Known weaknesses:
   at FF; in 1.1 the low half of `s_axis_tdata` also reaches the four fill
   port registers, and the packing slots drive the result buffers' data pins
   without an inverter between.
-- The design review of 1.1 found cases that no bench run produces: a
-  broadcast followed at once by a unicast in A0, and a result buffer filled
-  to its watermark (rows N2 and N6). The bench is frozen for this release,
-  so runs for them belong to a later one.
-- The A1 held-fill run (`stall_a1`) needs a beat waiting at the egress in
-  every stall window inside the fill, and its commands leave the egress idle
-  four cycles in sixteen, so it passes only where the results' phase keeps
-  stall starts out of those gaps. The smallest form of 1.1 failed it for
-  that reason in one window (runs record `top-cells`).
+- The result buffer watermark never acts (specification, Result path): the
+  watermark, its term in `drain_ready` and the 32-entry depth of the
+  output-kind FIFO that it sizes (303 cells a lane) serve no function. The
+  design is unchanged in 1.2; the next area job can remove them.
+- In `fill_order` (review row N2) the marked trials, whose unicast beat the
+  bench checks to be taken in the cycle after the broadcast beat, all meet
+  the target's `fill_ready` high. The low state (8 pairs, `make
+  bench-probe`) is reached only in unmarked trials, where the model checks
+  every strip and its order but the bench does not check the beat's cycle.
+- The bench's result buffer bound is counted from the ports (a peak of 13
+  against 2 inside the RTL), so it would fail only a design that came near
+  the watermark; the inside count is `make bench-probe`'s, outside the
+  bench.
+- The A1 held-fill run counts each period's 64 stalled cycles from the first
+  waiting beat and puts no bound on how long that beat may come after
+  `m_axis_tready` falls.
+- The A0 held-fill figure rests on the results' phase by one beat in six
+  windows: 0.493 to 0.507 across 64 phases, 0.500 at the bench's (runs
+  record `bench-1.2`). The run's bar is 0.45.
 - The fourth entry of the tile fill queue (140 flops and a clock gate in the
   tile's synthesized netlist, with its select logic) is never used in either
   revision, because the `fill_ready` watermark stops the top at three strips
@@ -193,14 +222,17 @@ Known weaknesses:
   tied candidates in an order that follows memory addresses, which made the
   top come out two ways (run `release-1.0`); the tile has come out the same
   in every build on record, but the cause is there.
-- A tile mutant that takes the next command one cycle later survives; it
-  changes no data, order or stated bound. Two other tile survivors are
+- A tile mutant that takes the next command one cycle later (tile mutant
+  23) survives: it changes no data, order, figure or stated bound, so the
+  specification (Timing points) states the take cycle as free within them
+  (runs record `bench-1.2`). Two other tile survivors, the fill queue's
+  fourth entry and bit 2 of the command queue's `entry_fills_ahead`, are
   equivalent (runs record `mutants-1`).
 - The SRAM timing views are typical only, so every SRAM figure rests on them
   with a 10% derate and is an estimate.
 - CI runs no scan shift simulation; `make signoff` runs it.
-- The tile's GDS differs in bytes between two builds whose routed databases
-  are identical; not looked into.
+- CI took 1,656 s from a fresh clone of 1.2 on this machine, over the aim
+  of 20 minutes; no step was cut to meet it.
 
 ## Repository
 
@@ -214,7 +246,8 @@ Known weaknesses:
 | `tests/cases/` | the bench's generated cases and the inputs that CI's own checks must reject |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `make` |
-| `scripts/` | own checks: floorplan and scan, four-state and scan shift simulations, and the bad-input driver |
+| `scripts/` | own checks: floorplan and scan, four-state and scan shift simulations, the bad-input driver, the bench and phase probes, and the build comparison |
+| `formal/` | the requantizer's SAT proofs, with the 1.0 form and the exact rounding it is proven against |
 | `signoff/` | sign-off configurations and the pending list; the `.limits.toml` files are the specification's |
 | `eco/` | revision A1 as patches to the RTL and the bench, applied to a copy of the tree |
 | `runs/` | run table, run records, pictures |
@@ -234,10 +267,19 @@ The test command, which CI runs:
 It runs `signoff` on the RTL of both levels and of both A1 configurations
 (lock, design, bench, coverage, mutants), the tile through global placement
 with its constraint, macro and supply checks, `signoff --early` on the placed
-tile and on the top's synthesized netlist, and the floorplan and scan check
-with its bad inputs. From a fresh clone of commit b5a3eab, with an
-empty HOME, it ended `11 passed, 0 failed` in 683 s, beside the release run
-for part of that time (620 s alone on this machine at 02389b4).
+tile and on the top's synthesized netlist, the floorplan and scan check
+with its bad inputs, the bench probe with its spoiled inputs (`make
+bench-probe`) and the requantizer proofs (`make requant-proofs`).
+From a fresh clone of commit 1ba3c60, with an empty HOME, it ended `13
+passed, 0 failed` in 1,656 s with the machine to itself: over the aim of 20
+minutes. The two steps that 1.2 added took 58 s of that; the rest is the
+machine, which ran the eleven steps of 1.1 in 620 s before it was replaced
+and the release run's layout stages at about half that speed (runs record
+`release-1.2`). CI's time is a listed miss.
+
+Outside CI, `make phase-probe` runs the A1 held-fill run at 64 phases of
+its results on this commit, on release 1.1 and on the top RTL of commit
+8e87e34 (about ten minutes; runs record `bench-1.2`).
 
 The whole sign-off, outside CI, builds both levels of both revisions to GDS,
 runs `signoff` on each and then the own checks, and lists each step's verdict
@@ -254,7 +296,9 @@ step-by-step build. `make` decides reruns by the content of the committed
 files each stage reads, so over an existing build folder only the stages
 whose inputs changed run again; an empty build folder rebuilds everything
 from synthesis. From a clean checkout of commit b5a3eab the
-whole sequence took 1 h 46 min on this machine (run `release-1.1`; 2 h 16 min
+whole sequence took 1 h 46 min on the machine of that time (run `release-1.1`;
+4 h 54 min for 1.2 on a slower machine shared with other runs, run
+`release-1.2`; 2 h 16 min
 for 1.0 in run `release-1.0b`).
 
 Its steps can also run alone, each from the checkpoint of the one before,
