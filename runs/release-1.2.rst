@@ -114,10 +114,18 @@ top-early 208, tile-floorplan 3, bad-cases 81, bench-probe 56,
 requant-proofs 2, A1 tile 148, A1 top 249). That is over the aim of 20
 minutes. Beside this run, in its first minutes, the same CI took 1,462 s.
 
+Pictures
+--------
+
+The layouts of this run are those of release 1.1, so the committed pictures
+of runs ``tile-route`` and ``top-1.1`` (``runs/pictures``) show them; no new
+picture was committed.
+
 Not done here
 -------------
 
-- CI's time is over the aim of 20 minutes on this machine.
+- CI's time is over the aim of 20 minutes on this machine (row ``ci:time``
+  of ``signoff/pending``).
 
 - The top's own logic misses the goal of 28,000 cells (runs record
   ``top-cells``).

@@ -168,6 +168,10 @@ Open (`signoff/pending`):
 - `tsa_top:goals:synth_cells`: the top's own logic is 29,923 cells after
   synthesis against the goal of 28,000. A form of 27,794 cells missed
   timing by up to 223 ps at the clock tree stage (runs record `top-cells`).
+- `ci:time` (the project's own row): `make ci` took 1,656 s from a fresh
+  clone of 1.2 on this machine, against the aim of 20 minutes.
+- `tsa_top_clock:port_skew` (the project's own row): 26.4 ps of port skew
+  on `clk` at the top against the aim of 25 ps; the limit of 50 ps is met.
 
 Known weaknesses:
 - The top's own logic is still about twice the plan's 14,000 cells. What
