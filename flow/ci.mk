@@ -3,33 +3,77 @@ TOP ?= build/tsa_top
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_STEPS := top-function tile-function tile-flow tile-early top-early tile-floorplan bad-cases bench-probe requant-proofs a1-tile-function a1-top-function
 
-# Every step runs, whatever the ones before it gave, and its verdict goes to
-# $(CI_BUILD)/steps.txt. make ci fails when any step failed.
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+# LANES
+# The steps run in three lanes side by side, each on its own share of the
+# machine's 15 cores:
+#
+#   tile (8)    tile-flow, top-early
+#   main (4)    top-function, tile-function, requant-proofs, then, once
+#               tile-flow has ended, tile-early, tile-floorplan, bad-cases
+#   A1 (3)      a1-top-function, a1-tile-function, bench-probe
+#
+# The tile's stages keep their pinned THREADS. Only the cores of a sign-off
+# run and the jobs of the bench probe are set to fit a lane, and neither
+# changes a result.
+CI_LANES := 3
+CI_JOBS ?= 4
+CI_A1_JOBS ?= 3
+
+# Order in each lane
+ci-run-top-early: | ci-run-tile-flow
+ci-run-tile-function: | ci-run-top-function
+ci-run-requant-proofs: | ci-run-tile-function
+ci-run-tile-early: | ci-run-requant-proofs ci-run-tile-flow
+ci-run-tile-floorplan: | ci-run-tile-early
+ci-run-bad-cases: | ci-run-tile-floorplan
+ci-run-a1-tile-function: | ci-run-a1-top-function
+ci-run-bench-probe: | ci-run-a1-tile-function
+
+# Every step runs, whatever the others gave, in a make of its own with its
+# output in $(CI_BUILD)/logs. Its verdict and time go to $(CI_BUILD)/steps.txt
+# as it ends, and make ci fails when any step failed. A step's make runs one
+# job at a time (-j1), because the placed views of all three corners write
+# the same LEF.
+.PHONY: ci $(addprefix ci-,$(CI_STEPS)) $(addprefix ci-run-,$(CI_STEPS))
 ci:
-	mkdir -p $(CI_BUILD)
+	mkdir -p $(CI_BUILD)/logs
 	: > $(CI_BUILD)/steps.txt
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step; then verdict=PASS; else verdict=FAIL; fi; \
-	  echo "$$verdict $$step $$(( $$(date +%s) - start )) s" | tee -a $(CI_BUILD)/steps.txt; \
+	$(MAKE) --no-print-directory -j $(CI_LANES) $(addprefix ci-run-,$(CI_STEPS))
+	for step in $$(grep '^FAIL' $(CI_BUILD)/steps.txt | cut -d ' ' -f 2); do \
+	  echo "== end of $(CI_BUILD)/logs/$$step.log"; \
+	  tail -n 30 $(CI_BUILD)/logs/$$step.log; \
 	done
 	passed=$$(grep -c '^PASS' $(CI_BUILD)/steps.txt || true); \
 	failed=$$(grep -c '^FAIL' $(CI_BUILD)/steps.txt || true); \
 	echo "make ci: $$passed of $$(( passed + failed )) steps passed"; \
-	[ $$failed -eq 0 ]
+	[ $$passed -eq $(words $(CI_STEPS)) ] && [ $$failed -eq 0 ]
+
+# The main lane's steps on the placed tile run beside top-early, which may
+# build the tile's stages, so they only read them. Where tile-flow left a
+# stage out of date, they fail at once instead of building it a second time.
+CI_PLACED_STEPS := tile-early tile-floorplan bad-cases
+CI_PLACED_STAGES := $(TILE)/2_floorplan.odb $(TILE)/4_1_global.odb
+ci_placed = { $(MAKE) --no-print-directory -q $(CI_PLACED_STAGES) || \
+  { echo "$(CI_PLACED_STAGES): not up to date after tile-flow"; false; }; }
+
+$(addprefix ci-run-,$(CI_STEPS)): ci-run-%:
+	@start=$$(date +%s); \
+	if { $(if $(filter $*,$(CI_PLACED_STEPS)),$(ci_placed) &&) $(MAKE) --no-print-directory -j1 ci-$*; } \
+	  > $(CI_BUILD)/logs/$*.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict $* $$(( $$(date +%s) - start )) s" | tee -a $(CI_BUILD)/steps.txt
 
 # SIGN-OFF RUNS
 # Only SIGNOFF PARTIAL or OPEN with exit 0 passes. FAIL (exit 1) and ERROR
 # (exit 2) fail the step.
-ci_signoff = mkdir -p $(CI_BUILD) && signoff run $(1) -j $(THREADS) --out $(CI_BUILD)/$(2) $(3) 2>&1 | tee $(CI_BUILD)/$(2).log && \
-  tail -n 1 $(CI_BUILD)/$(2).log | grep -Eq '^SIGNOFF (PARTIAL|OPEN) '
+# $(1) configuration, $(2) cores, $(3) output name, $(4) options
+ci_signoff = mkdir -p $(CI_BUILD) && signoff run $(1) -j $(2) --out $(CI_BUILD)/$(3) $(4) 2>&1 | tee $(CI_BUILD)/$(3).log && \
+  tail -n 1 $(CI_BUILD)/$(3).log | grep -Eq '^SIGNOFF (PARTIAL|OPEN) '
 
 ci-top-function:
-	$(call ci_signoff,signoff/tsa_top.toml,top_function,--only $(CI_FUNCTION))
+	$(call ci_signoff,signoff/tsa_top.toml,$(CI_JOBS),top_function,--only $(CI_FUNCTION))
 
 ci-tile-function:
-	$(call ci_signoff,signoff/tsa_tile.toml,tile_function,--only $(CI_FUNCTION))
+	$(call ci_signoff,signoff/tsa_tile.toml,$(CI_JOBS),tile_function,--only $(CI_FUNCTION))
 
 # TILE THROUGH GLOBAL PLACEMENT
 ci-tile-flow: ci-tile
@@ -37,7 +81,7 @@ ci-tile-flow: ci-tile
 # EARLY SIGN-OFF
 # The tile is placed in CI, the top only synthesized.
 ci-tile-early: $(TILE)/4_1_global.odb
-	$(call ci_signoff,signoff/tsa_tile.toml,tile_early,--early $<)
+	$(call ci_signoff,signoff/tsa_tile.toml,$(CI_JOBS),tile_early,--early $<)
 
 # The top is only synthesized in CI, against views of the placed tile.
 CI_TILE_VIEWS := $(TILE)/placed_views
@@ -51,7 +95,7 @@ $(CI_TILE_VIEWS)/tsa_tile.lef: $(CI_TILE_VIEWS)/tsa_tile_SS.lib
 
 ci-top-early: $(foreach corner,SS TT FF,$(CI_TILE_VIEWS)/tsa_tile_$(corner).lib)
 	$(MAKE) --no-print-directory TOP=$(CI_BUILD)/tsa_top TILE_VIEWS=$(CI_TILE_VIEWS) $(CI_BUILD)/tsa_top/1_synth.v
-	$(call ci_signoff,signoff/tsa_top.toml,top_early,-D tile_views=$(CI_TILE_VIEWS) -D tile_abstract=$(CI_TILE_VIEWS) --early $(CI_BUILD)/tsa_top/1_synth.v)
+	$(call ci_signoff,signoff/tsa_top.toml,$(THREADS),top_early,-D tile_views=$(CI_TILE_VIEWS) -D tile_abstract=$(CI_TILE_VIEWS) --early $(CI_BUILD)/tsa_top/1_synth.v)
 
 # FLOORPLAN AND SCAN
 ci-tile-floorplan: $(TILE)/4_1_global.odb $(TILE)/2_floorplan.odb
@@ -69,8 +113,8 @@ ci-bad-cases: $(TILE)/4_1_global.odb $(TILE)/2_floorplan.odb $(KIT_LIBS)
 
 # BENCH PROBE
 ci-bench-probe:
-	PROBE_BUILD=$(CI_BUILD)/bench_probe PROBE_JOBS=$(THREADS) scripts/bench_probe.sh
-	PROBE_BUILD=$(CI_BUILD)/bench_probe PROBE_JOBS=$(THREADS) scripts/bench_probe.sh --bad
+	PROBE_BUILD=$(CI_BUILD)/bench_probe PROBE_JOBS=$(CI_A1_JOBS) scripts/bench_probe.sh
+	PROBE_BUILD=$(CI_BUILD)/bench_probe PROBE_JOBS=$(CI_A1_JOBS) scripts/bench_probe.sh --bad
 
 # REQUANTIZER PROOFS
 ci-requant-proofs: requant-proofs
@@ -84,7 +128,7 @@ CI_A1_FUNCTION := design,bench,coverage,mutants
 
 # $(1) folder to run in, $(2) configuration, $(3) output name, $(4) options
 ci_a1_signoff = mkdir -p $(CI_A1_BUILD) && out=$(abspath $(CI_A1_BUILD))/$(3) && cd $(1) && \
-  signoff run $(2) -j $(THREADS) --out $$out $(4) 2>&1 | tee $$out.log && \
+  signoff run $(2) -j $(CI_A1_JOBS) --out $$out $(4) 2>&1 | tee $$out.log && \
   tail -n 1 $$out.log | grep -Eq '^SIGNOFF (PARTIAL|OPEN) '
 
 # The lock's own line decides, as in make tile-a1-signoff (a1_lock).
