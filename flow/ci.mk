@@ -1,7 +1,8 @@
 CI_BUILD ?= build/ci
 TOP ?= build/tsa_top
 CI_FUNCTION := lock,design,bench,coverage,mutants
-CI_STEPS := top-function tile-function tile-flow tile-early top-early tile-floorplan bad-cases bench-probe requant-proofs a1-tile-function a1-top-function
+CI_STEPS := tile-flow top-early top-function tile-function requant-proofs tile-early tile-floorplan bad-cases \
+  a1-top-function a1-tile-function bench-probe
 
 # LANES
 # The steps run in three lanes side by side, each on its own share of the
@@ -20,6 +21,8 @@ CI_JOBS ?= 4
 CI_A1_JOBS ?= 3
 
 # Order in each lane
+# CI_STEPS keeps this order too, since make prints "Nothing to be done" for a
+# step that a step before it in the list has already run as a prerequisite.
 ci-run-top-early: | ci-run-tile-flow
 ci-run-tile-function: | ci-run-top-function
 ci-run-requant-proofs: | ci-run-tile-function
