@@ -274,12 +274,27 @@ with its constraint, macro and supply checks, `signoff --early` on the placed
 tile and on the top's synthesized netlist, the floorplan and scan check
 with its bad inputs, the bench probe with its spoiled inputs (`make
 bench-probe`) and the requantizer proofs (`make requant-proofs`).
-From a fresh clone of commit 1ba3c60, with an empty HOME, it ended `13
-passed, 0 failed` in 1,656 s with the machine to itself: over the aim of 20
-minutes. The two steps that 1.2 added took 58 s of that; the rest is the
-machine, which ran the eleven steps of 1.1 in 620 s before it was replaced
-and the release run's layout stages at about half that speed (runs record
-`release-1.2`). CI's time is a listed miss.
+The eleven steps run in three lanes side by side, on at most 15 cores. The
+tile's lane builds the tile through global placement at its pinned 8
+threads, and then the top's early sign-off on a synthesis against the placed
+tile's views. A lane of 4 cores runs the sign-off of both levels' RTL and
+the proofs, and then the checks on the placed tile. A lane of 3 cores runs
+the two A1 configurations and the bench probe. `build/ci/steps.txt` lists
+each step's verdict and time, and `build/ci/logs` keeps each step's output.
+
+From a fresh clone of commit 2b9c40f, with an empty HOME, CI ended `13
+passed, 0 failed` in 810 s, within the aim of 20 minutes. It ran at
+`nice -n 10` beside other jobs on this machine, so this is an upper figure:
+
+| lane | steps (s) | sum (s) |
+|---|---|---|
+| tile, 8 threads | tile-flow 491, top-early 197 | 688 |
+| main, 4 cores | top-function 432, tile-function 181, requant-proofs 1, tile-early 63, tile-floorplan 3, bad-cases 71 | 751 |
+| A1, 3 cores | a1-top-function 562, a1-tile-function 179, bench-probe 61 | 802 |
+
+Run in series, the same steps took 1,656 s from a fresh clone of 1ba3c60
+with the machine to itself (runs record `release-1.2`). CI has not yet been
+timed alone in lanes, so `ci:time` stays listed until it is.
 
 Outside CI, `make phase-probe` runs the A1 held-fill run at 64 phases of
 its results on this commit, on release 1.1 and on the top RTL of commit
