@@ -335,17 +335,66 @@ Each result buffer
 lanes' bursts, up to 256 bits per cycle for short commands, against the
 egress's one beat per cycle.
 
-A lane whose buffer holds more than 30 output tiles holds its own tile, as the
-comment in the RTL derives. This watermark never acts. A stalled egress holds
-every tile three cycles after the stall begins, and an unstalled egress takes
-a beat in every cycle, which is as much as the four drains can deliver. No
-bench run brings a buffer above two output tiles (``make bench-probe``, with
-monitors bound into the RTL), and the bench checks in every run, from the
-ports, that no lane can hold more than 30. The outputs of a lane's accepted
-MATMULs, less those whose last beat has left, bound its buffer's count from
-above. The watermark, its term in ``drain_ready`` and the 32-entry depth of the
-output-kind FIFO that it sizes (303 cells a lane) serve no function, and the
-next area job can remove them.
+Result buffer bound
+~~~~~~~~~~~~~~~~~~~
+
+The egress does not always keep up with the drains, so each lane keeps a
+watermark. A buffer is single ported, a write takes the port ahead of a read,
+and an egress beat needs two reads: the first word into the holding register
+when the port is free, the second in the cycle after the grant. A lane that
+drains a plain output writes a word every second cycle and can read only in
+the other cycles. When all four lanes write in the same cycles, every request
+falls in the other half of the cycles, and the egress grants one beat every
+two cycles against the one beat per cycle that four draining lanes write.
+Lanes 0 and 2 pass one register more than lanes 1 and 3, so tiles that run in
+step write in alternate cycles, but tiles 0 and 2 may run an odd number of
+cycles apart from tiles 1 and 3. Back-to-back MATMULs of K = 1 keep a drain
+busy in 82% of the cycles, so while the lanes keep that phase their buffers
+gain words with every output, ``m_axis_tready`` stays high, and no stall
+holds the tiles. No bound below
+the buffer's 256 words therefore holds without the watermark. In run
+``result-buffer``, a MATMUL of K = 3 to tiles 1 and 3 followed by MATMULs of
+K = 1 to tiles 0 and 2 and to tiles 1 and 3 in turn brought lanes 0 and 1 of
+the 1.2 RTL to 31 output tiles (177 words), where the watermark of 30 held
+them. With the watermark removed, lane 0 reached 187 words in 4,000 cycles
+and overflowed the 32-entry output-kind FIFO after about 4,090.
+
+The other cases add nothing to this one:
+
+- A stall window holds every tile from s + 3 to e + 3, however long it lasts,
+  and ``m_axis_tready`` toggling in any pattern holds the tiles for every
+  cycle in which a beat waits. During a hold a buffer takes only the beats
+  already launched, which the bound below counts.
+- A split-K reduction writes lane 0 alone, one word every second cycle. A
+  buffer that writes every second cycle gives one beat every four cycles,
+  which is its write rate, so lane 0 alone does not fall behind, and a stall
+  holds its four tiles as above.
+- A requantized output is two words and a plain one six, so mixing them
+  changes the words of a tile, not the count of tiles that the watermark
+  holds.
+
+A lane holds its tile while its buffer holds more than 15 output tiles
+(``TILE_LIMIT``). An output tile counts from its first beat at the packing
+slots to the egress read of its last word. If room falls after cycle c,
+``drain_ready`` is low from c + 2 and the tile's ``array_hold`` from c + 3, so
+the tile launches at most three more beats. The drain output register, the
+four lane queue slots, lane 0's sum register or lane 2's phase register, and
+the requantizer input register hold at most seven. These ten beats follow one
+another in the lane, and an output has 12, so at most one more output tile
+starts. A buffer therefore holds at most 16 output tiles, or 96 words of
+plain outputs, and the output-kind FIFO has 16 entries. The same count holds
+for lane 0 in split-K mode, whose beats are the sums of four queue heads.
+
+The watermark must not hold a lane that the egress still needs. After room
+rises, the lane's next requantized output completes an egress beat about 20
+cycles later, and one buffer gives at most one beat every two cycles, so a
+lane released with 15 output tiles, at least 15 beats, keeps the egress
+busy. In the run above, the watermark of 15 held lanes 0 and 1 at 16 output
+tiles (89 words), and the egress sent 16,398 beats, as many as with a
+watermark of 30. No bench run brings a buffer above two output
+tiles (``make bench-probe``), so the watermark never acts in the bench. Two
+RTL assertions in the result buffer check in every bench run that a buffer
+holds at most 16 output tiles and 96 words.
 
 Top size
 ~~~~~~~~

@@ -4,7 +4,6 @@ set -u
 out=${PROBE_BUILD:-build/bench_probe}
 pair_run=${PROBE_PAIR_RUN:-fill_order}
 jobs=${PROBE_JOBS:-4}
-bad_edit=tests/cases/probe_bad/watermark_one_tile.sed
 mkdir -p $out
 failed=0
 
@@ -76,26 +75,38 @@ pairs() {
 }
 
 # BAD INPUTS
-# A watermark of one output tile must be seen holding a lane, and a run
-# without broadcast and unicast pairs (fills, from the good runs) must fail
-# the pair check.
+# A watermark of one output tile must be seen holding a lane, an assertion
+# bound of one output tile must fail a run, and a run without broadcast and
+# unicast pairs (fills, from the good runs) must fail the pair check.
 if [ "${1:-}" = --bad ]; then
-  mkdir -p $out/bad
-  sed -f $bad_edit rtl/top/tsa_result_fifo.sv > $out/bad/tsa_result_fifo.sv
-  if cmp -s rtl/top/tsa_result_fifo.sv $out/bad/tsa_result_fifo.sv; then
-    echo "bench probe bad: FAIL: the edit changed nothing in rtl/top/tsa_result_fifo.sv"
-    exit 1
-  fi
+  mkdir -p $out/bad $out/bad_bound
+  fifo=rtl/top/tsa_result_fifo.sv
+  sed 's/^\( *parameter int TILE_LIMIT = \)[0-9]* /\11 /' $fifo > $out/bad/tsa_result_fifo.sv
+  sed 's/^\( *\)tile_count <= (\$bits(tile_count))'"'"'(TILE_LIMIT + 1));$/\1tile_count <= 1);/' $fifo > $out/bad_bound/tsa_result_fifo.sv
+  for copy in bad bad_bound; do
+    if [ $(diff $fifo $out/$copy/tsa_result_fifo.sv | grep -c '^>') -ne 1 ]; then
+      echo "bench probe bad: FAIL: the $copy edit did not change exactly one line of $fifo"
+      exit 1
+    fi
+  done
   build $out/bad $(printf '%s\n' $rtl_files | grep -v '/tsa_result_fifo\.sv$') $out/bad/tsa_result_fifo.sv
   runs=queues simulate $out/bad
   verdict=$(runs=queues watermark $out/bad)
   echo "bench probe bad, watermark of one tile: $verdict"
   [[ $verdict == FAIL* ]] || failed=1
+  build $out/bad_bound $(printf '%s\n' $rtl_files | grep -v '/tsa_result_fifo\.sv$') $out/bad_bound/tsa_result_fifo.sv
+  runs=queues simulate $out/bad_bound
+  if grep -q 'tsa_result_fifo.sv:[0-9]*: Assertion failed' $out/bad_bound/queues.log; then
+    echo "bench probe bad, bound of one tile: FAIL queues: the buffer bound assertion fired"
+  else
+    echo "bench probe bad, bound of one tile: PASS queues: the assertion did not fire (see $out/bad_bound/queues.log)"
+    failed=1
+  fi
   verdict=$(pairs $out/good/fills.log)
   echo "bench probe bad, pairs in fills: $verdict"
   [[ $verdict == FAIL* ]] || failed=1
   if [ $failed -eq 0 ]; then
-    echo "bench probe bad: PASS (both spoiled inputs rejected)"
+    echo "bench probe bad: PASS (all three spoiled inputs rejected)"
   else
     echo "bench probe bad: FAIL (a spoiled input was accepted)"
   fi

@@ -1,7 +1,7 @@
 // Result word packing and one circular 256 x 128 result buffer.
 module tsa_result_fifo #(
   parameter int ROWS = 3,          // 3 or 4
-  parameter int TILE_LIMIT = 30    // lane held above this many output tiles
+  parameter int TILE_LIMIT = 15    // lane held above this many output tiles
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -23,7 +23,7 @@ module tsa_result_fifo #(
   output logic [127:0] held_word         // first word
 );
 
-  localparam int TILE_DEPTH = 32;
+  localparam int TILE_DEPTH = 2 ** $clog2(TILE_LIMIT + 1);
   localparam logic [3:0] LAST_BEAT = 4'(4 * ROWS - 1);
 
   // WORD PACKING
@@ -181,13 +181,18 @@ module tsa_result_fifo #(
   end
 
   // WATERMARK
-  // At most eight beats of a lane are past its drain_ready and not yet counted
-  // here, so one more tile can start after the lane is held. Thirty-one tiles
-  // of at most eight words fit in the 256 words.
+  // The egress can fall behind four lanes for as long as commands keep coming,
+  // so the lane must be held. At most ten beats reach the packing slots after
+  // room falls, which starts one more tile at most.
   assign room = tile_count <= ($bits(tile_count))'(TILE_LIMIT);
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !write_now || stored_words < 9'd256);
+  tile_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    tile_count <= ($bits(tile_count))'(TILE_LIMIT + 1));
+
+  word_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    stored_words <= 9'(2 * ROWS * (TILE_LIMIT + 1)));
+
   assert property (@(posedge clk) disable iff (!rst_n) !read_grant || (read_request && kind_valid));
 
 endmodule
