@@ -423,7 +423,8 @@ Release 1.1 also saves cells that the organisation does not set.
   the overflowing bits apart, and only its low byte depends on the mode.
 
 The cells of the top's own logic by unit, from a synthesis that keeps every
-module apart (runs record ``top-cells``), and the flow's flat synthesis:
+module apart, and the flow's flat synthesis (runs records ``top-cells`` for
+1.0 and 1.1, ``result-buffer`` for 1.3):
 
 .. list-table::
    :header-rows: 1
@@ -433,9 +434,13 @@ module apart (runs record ``top-cells``), and the flow's flat synthesis:
      - 1.0 flops
      - 1.1 cells
      - 1.1 flops
+     - 1.3 cells
+     - 1.3 flops
    * - fill router
      - 7,036
      - 2,716
+     - 5,247
+     - 1,111
      - 5,247
      - 1,111
    * - ingress
@@ -443,9 +448,13 @@ module apart (runs record ``top-cells``), and the flow's flat synthesis:
      - 197
      - 904
      - 195
+     - 916
+     - 195
    * - command and sequencer
      - 4,155
      - 767
+     - 3,930
+     - 764
      - 3,930
      - 764
    * - lane control and queues
@@ -453,9 +462,13 @@ module apart (runs record ``top-cells``), and the flow's flat synthesis:
      - 1,460
      - 4,712
      - 1,468
+     - 4,712
+     - 1,468
    * - reduction and requantizer
      - 8,395
      - 1,126
+     - 6,954
+     - 782
      - 6,954
      - 782
    * - result path and FIFOs
@@ -463,12 +476,18 @@ module apart (runs record ``top-cells``), and the flow's flat synthesis:
      - 1,344
      - 4,628
      - 1,344
+     - 4,140
+     - 1,268
    * - egress
      - 3,986
      - 789
      - 3,996
      - 789
+     - 3,996
+     - 789
    * - APB
+     - 217
+     - 66
      - 217
      - 66
      - 217
@@ -478,24 +497,96 @@ module apart (runs record ``top-cells``), and the flow's flat synthesis:
      - 8
      - 18
      - 8
+     - 18
+     - 8
    * - total, modules apart
      - 35,962
      - 8,473
      - 30,606
      - 6,527
+     - 30,130
+     - 6,451
    * - flat synthesis (``synth_cells``)
      - 34,607
      - 8,457
      - 29,923
      - 6,511
+     - 29,337
+     - 6,435
 
-The top's own logic is therefore 29,923 cells, 1,923 over the ceiling. A
-form of 27,794 cells, without the requantizer input register and with one
-egress spare, missed timing at the clock tree stage by up to 223 ps (runs
-record ``top-cells``). What remains is mostly data path whose width the
-ports set: the fill ports' 512 bits with their five-way select, the eight
-requantizers, the packing slots and first words of the four result buffers,
-and the egress queue.
+Release 1.3 halves the output-kind FIFO of each result buffer from 32 to 16
+entries (Result buffer bound). The top's own logic is then 29,337 cells,
+1,337 over the ceiling. The ingress, whose RTL is unchanged, maps to 12
+cells more with the modules apart. A form of 27,794
+cells, without the requantizer input register and with one egress spare,
+missed timing at the clock tree stage by up to 223 ps (runs record
+``top-cells``). What remains is mostly data path whose width the ports set:
+the fill ports' 512 bits with their five-way select, the eight requantizers,
+the packing slots and first words of the four result buffers, and the egress
+queue.
+
+Queue depths
+~~~~~~~~~~~~
+
+Every queue of the top and what sets its depth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue
+     - depth
+     - set by
+   * - command input registers
+     - 2
+     - ``cmd_ready`` is a register, so a command taken in the cycle in which
+       the head leaves finds the head's entry still full. Two entries take
+       one command per cycle.
+   * - commands in flight
+     - 16
+     - the interface note (Completion)
+   * - response queue
+     - 16
+     - one completion for each command in flight, so that no completion
+       source waits
+   * - ingress FILL queue
+     - 4
+     - one FILL to each tile for the next operands, accepted while the
+       MATMULs of the current ones run
+   * - fill store
+     - 2
+     - the scatter and A1 fill rates (Fill router)
+   * - sequencer MATMUL queue
+     - 4
+     - one waiting MATMUL for each tile, so that FILLs issued after the next
+       MATMUL to every tile reach the ingress
+   * - MATMUL tracker
+     - 8
+     - the executing MATMUL and the next one waiting in each of the four
+       tiles, for long MATMULs issued to one tile each. An output that is
+       still draining delays only the issue of the MATMUL after the next.
+   * - lane command queues
+     - 8
+     - the tracker. A lane command is pushed at the issue and leaves with the
+       last beat of its output from the lane queue, before the MATMUL
+       retires.
+   * - lane queues
+     - 4
+     - the registered ``drain_ready`` loop (Result path)
+   * - output-kind FIFO
+     - 16
+     - the watermark (Result buffer bound)
+   * - egress queue
+     - 3
+     - the output register and two spares, for one grant per cycle without
+       ``m_axis_tready`` in the grant (Result path)
+   * - APB crossing
+     - 1
+     - one access at a time, which APB allows
+
+The response queue could hold 15, since the port register holds the 16th
+completion, but its pointers would then need a wrap. The FILL queue, the
+MATMUL queue and the tracker are sized by the command stream that software
+issues, not by a rate.
 
 APB and the clock crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

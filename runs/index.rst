@@ -252,3 +252,14 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      - routed databases with release 1.1's md5; 29 stage files the same as
        a rebuild of 1.1
      - ``release-1.2.rst``
+   * - result-buffer
+     - top, A0 and A1
+     - synthesis; the RTL bench, coverage and mutants; a directed simulation
+       of the result path
+     -
+     -
+     -
+     -
+     -
+     - 29,337 cells after synthesis (29,923 before), 6,435 flops
+     - ``result-buffer.rst``

@@ -1,0 +1,156 @@
+Run result-buffer: the result buffer watermark acts, and is set to 15 output tiles
+===================================================================================
+
+Release 1.2 held that the result buffer watermark (30 output tiles) never
+acts, from the bench probe's peak of two output tiles inside the RTL, and
+listed the watermark, its term in ``drain_ready`` and the 32-entry
+output-kind FIFO as logic without a function. Before removing them, we worked
+the worst cases through the RTL of the result path and the tile drain.
+
+Cause
+-----
+
+A result buffer is single ported and a write takes the port ahead of a read,
+and an egress beat needs two reads. A lane that drains a plain output writes
+every second cycle and can request a grant only in the other cycles. If
+tiles 0 and 2 run an odd number of cycles apart from tiles 1 and 3, the four
+lanes write in the same cycles (lanes 0 and 2 pass one register more), so the
+egress finds a request only in every second cycle and grants one beat in two
+cycles against one beat per cycle written. ``m_axis_tready`` stays high, so no
+stall holds the tiles.
+
+A directed testbench (outside the sign-off bench, whose runs and cases stay
+those of 1.2, and not committed) drove ``tsa_top`` with a MATMUL of K = 3 to
+tiles 1 and 3, then MATMULs of K = 1 to tiles 0 and 2 and to tiles 1 and 3 in
+turn for 20,000 cycles, every completion taken and ``m_axis_tready`` always
+high. Tile 0 drained 16,392 beats in 20,037 cycles (82%). Peaks of the
+buffers' word counts (``stored_words``) and output tiles (``tile_count``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - peak words, lanes 0 to 3
+     - peak output tiles
+     - cycles held by the watermark
+     - egress beats
+   * - 1.2, watermark 30
+     - 177, 176, 5, 7
+     - 31, 31, 2, 2
+     - 5, 3, 0, 0
+     - 16,398
+   * - 1.2 without the watermark
+     - lane 0 past 187 in 4,000 cycles
+     - 32
+     - the kind FIFO overflowed after about 4,090 cycles (its assertion)
+     -
+   * - 1.3, watermark 15
+     - 87, 86, 5, 7
+     - 16, 16, 2, 2
+     - 5, 3, 0, 0
+     - 16,398
+
+So the watermark acts under legal traffic, and no bound below 256 words
+holds without it. A testbench of the result path alone without the
+watermark, with the tile drains' RTL copying a result every 13 cycles and
+tiles 1 and 3 one or three cycles behind tiles 0 and 2, or every 15 cycles
+and one cycle behind, passed 64 words in a buffer within 900 cycles (every 15
+cycles and three behind, 44 words). With the tiles in step or two cycles
+apart the peak stayed at 3 words. On the 1.3 RTL, random command mixes
+(masks, split-K, requantize, K of 1 and 2) with ``m_axis_tready`` high, at
+random in runs of 1 to 8 cycles, or high nine cycles in ten peaked at 40
+words and 8 output tiles across 150 runs of 8,000 cycles, with no assertion
+failed.
+
+An attempt to prove a bound without the watermark (Yosys and abc pdr on the
+result path with four tile drains that may copy whenever the shadow is
+empty) was stopped undecided after 20 minutes. That environment lets every
+tile copy a result every 13 cycles, which the simulation above shows to
+overflow the buffers, so it could not have proven a bound.
+
+Fix
+---
+
+The watermark stays, at 15 output tiles, and the output-kind FIFO has 16
+entries (``TILE_DEPTH``, the next power of two above ``TILE_LIMIT``). The
+specification (Result buffer bound) derives both: at most ten beats reach a
+lane's packing slots after ``room`` falls, so at most one more output tile
+starts, and a lane released with 15 output tiles keeps the egress busy until
+its next beat arrives. Two assertions in ``tsa_result_fifo`` hold a buffer
+to 16 output tiles and 96 words in every bench run. ``make bench-probe
+--bad`` lowers the tile assertion to one output tile and sees it fire in the
+``queues`` run, and still sees a watermark of one tile hold a lane. The edit
+that ``tests/cases/probe_bad/watermark_one_tile.sed`` makes names the old
+value of 30, so the probe script now makes its edits itself and that file is
+no longer read.
+
+Figures
+-------
+
+Flat synthesis (``make top-synth`` against the tile views of the main build),
+and cells by unit (``make top-modules``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - flat cells
+     - flops
+     - result path and FIFOs, modules apart
+     - total, modules apart
+   * - 1.2 (commit 7016be2)
+     - 29,923
+     - 6,511
+     - 4,628
+     - 30,606
+   * - watermark 15, kind FIFO 16
+     - 29,337
+     - 6,435
+     - 4,140
+     - 30,130
+
+::
+
+    netlist            build/tsa_top/1_synth.v
+    standard cells     29337
+    macros             8
+    flops              6435
+
+The other units synthesize as in 1.1. The 76 flops are 16 kind FIFO entries
+and three counter and pointer bits fewer in each lane.
+
+Function, ``make ci-top-function`` and ``make ci-a1-top-function`` (four
+threads, this worktree's build folder): the bench passes every run at both
+revisions (16 of 16 items), with 96 MACs per cycle, scatter fill 1.0 beat per
+cycle, and held fill 0.5 strip per cycle in A0 and 1.0 in A1, as in 1.2.
+Coverage is 100% of lines and 99.7% of branches, and mutants 29 of 30 and 20
+of 20 in control logic at both revisions, the survivor being the tile fill
+queue's entry 2 as before. The lock check had nothing to compare in the
+worktree (no lock beside it) and is not counted.
+
+``make bench-probe``: every run passes with a peak of one or two output
+tiles and no cycle held by the watermark, and the pair check finds 8 pairs
+with the target's ``fill_ready`` low and 24 with it high, as in 1.2. Its
+``--bad`` step rejects all three spoiled inputs::
+
+    bench probe bad, watermark of one tile: FAIL queues: the watermark held a lane in 3583 cycles, peak 2 output tiles
+    bench probe bad, bound of one tile: FAIL queues: the buffer bound assertion fired
+    bench probe bad, pairs in fills: FAIL pairs: 0 with the target's fill_ready low, 0 with it high, in build/bench_probe/good/fills.log
+    bench probe bad: PASS (all three spoiled inputs rejected)
+
+The sign-off bench itself (``signoff run signoff/tsa_top.toml --only
+design,bench``) on a copy with ``tile_bound`` lowered to one output tile
+failed 10 of its 12 runs on that assertion, for example::
+
+    fail run/test=stall: %Error: tsa_result_fifo.sv:190: Assertion failed in tsa_tb.dut.u_result_path.g_buffer[3].u_fifo.tile_bound: 'assert' failed.
+
+Not checked
+-----------
+
+- The watermark acting is seen only in the directed testbench above. No
+  sign-off bench run reaches it, since the bench and its cases are locked at
+  1.2.
+- The bound is derived, not proven. The RTL assertions check it in the bench
+  runs alone, which stay at two output tiles.
+- The lower limit of the watermark (the egress is not starved on a release)
+  rests on the latency in the specification, not on a run that measures it.
