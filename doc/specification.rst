@@ -584,9 +584,9 @@ Every queue of the top and what sets its depth:
      - one access at a time, which APB allows
 
 The response queue could hold 15, since the port register holds the 16th
-completion, but its pointers would then need a wrap. The FILL queue, the
-MATMUL queue and the tracker are sized by the command stream that software
-issues, not by a rate.
+completion, but its pointers would then need a wrap. The FILL queue and the
+MATMUL queue are sized by the command stream that software issues, not by a
+rate.
 
 APB and the clock crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -119,8 +119,9 @@ and cells by unit (``make top-modules``):
 The other units synthesize as in 1.1. The 76 flops are 16 kind FIFO entries
 and three counter and pointer bits fewer in each lane.
 
-Function, ``make ci-top-function`` and ``make ci-a1-top-function`` (four
-threads, this worktree's build folder): the bench passes every run at both
+Function, ``make ci-top-function`` and ``make ci-a1-top-function`` on commit
+53d1781 (three threads, this worktree's build folder; the same figures came
+from the same RTL before its assertions were labelled, at four threads): the bench passes every run at both
 revisions (16 of 16 items), with 96 MACs per cycle, scatter fill 1.0 beat per
 cycle, and held fill 0.5 strip per cycle in A0 and 1.0 in A1, as in 1.2.
 Coverage is 100% of lines and 99.7% of branches, and mutants 29 of 30 and 20
@@ -151,6 +152,14 @@ Not checked
   sign-off bench run reaches it, since the bench and its cases are locked at
   1.2.
 - The bound is derived, not proven. The RTL assertions check it in the bench
-  runs alone, which stay at two output tiles.
+  runs alone, which stay at two output tiles. Two further attempts with abc
+  pdr, on the result path with the watermark, four tile drains that may copy
+  whenever the shadow is empty, at most eight MATMULs a tile not yet copied
+  (the tracker's depth), and an egress that may grant any requesting buffer
+  and stall in any cycle, were stopped undecided: at a watermark of 15 after
+  31 minutes (frame 71), and at a watermark of 1 after 16 minutes (frame
+  39). The count of output tiles is not inductive alone, since it depends on
+  which beat of its output each lane queue entry holds, and no helper
+  invariant was written. The harness is not committed.
 - The lower limit of the watermark (the egress is not starved on a release)
   rests on the latency in the specification, not on a run that measures it.
