@@ -335,17 +335,66 @@ Each result buffer
 lanes' bursts, up to 256 bits per cycle for short commands, against the
 egress's one beat per cycle.
 
-A lane whose buffer holds more than 30 output tiles holds its own tile, as the
-comment in the RTL derives. This watermark never acts. A stalled egress holds
-every tile three cycles after the stall begins, and an unstalled egress takes
-a beat in every cycle, which is as much as the four drains can deliver. No
-bench run brings a buffer above two output tiles (``make bench-probe``, with
-monitors bound into the RTL), and the bench checks in every run, from the
-ports, that no lane can hold more than 30. The outputs of a lane's accepted
-MATMULs, less those whose last beat has left, bound its buffer's count from
-above. The watermark, its term in ``drain_ready`` and the 32-entry depth of the
-output-kind FIFO that it sizes (303 cells a lane) serve no function, and the
-next area job can remove them.
+Result buffer bound
+~~~~~~~~~~~~~~~~~~~
+
+The egress does not always keep up with the drains, so each lane keeps a
+watermark. A buffer is single ported, a write takes the port ahead of a read,
+and an egress beat needs two reads: the first word into the holding register
+when the port is free, the second in the cycle after the grant. A lane that
+drains a plain output writes a word every second cycle and can read only in
+the other cycles. When all four lanes write in the same cycles, every request
+falls in the other half of the cycles, and the egress grants one beat every
+two cycles against the one beat per cycle that four draining lanes write.
+Lanes 0 and 2 pass one register more than lanes 1 and 3, so tiles that run in
+step write in alternate cycles, but tiles 0 and 2 may run an odd number of
+cycles apart from tiles 1 and 3. Back-to-back MATMULs of K = 1 keep a drain
+busy in 82% of the cycles, so while the lanes keep that phase their buffers
+gain words with every output, ``m_axis_tready`` stays high, and no stall
+holds the tiles. No bound below
+the buffer's 256 words therefore holds without the watermark. In run
+``result-buffer``, a MATMUL of K = 3 to tiles 1 and 3 followed by MATMULs of
+K = 1 to tiles 0 and 2 and to tiles 1 and 3 in turn brought lanes 0 and 1 of
+the 1.2 RTL to 31 output tiles (177 words), where the watermark of 30 held
+them. With the watermark removed, lane 0 reached 187 words in 4,000 cycles
+and overflowed the 32-entry output-kind FIFO after about 4,090.
+
+The other cases add nothing to this one:
+
+- A stall window holds every tile from s + 3 to e + 3, however long it lasts,
+  and ``m_axis_tready`` toggling in any pattern holds the tiles for every
+  cycle in which a beat waits. During a hold a buffer takes only the beats
+  already launched, which the bound below counts.
+- A split-K reduction writes lane 0 alone, one word every second cycle. A
+  buffer that writes every second cycle gives one beat every four cycles,
+  which is its write rate, so lane 0 alone does not fall behind, and a stall
+  holds its four tiles as above.
+- A requantized output is two words and a plain one six, so mixing them
+  changes the words of a tile, not the count of tiles that the watermark
+  holds.
+
+A lane holds its tile while its buffer holds more than 15 output tiles
+(``TILE_LIMIT``). An output tile counts from its first beat at the packing
+slots to the egress read of its last word. If room falls after cycle c,
+``drain_ready`` is low from c + 2 and the tile's ``array_hold`` from c + 3, so
+the tile launches at most three more beats. The drain output register, the
+four lane queue slots, lane 0's sum register or lane 2's phase register, and
+the requantizer input register hold at most seven. These ten beats follow one
+another in the lane, and an output has 12, so at most one more output tile
+starts. A buffer therefore holds at most 16 output tiles, or 96 words of
+plain outputs, and the output-kind FIFO has 16 entries. The same count holds
+for lane 0 in split-K mode, whose beats are the sums of four queue heads.
+
+The watermark must not hold a lane that the egress still needs. After room
+rises, the lane's next requantized output completes an egress beat about 20
+cycles later, and one buffer gives at most one beat every two cycles, so a
+lane released with 15 output tiles, at least 15 beats, keeps the egress
+busy. In the run above, the watermark of 15 held lanes 0 and 1 at 16 output
+tiles (89 words), and the egress sent 16,398 beats, as many as with a
+watermark of 30. No bench run brings a buffer above two output
+tiles (``make bench-probe``), so the watermark never acts in the bench. Two
+RTL assertions in the result buffer check in every bench run that a buffer
+holds at most 16 output tiles and 96 words.
 
 Top size
 ~~~~~~~~
@@ -374,7 +423,8 @@ Release 1.1 also saves cells that the organisation does not set.
   the overflowing bits apart, and only its low byte depends on the mode.
 
 The cells of the top's own logic by unit, from a synthesis that keeps every
-module apart (runs record ``top-cells``), and the flow's flat synthesis:
+module apart, and the flow's flat synthesis (runs records ``top-cells`` for
+1.0 and 1.1, ``result-buffer`` for 1.3):
 
 .. list-table::
    :header-rows: 1
@@ -384,9 +434,13 @@ module apart (runs record ``top-cells``), and the flow's flat synthesis:
      - 1.0 flops
      - 1.1 cells
      - 1.1 flops
+     - 1.3 cells
+     - 1.3 flops
    * - fill router
      - 7,036
      - 2,716
+     - 5,247
+     - 1,111
      - 5,247
      - 1,111
    * - ingress
@@ -394,9 +448,13 @@ module apart (runs record ``top-cells``), and the flow's flat synthesis:
      - 197
      - 904
      - 195
+     - 916
+     - 195
    * - command and sequencer
      - 4,155
      - 767
+     - 3,930
+     - 764
      - 3,930
      - 764
    * - lane control and queues
@@ -404,9 +462,13 @@ module apart (runs record ``top-cells``), and the flow's flat synthesis:
      - 1,460
      - 4,712
      - 1,468
+     - 4,712
+     - 1,468
    * - reduction and requantizer
      - 8,395
      - 1,126
+     - 6,954
+     - 782
      - 6,954
      - 782
    * - result path and FIFOs
@@ -414,12 +476,18 @@ module apart (runs record ``top-cells``), and the flow's flat synthesis:
      - 1,344
      - 4,628
      - 1,344
+     - 4,140
+     - 1,268
    * - egress
      - 3,986
      - 789
      - 3,996
      - 789
+     - 3,996
+     - 789
    * - APB
+     - 217
+     - 66
      - 217
      - 66
      - 217
@@ -429,24 +497,96 @@ module apart (runs record ``top-cells``), and the flow's flat synthesis:
      - 8
      - 18
      - 8
+     - 18
+     - 8
    * - total, modules apart
      - 35,962
      - 8,473
      - 30,606
      - 6,527
+     - 30,130
+     - 6,451
    * - flat synthesis (``synth_cells``)
      - 34,607
      - 8,457
      - 29,923
      - 6,511
+     - 29,337
+     - 6,435
 
-The top's own logic is therefore 29,923 cells, 1,923 over the ceiling. A
-form of 27,794 cells, without the requantizer input register and with one
-egress spare, missed timing at the clock tree stage by up to 223 ps (runs
-record ``top-cells``). What remains is mostly data path whose width the
-ports set: the fill ports' 512 bits with their five-way select, the eight
-requantizers, the packing slots and first words of the four result buffers,
-and the egress queue.
+Release 1.3 halves the output-kind FIFO of each result buffer from 32 to 16
+entries (Result buffer bound). The top's own logic is then 29,337 cells,
+1,337 over the ceiling. The ingress, whose RTL is unchanged, maps to 12
+cells more with the modules apart. A form of 27,794
+cells, without the requantizer input register and with one egress spare,
+missed timing at the clock tree stage by up to 223 ps (runs record
+``top-cells``). What remains is mostly data path whose width the ports set:
+the fill ports' 512 bits with their five-way select, the eight requantizers,
+the packing slots and first words of the four result buffers, and the egress
+queue.
+
+Queue depths
+~~~~~~~~~~~~
+
+Every queue of the top and what sets its depth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue
+     - depth
+     - set by
+   * - command input registers
+     - 2
+     - ``cmd_ready`` is a register, so a command taken in the cycle in which
+       the head leaves finds the head's entry still full. Two entries take
+       one command per cycle.
+   * - commands in flight
+     - 16
+     - the interface note (Completion)
+   * - response queue
+     - 16
+     - one completion for each command in flight, so that no completion
+       source waits
+   * - ingress FILL queue
+     - 4
+     - one FILL to each tile for the next operands, accepted while the
+       MATMULs of the current ones run
+   * - fill store
+     - 2
+     - the scatter and A1 fill rates (Fill router)
+   * - sequencer MATMUL queue
+     - 4
+     - one waiting MATMUL for each tile, so that FILLs issued after the next
+       MATMUL to every tile reach the ingress
+   * - MATMUL tracker
+     - 8
+     - the executing MATMUL and the next one waiting in each of the four
+       tiles, for long MATMULs issued to one tile each. An output that is
+       still draining delays only the issue of the MATMUL after the next.
+   * - lane command queues
+     - 8
+     - the tracker. A lane command is pushed at the issue and leaves with the
+       last beat of its output from the lane queue, before the MATMUL
+       retires.
+   * - lane queues
+     - 4
+     - the registered ``drain_ready`` loop (Result path)
+   * - output-kind FIFO
+     - 16
+     - the watermark (Result buffer bound)
+   * - egress queue
+     - 3
+     - the output register and two spares, for one grant per cycle without
+       ``m_axis_tready`` in the grant (Result path)
+   * - APB crossing
+     - 1
+     - one access at a time, which APB allows
+
+The response queue could hold 15, since the port register holds the 16th
+completion, but its pointers would then need a wrap. The FILL queue and the
+MATMUL queue are sized by the command stream that software issues, not by a
+rate.
 
 APB and the clock crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
