@@ -19,8 +19,8 @@ module tsa_lane_control #(
   output logic       head_split,
   output logic       head_requant,
   output logic [3:0] beat_index,
-  output logic       shift_ready,      // the shift of the next beat is known
-  output logic [4:0] head_shift,
+  output logic       shift_ready,      // the shift of the next beat is held
+  output logic [4:0] head_shift,       // from a register
 
   // table port, granted in turn, read in the cycle after the grant
   output logic       lookup_request,
@@ -163,8 +163,10 @@ module tsa_lane_control #(
   end
 
   // SHIFT REGISTERS
-  // A value that arrives in the cycle of a table write was read before the
-  // write lands, so it may serve that cycle's beat but is not kept.
+  // A beat takes its shift only from the current register, never from the
+  // table in the cycle that the value arrives, so the table's read and the
+  // lookup grant stay out of the requantizers. A value that arrives in the
+  // cycle of a table write was read before the write lands, so it is not kept.
   always_ff @(posedge clk) begin
     if (!rst_n || table_written) begin
       current_valid <= 1'b0;
@@ -189,8 +191,8 @@ module tsa_lane_control #(
     end
   end
 
-  assign head_shift = arriving_current ? lookup_value : current_shift;
-  assign shift_ready = !head_requant || current_valid || arriving_current;
+  assign head_shift = current_shift;
+  assign shift_ready = !head_requant || current_valid;
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) !push || command_pop || count < COUNT_WIDTH'(DEPTH));

@@ -271,24 +271,17 @@ module tsa_result_path #(
   logic [3:0][127:0]     held_word;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_buffer
-    logic        result_valid;
-    logic [3:0]  result_index;
-    logic        result_requant;
     logic [63:0] result_values;
 
+    // The lane's beat and its shift leave flops (the queue head and the lane's
+    // shift register, the phase register or the split-K sum), so the beat is
+    // requantized on its way into the packing slots, in the same cycle.
     tsa_requant_lane u_requant (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .scan_en        (scan_en),
-      .beat_valid     (lane_beat_valid[lane]),
-      .beat_values    (lane_beat_values[lane]),
-      .beat_index     (lane_beat_index[lane]),
-      .beat_requant   (lane_beat_requant[lane]),
-      .beat_shift     (lane_beat_shift[lane]),
-      .result_valid   (result_valid),
-      .result_index   (result_index),
-      .result_requant (result_requant),
-      .result_values  (result_values)
+      .clk           (clk),
+      .beat_values   (lane_beat_values[lane]),
+      .beat_requant  (lane_beat_requant[lane]),
+      .beat_shift    (lane_beat_shift[lane]),
+      .result_values (result_values)
     );
 
     tsa_result_fifo #(
@@ -297,9 +290,9 @@ module tsa_result_path #(
       .clk            (clk),
       .rst_n          (rst_n),
       .scan_en        (scan_en),
-      .beat_valid     (result_valid),
-      .beat_index     (result_index),
-      .beat_requant   (result_requant),
+      .beat_valid     (lane_beat_valid[lane]),
+      .beat_index     (lane_beat_index[lane]),
+      .beat_requant   (lane_beat_requant[lane]),
       .beat_values    (result_values),
       .room           (buffer_room[lane]),
       .output_written (lane_done[lane]),
