@@ -185,6 +185,7 @@ module tsa_command (
   tsa_response_queue u_response_queue (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .matmul_valid    (matmul_done),
     .matmul_word     ({2'b00, 2'd1, matmul_done_tag}),
     .fill_valid      (fill_done),

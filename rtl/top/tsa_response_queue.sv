@@ -2,6 +2,7 @@
 module tsa_response_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // completions, up to three in one cycle
   input  logic        matmul_valid,
@@ -25,25 +26,43 @@ module tsa_response_queue (
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [4:0]  count;
-  logic [3:0]  fill_index;
-  logic [3:0]  malformed_index;
   logic [1:0]  push_count;
 
-  assign fill_index = write_pointer + {3'd0, matmul_valid};
-  assign malformed_index = fill_index + {3'd0, fill_valid};
   assign push_count = {1'b0, matmul_valid} + {1'b0, fill_valid} + {1'b0, malformed_valid};
 
   // ENTRY WRITE
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (matmul_valid && (write_pointer == 4'(index))) begin
-        entry[index] <= matmul_word;
-      end else if (fill_valid && (fill_index == 4'(index))) begin
-        entry[index] <= fill_word;
-      end else if (malformed_valid && (malformed_index == 4'(index))) begin
-        entry[index] <= malformed_word;
-      end
+  // The completions come late from the trackers, so no gate waits for them.
+  // The free entries at the write pointer and the two after it are clocked in
+  // every cycle from the pointer and the count, and each takes the word that
+  // would land there. A word loaded into an entry that no completion reaches
+  // is never read, since the entry is still free.
+  logic [11:0] landing_word [3];
+
+  assign landing_word[0] = matmul_valid ? matmul_word : fill_valid ? fill_word : malformed_word;
+  assign landing_word[1] = (matmul_valid && fill_valid) ? fill_word : malformed_word;
+  assign landing_word[2] = malformed_word;
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic [3:0]  offset;
+    logic        entry_free;
+    logic        entry_clock;
+    logic [11:0] stored;
+
+    assign offset = 4'(index) - write_pointer;
+    assign entry_free = {1'b0, offset} < 5'(DEPTH) - count;
+
+    tsa_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (offset < 4'd3 && entry_free),
+      .test_enable (scan_en),
+      .clk_gated   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= offset[1] ? landing_word[2] : offset[0] ? landing_word[1] : landing_word[0];
     end
+
+    assign entry[index] = stored;
   end
 
   // PORT REGISTER
