@@ -8,14 +8,11 @@ module tsa_requantizer (
 );
 
   // ARITHMETIC SHIFT
-  // The value is shifted with one guard bit below it. Bits that leave the
-  // guard position are gathered into the sticky bit stage by stage, so the
-  // guard is the half bit and the sticky bit covers everything below it.
+  // The value is shifted with one guard bit below it, which becomes the half
+  // bit.
   logic [32:0] stage [6];
-  logic [5:0]  gathered;
 
   assign stage[0] = {value, 1'b0};
-  assign gathered[0] = 1'b0;
 
   for (genvar level = 0; level < 5; level++) begin : g_level
     localparam int STEP = 1 << level;
@@ -23,7 +20,20 @@ module tsa_requantizer (
 
     assign moved = 33'($signed(stage[level]) >>> STEP);
     assign stage[level + 1] = shift[level] ? moved : stage[level];
-    assign gathered[level + 1] = gathered[level] | (shift[level] & |stage[level][STEP-1:0]);
+  end
+
+  // SHIFT MASKS
+  // The sticky bit and the overflow are taken from the value itself under
+  // masks of the shift, beside the shift stages and not behind them, since
+  // the value comes late from the lane queue's read.
+  logic [31:0] below_half;
+  logic [31:0] overflow_mask;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      below_half[bit_index] = (bit_index + 1) < int'(shift);
+      overflow_mask[bit_index] = bit_index >= (int'(shift) + 7);
+    end
   end
 
   // ROUNDING
@@ -36,17 +46,17 @@ module tsa_requantizer (
 
   assign floor_value = stage[5][8:1];
   assign half = stage[5][0];
-  assign sticky = gathered[5];
+  assign sticky = |(value & below_half);
   assign round_up = half && (!value[31] || sticky);
 
   // SATURATION
-  // The floor is out of range when a bit at or above 7 of the shifted value
-  // differs from the sign. Inside the range only 127 can round out of it.
+  // The floor is out of range when a bit of the value at or above the shift
+  // plus 7 differs from the sign. Inside the range only 127 can round out of it.
   logic       overflow;
   logic [8:0] rounded;
   logic [7:0] clamped;
 
-  assign overflow = |(stage[5][32:8] ^ {25{value[31]}});
+  assign overflow = |((value ^ {32{value[31]}}) & overflow_mask);
   assign rounded = {floor_value[7], floor_value[7:0]} + {8'd0, round_up};
 
   always_comb begin
