@@ -34,13 +34,12 @@ module tsa_response_queue (
   // The completions come late from the trackers, so no gate waits for them.
   // The free entries at the write pointer and the two after it are clocked in
   // every cycle from the pointer and the count, and each takes the word that
-  // would land there. A word loaded into an entry that no completion reaches
-  // is never read, since the entry is still free.
-  logic [11:0] landing_word [3];
+  // lands there. An entry that no completion reaches stays free, so the word
+  // loaded into it is never read. An entry loads only at offsets 0 to 2, so
+  // the word is chosen from the low two bits of its offset.
+  logic [1:0] fill_offset;
 
-  assign landing_word[0] = matmul_valid ? matmul_word : fill_valid ? fill_word : malformed_word;
-  assign landing_word[1] = (matmul_valid && fill_valid) ? fill_word : malformed_word;
-  assign landing_word[2] = malformed_word;
+  assign fill_offset = {1'b0, matmul_valid};
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic [3:0]  offset;
@@ -59,7 +58,13 @@ module tsa_response_queue (
     );
 
     always_ff @(posedge entry_clock) begin
-      stored <= offset[1] ? landing_word[2] : offset[0] ? landing_word[1] : landing_word[0];
+      if (matmul_valid && offset[1:0] == 2'd0) begin
+        stored <= matmul_word;
+      end else if (fill_valid && offset[1:0] == fill_offset) begin
+        stored <= fill_word;
+      end else begin
+        stored <= malformed_word;
+      end
     end
 
     assign entry[index] = stored;
