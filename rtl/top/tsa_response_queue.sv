@@ -2,6 +2,7 @@
 module tsa_response_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // completions, up to three in one cycle
   input  logic        matmul_valid,
@@ -25,25 +26,48 @@ module tsa_response_queue (
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [4:0]  count;
-  logic [3:0]  fill_index;
-  logic [3:0]  malformed_index;
   logic [1:0]  push_count;
 
-  assign fill_index = write_pointer + {3'd0, matmul_valid};
-  assign malformed_index = fill_index + {3'd0, fill_valid};
   assign push_count = {1'b0, matmul_valid} + {1'b0, fill_valid} + {1'b0, malformed_valid};
 
   // ENTRY WRITE
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (matmul_valid && (write_pointer == 4'(index))) begin
-        entry[index] <= matmul_word;
-      end else if (fill_valid && (fill_index == 4'(index))) begin
-        entry[index] <= fill_word;
-      end else if (malformed_valid && (malformed_index == 4'(index))) begin
-        entry[index] <= malformed_word;
+  // The completions come late from the trackers, so no gate waits for them.
+  // The free entries at the write pointer and the two after it are clocked in
+  // every cycle from the pointer and the count, and each takes the word that
+  // lands there. An entry that no completion reaches stays free, so the word
+  // loaded into it is never read. An entry loads only at offsets 0 to 2, so
+  // the word is chosen from the low two bits of its offset.
+  logic [1:0] fill_offset;
+
+  assign fill_offset = {1'b0, matmul_valid};
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic [3:0]  offset;
+    logic        entry_free;
+    logic        entry_clock;
+    logic [11:0] stored;
+
+    assign offset = 4'(index) - write_pointer;
+    assign entry_free = {1'b0, offset} < 5'(DEPTH) - count;
+
+    tsa_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (offset < 4'd3 && entry_free),
+      .test_enable (scan_en),
+      .clk_gated   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (matmul_valid && offset[1:0] == 2'd0) begin
+        stored <= matmul_word;
+      end else if (fill_valid && offset[1:0] == fill_offset) begin
+        stored <= fill_word;
+      end else begin
+        stored <= malformed_word;
       end
     end
+
+    assign entry[index] = stored;
   end
 
   // PORT REGISTER
