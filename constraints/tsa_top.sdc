@@ -54,15 +54,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
-# Sign-off times the inputs from the finished tree, one corner a session, and
-# found 11 ps less hold at them than the flow had left (run top-route). The
-# flow repairs the inputs' hold against 25 ps more.
-set input_hold [expr {$mode eq "flow" ? -25 : 0}]
-
 # INGRESS
 set ingress_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tlast}]
 set_input_delay {*}$core -max 450 $ingress_inputs
-set_input_delay {*}$core -min $input_hold $ingress_inputs
+set_input_delay {*}$core -min 0 $ingress_inputs
 set_output_delay {*}$core -max 450 [get_ports s_axis_tready]
 set_output_delay {*}$core -min 0 [get_ports s_axis_tready]
 
@@ -71,13 +66,13 @@ set egress_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast m_axis_t
 set_output_delay {*}$core -max 500 $egress_outputs
 set_output_delay {*}$core -min 0 $egress_outputs
 set_input_delay {*}$core -max 500 [get_ports m_axis_tready]
-set_input_delay {*}$core -min $input_hold [get_ports m_axis_tready]
+set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
 
 # COMMAND
 set command_inputs [get_ports {cmd_valid cmd_data* cmd_rsp_ready}]
 set command_outputs [get_ports {cmd_ready cmd_rsp_valid cmd_rsp_data*}]
 set_input_delay {*}$core -max 400 $command_inputs
-set_input_delay {*}$core -min $input_hold $command_inputs
+set_input_delay {*}$core -min 0 $command_inputs
 set_output_delay {*}$core -max 400 $command_outputs
 set_output_delay {*}$core -min 0 $command_outputs
 
@@ -85,7 +80,7 @@ set_output_delay {*}$core -min 0 $command_outputs
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_input_delay {*}$apb -max 4000 $apb_inputs
-set_input_delay {*}$apb -min $input_hold $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
@@ -99,11 +94,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$core -max 200 $core_scan_in
-set_input_delay {*}$core -min $input_hold $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 200 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$apb -max 200 [get_ports {scan_in[16]}]
-set_input_delay {*}$apb -min $input_hold [get_ports {scan_in[16]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$apb -max 200 [get_ports {scan_out[16]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
 if {$mode eq "flow"} {

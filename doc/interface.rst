@@ -377,9 +377,10 @@ Hold
 
 While the egress has a beat that it cannot send (``m_axis_tvalid`` high and
 ``m_axis_tready`` low), the top tells every tile to hold, and a result buffer
-that holds more than 30 output tiles holds its own tile. That second rule
-never acts in practice, because the stall holds every tile long before a
-buffer can fill. A held tile issues no new strip read; strips already read
+that holds more than 15 output tiles holds its own tile. The second rule
+acts only when the egress falls behind the drains with ``m_axis_tready``
+high, as when tiles 0 and 2 run an odd number of cycles apart from tiles 1
+and 3 on short commands. A held tile issues no new strip read; strips already read
 finish into the accumulators, and results already made drain as far as the
 result path takes them. Hold onset and release each take at most 8 cycles from
 the egress cycle that starts or ends the stall to the first cycle in which the

@@ -81,8 +81,8 @@ pairs() {
 if [ "${1:-}" = --bad ]; then
   mkdir -p $out/bad $out/bad_bound
   fifo=rtl/top/tsa_result_fifo.sv
-  sed 's/^\( *parameter int TILE_LIMIT = \)[0-9]* /\11 /' $fifo > $out/bad/tsa_result_fifo.sv
-  sed 's/^\( *\)tile_count <= (\$bits(tile_count))'"'"'(TILE_LIMIT + 1));$/\1tile_count <= 1);/' $fifo > $out/bad_bound/tsa_result_fifo.sv
+  sed -f tests/cases/probe_bad/watermark_one_tile.sed $fifo > $out/bad/tsa_result_fifo.sv
+  sed -f tests/cases/probe_bad/bound_one_tile.sed $fifo > $out/bad_bound/tsa_result_fifo.sv
   for copy in bad bad_bound; do
     if [ $(diff $fifo $out/$copy/tsa_result_fifo.sv | grep -c '^>') -ne 1 ]; then
       echo "bench probe bad: FAIL: the $copy edit did not change exactly one line of $fifo"

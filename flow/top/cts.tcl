@@ -477,9 +477,9 @@ detailed_placement
 # so the shift paths get hold repair too. The hold margin covers the SRAM
 # views, which are typical only, and the hold that the tiles lose in flat
 # timing.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
 report_stage 5_cts_unrepaired
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10

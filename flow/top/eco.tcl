@@ -12,13 +12,13 @@ foreach path [glob -nocomplain $build/7_eco.* $reports/7_eco.txt $reports/7_eco_
 set start [clock seconds]
 
 read_db $build/6_final.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $::env(RC_TCL)
 set_dont_use $::env(RESIZE_DONT_USE)
 foreach corner $corners {
   read_spef -corner $corner $build/6_final.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 report_stage 7_eco_before
 
 # REPAIR

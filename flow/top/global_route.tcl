@@ -2,8 +2,6 @@ source flow/common/load.tcl
 source flow/common/report.tcl
 
 read_db $build/5_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $::env(RC_TCL)
 set_dont_use $::env(RESIZE_DONT_USE)
 
@@ -24,7 +22,14 @@ utl::teeFileBegin $reports/6_1_grt_congestion.txt
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_grt_congestion.rpt -verbose
 utl::teeFileEnd
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks from the timing as it is read. Read before any
+# parasitics, it took a register 8.8 ps after the mean at FF, so the flow
+# read more hold at the inputs than sign-off did (run top-1.3). Sign-off
+# reads its SDC after the parasitics, and so does every stage from here.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 report_stage 6_1_grt_unrepaired
 
 # TIMING REPAIR

@@ -1,1 +1,1 @@
-s/parameter int TILE_LIMIT = 30 /parameter int TILE_LIMIT = 1 /
+s/^\( *parameter int TILE_LIMIT = \)[0-9]* /\11 /
