@@ -660,6 +660,28 @@ def fill_order():
     return case
 
 
+def watermark():
+    case = Case("watermark", 114)
+    case.phase()
+    fill_everything(case, words=64, buffers=(W, A))
+
+    # Short MATMULs to tiles 0 and 2 and to tiles 1 and 3 in turn, behind a long one to tiles 1 and 3,
+    # bring all four lanes to write their buffers in the same cycles, so the egress grants one beat in
+    # two cycles and the buffers climb to the watermark. Every opening K from 17 to 32 gives the same
+    # peaks and holds, so K = 24 sits inside that range. With K = 3 the lanes stayed at two output tiles.
+    def pairs(count):
+        case.barrier()
+        case.matmul(0b1010, 0, 0, 0, 0, 24)
+        for n in range(count):
+            case.matmul(0b0101 if n % 2 == 0 else 0b1010, 0, 4 * (n % 16), 4 * (n * 7 % 16), n % 6, 1)
+
+    case.phase()
+    pairs(420)
+    case.phase(egress=(RANDOM, 10))
+    pairs(240)
+    return case
+
+
 # REVISION A1 RUNS
 PERIODIC_ON_BEAT = 4  # egress mode of the A1 bench
 
@@ -697,7 +719,7 @@ def stall_a1():
 
 
 RUNS = [products, requant, fills, backpressure, queues, burst, malformed, core_reset, apb_reset, stall, workload,
-        fill_order]
+        fill_order, watermark]
 RUNS_A1 = [stall_a1]
 
 
