@@ -669,11 +669,14 @@ def watermark():
     # bring all four lanes to write their buffers in the same cycles, so the egress grants one beat in
     # two cycles and the buffers climb to the watermark. Every opening K from 17 to 32 gives the same
     # peaks and holds, so K = 24 sits inside that range. With K = 3 the lanes stayed at two output tiles.
+    # Every 37th short MATMUL is requantized, so that an output-kind FIFO that overflows gives a wrong
+    # m_axis_tlast at the ports.
     def pairs(count):
         case.barrier()
         case.matmul(0b1010, 0, 0, 0, 0, 24)
         for n in range(count):
-            case.matmul(0b0101 if n % 2 == 0 else 0b1010, 0, 4 * (n % 16), 4 * (n * 7 % 16), n % 6, 1)
+            case.matmul(0b0101 if n % 2 == 0 else 0b1010, 0, 4 * (n % 16), 4 * (n * 7 % 16), n % 6, 1,
+                        requant=n % 37 == 36, channel=n % 60)
 
     case.phase()
     pairs(420)
