@@ -5,18 +5,25 @@ module tsa_probe_buffer (
   input logic       clk,
   input logic       rst_n,
   input logic [5:0] tile_count,
-  input logic       room
+  input logic [8:0] stored_words,
+  input logic       room,
+  input logic       read_grant
 );
 
   int peak = 0;
+  int peak_words = 0;
   int held = 0;
+  int beats = 0;
 
   always @(negedge clk) begin
     if (rst_n && int'(tile_count) > peak) peak = int'(tile_count);
+    if (rst_n && int'(stored_words) > peak_words) peak_words = int'(stored_words);
     if (rst_n && !room) held++;
+    if (rst_n && read_grant) beats++;
   end
 
-  final $display("PROBE buffer %m: peak %0d output tiles, %0d cycles held by the watermark", peak, held);
+  final $display("PROBE buffer %m: peak %0d output tiles, %0d words, %0d cycles held by the watermark, %0d egress beats",
+                 peak, peak_words, held, beats);
 
 endmodule
 
@@ -43,10 +50,12 @@ module tsa_probe_router (
 endmodule
 
 bind tsa_result_fifo tsa_probe_buffer u_probe_buffer (
-  .clk        (clk),
-  .rst_n      (rst_n),
-  .tile_count (tile_count),
-  .room       (room)
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .tile_count   (tile_count),
+  .stored_words (stored_words),
+  .room         (room),
+  .read_grant   (read_grant)
 );
 
 bind tsa_fill_router tsa_probe_router u_probe_router (
