@@ -145,14 +145,127 @@ failed 10 of its 12 runs on that assertion, for example::
 
     fail run/test=stall: %Error: tsa_result_fifo.sv:190: Assertion failed in tsa_tb.dut.u_result_path.g_buffer[3].u_fifo.tile_bound: 'assert' failed.
 
+Probe run ``watermark``
+-----------------------
+
+The directed testbench above was not committed, so we added the case
+``tests/cases/watermark``, written by ``model/gen_cases.py`` like the
+others, and made it a run of the bench probe of its own. It is not in the
+sign-off bench's list. Regenerating every case left the other folders byte
+for byte as they were. The command stream is:
+
+- phase 0: words 0 to 63 of W and A filled on every tile;
+- phase 1, ``m_axis_tready`` high: a MATMUL of K = 24 to tiles 1 and 3, then
+  420 MATMULs of K = 1 to tiles 0 and 2 and to tiles 1 and 3 in turn;
+- phase 2, ``m_axis_tready`` low in one cycle in ten at random: the same
+  with 240 MATMULs of K = 1.
+
+Every 37th short MATMUL is requantized, so that an output-kind FIFO that
+overflows gives a wrong ``m_axis_tlast`` at the ports. The run has 664
+commands and 3,904 egress beats, near the bench's table of 4,096.
+
+An opening of K = 3, as in the directed run, left every lane at two or
+three output tiles in this bench. It did the same on the RTL of commit
+53d1781, where the directed run was made (peaks of 3 to 4 output tiles), so
+the bench starts the tiles differently from that testbench, and we did not
+find how. Every opening K from 17 to 32 gives the same figures, and K = 24
+is used. Shorter openings from 5 to 16 vary, and only K = 12 and 14 take a
+lane to 16 output tiles (K = 16 leaves the lanes at 8 or 9).
+
+``make bench-probe`` (``PROBE_JOBS=3``) passes the run with the bench's own
+port checks and reports::
+
+    bench probe: PASS watermark: 5998 cycles, lanes 0 to 3 peak 16/16/16/16 output tiles and 88/87/85/87 words, held 8/7/4/3 cycles, 972/980/972/980 egress beats
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - peak output tiles
+     - peak words
+     - cycles held by the watermark
+     - egress beats
+   * - 0
+     - 16
+     - 88
+     - 8
+     - 972
+   * - 1
+     - 16
+     - 87
+     - 7
+     - 980
+   * - 2
+     - 16
+     - 85
+     - 4
+     - 972
+   * - 3
+     - 16
+     - 87
+     - 3
+     - 980
+
+Phase 1 took 3,259 cycles and phase 2 2,032. The bench's own count of
+outputs accepted and not sent peaked at 21, 21, 20 and 22, below its 30.
+A build of the probe with a trace of ``tile_count`` every 100 cycles (not
+committed) showed all four lanes between 13 and 16 output tiles from about
+cycle 2,600 to 3,300 of the run, after which they drained. We take it that
+a hold moves the held tile against the others, so that the lanes leave
+their common write phase, which is why the holds stay short, as in the
+directed run. In phase 2 no buffer passed two output tiles and nine words.
+
+The probe now requires, besides a passing bench, that every run keeps each
+buffer within 16 output tiles and 96 words, that the bench's runs never
+have the watermark hold a lane, and that in ``watermark`` a lane is held at
+exactly 16 output tiles. Run on saved logs, the script's check of the held
+lane failed on the opening of K = 3 (peak 3 output tiles, no cycle held),
+and its bound failed on the spoiled copy below built without assertions (25
+output tiles, 139 words). The check of the bench's runs fails on the
+watermark of one tile, as before.
+
+Spoiled copy
+------------
+
+``tests/cases/probe_bad/watermark_thirty_tiles.sed`` sets ``TILE_LIMIT`` to
+30 and ``TILE_DEPTH`` to 16, the fault of a watermark above what the
+output-kind FIFO holds. ``scripts/bench_probe.sh --bad`` builds it and runs
+``watermark``, which must fail::
+
+    bench probe bad, watermark of one tile: FAIL queues: the watermark held a lane in 3679 cycles, peak 2 output tiles
+    bench probe bad, bound of one tile: FAIL queues: the buffer bound assertion fired
+    bench probe bad, watermark of 30 tiles over 16 kinds: FAIL watermark: tsa_small_fifo.sv:48: Assertion failed in tsa_tb.dut.u_result_path.g_buffer[2].u_fifo.u_kinds
+    bench probe bad, pairs in fills: FAIL pairs: 0 with the target's fill_ready low, 0 with it high, in build/bench_probe/good/fills.log
+    bench probe bad: PASS (all four spoiled inputs rejected)
+
+The kind FIFO's overflow assertion fires at cycle 3,012 of the run. Once,
+outside the script, we built the same copy with Verilator's
+``--no-assert``. The bench then fails on its port check (data cut short
+here)::
+
+    3177.500 ns, cycle 3178, phase 1: egress tid 3 beat 499: got tlast 1 data 000012adfffff078..., expected tlast 0 ...
+    BENCH FAIL
+
+An earlier form of the case with plain outputs alone passed the bench on
+that build, with buffers at 24 and 25 output tiles and up to 139 words,
+since a FIFO of plain kinds that overflows still reads plain. The bench's
+own count reached 30 there, at its limit and not above. The requantized
+MATMULs are there for this reason.
+
+``make bench-probe`` took 2 min 28 s with ``PROBE_JOBS=3`` on a shared
+machine, for both steps.
+
 Not checked
 -----------
 
-- The watermark acting is seen only in the directed testbench above. No
-  sign-off bench run reaches it, since the bench and its cases are locked at
-  1.2.
+- No sign-off bench run reaches the watermark, since the bench and its cases
+  are locked at 1.2. It acts in the bench probe's run ``watermark`` alone,
+  on revision A0, where it holds each lane for 3 to 8 cycles.
+- The case rests on the timing of this RTL. A change that puts the lanes
+  back in step fails the probe (no lane held) rather than passing it.
 - The bound is derived, not proven. The RTL assertions check it in the bench
-  runs alone, which stay at two output tiles. Two further attempts with abc
+  runs, which stay at two output tiles, and in the probe's run ``watermark``,
+  which reaches 16. Two further attempts with abc
   pdr, on the result path with the watermark, four tile drains that may copy
   whenever the shadow is empty, at most eight MATMULs a tile not yet copied
   (the tracker's depth), and an egress that may grant any requesting buffer

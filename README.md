@@ -132,7 +132,11 @@ Closed:
   1.1's case failed at 16, and A0 fails it at every phase (`make
   phase-probe`). `fill_order` runs review row N2 in A0. Every run bounds each
   lane's outputs below the result buffer watermark, and `make bench-probe`
-  shows the watermark never acting (row N6). `make requant-proofs` runs the
+  shows the watermark never acting in them (row N6). The probe's own run
+  `watermark` takes all four lanes to 16 output tiles and at most 88 words
+  with `m_axis_tready` high, and the watermark holds them for 3 to 8 cycles
+  each. A copy with the watermark at 30 over the 16-entry output-kind FIFO
+  fails it (runs record `result-buffer`). `make requant-proofs` runs the
   requantizer's two SAT proofs, each seen to fail on a spoiled copy.
 - Run `top-1.1`: `tsa_tile` and `tsa_tile_a1` give SIGNOFF PASS (29
   checks each) with the 1.1 top in their bench, and `tsa_top` gives SIGNOFF
