@@ -308,12 +308,18 @@ the shift of its next row.
 
 Lane 0 adds the four queue heads of a split-K beat in one cycle into its sum
 register, and lane 2 passes a phase register, so that tiles that run in step
-write their buffers in alternate cycles. Each lane then registers its beat
-with its shift, which may come from the table in the same cycle, and the
-requantizers write it into the packing slots of the lane's buffer in the next
-cycle. The packing slots hold a word until it is written, and each buffer
-holds the first word of its next egress beat, so that the egress can send a
-beat from any buffer in the cycle after its grant.
+write their buffers in alternate cycles. A lane reads the shift of each row
+from the table a row ahead, while the row before it drains, and a beat leaves
+its queue only when its row's shift stands in the lane's shift register. The
+requantizers then take the beat from the queue head, the sum register or the
+phase register, and write it into the packing slots of the lane's buffer in
+the same cycle. A shift taken from the table in the cycle that it is read
+would reach the packing slots through the table's 64-way select, which missed
+timing by 223 ps at the clock tree stage. A beat whose shift is still on its
+way from the table, as after a table write, leaves a cycle after it arrives. The
+packing slots hold a word until it is written, and each buffer holds the
+first word of its next egress beat, so that the egress can send a beat from
+any buffer in the cycle after its grant.
 
 The egress queue is the output register and two spare entries. A grant needs
 room for its beat even if nothing leaves in this cycle or the next, so that
@@ -321,10 +327,19 @@ room for its beat even if nothing leaves in this cycle or the next, so that
 granted beat arrives a cycle after its grant, so one beat per cycle needs both
 spares. Counting the beat that ``m_axis_tready`` takes would save a spare, but
 it puts the port's late input in front of the result buffers' read and
-pointers, which missed timing by 206 ps at the clock tree stage. The requantizer shifts each value by its channel's shift
-and rounds without overflow, as a 33-bit add would. It takes the floor, the
-bit below the shift and a sticky bit instead of a wide add, because a 32-bit
-rounding add overflows for 0x7FFFFFFF shifted by 1 and turns 127 into -128.
+pointers, which missed timing by 206 ps at the clock tree stage. A registered
+copy of the ready cannot take its place. The receiver may drop
+``m_axis_tready`` in any cycle, and the second word of a granted beat is on
+the buffer macro's output for one cycle only, so a beat must find an entry
+even if nothing leaves in the cycle of its grant or the next.
+
+The requantizer shifts each value by its channel's shift and rounds without
+overflow, as a 33-bit add would. It takes the floor, the bit below the shift
+and a sticky bit instead of a wide add, because a 32-bit rounding add
+overflows for 0x7FFFFFFF shifted by 1 and turns 127 into -128. The sticky bit
+and the overflow are taken from the value under masks of the shift, beside
+the shift stages, so a value read from a lane queue reaches the packing slots
+through the shift and the rounding alone.
 ``make requant-proofs`` proves with Yosys SAT, over every value and shift,
 that the INT8 byte equals the rounding of the interface note, that the other
 bits pass the value through, and that the result equals that of the 1.0

@@ -252,3 +252,13 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      - routed databases with release 1.1's md5; 29 stage files the same as
        a rebuild of 1.1
      - ``release-1.2.rst``
+   * - top-control
+     - top
+     - clock tree stage, two forms of the 1.3 RTL
+     - -36.1 placed, +5.5 at the clock tree
+     - -170.9 placed, 0
+     - +8.5 (FF)
+     -
+     -
+     - 28,512 own cells after synthesis
+     - ``top-control.rst``
