@@ -147,7 +147,14 @@ Function
 ``make ci-top-function CI_BUILD=build/ci2 THREADS=2`` on 9cbd02b: bench 16 of
 16, lines 100% (790 of 790), branches 99.7% (325 of 326, the reset
 synchronizer's ``test_mode`` bypass as in 1.2), mutants 28 of 30 and 20 of 20
-in control logic. ``make requant-proofs`` passes (4 of 4).
+in control logic. ``make ci-a1-top-function`` on the same commit gives the
+same figures with the A1 patches. Its ``stall_a1`` run holds the fill rate
+at 1.0 strip per cycle in each of its four stall windows::
+
+    held fill: cycles 213 to 260, 48 strips per tile in 48 cycles
+    held fill: period 0, first beat waiting 4 cycles after m_axis_tready fell, egress stalled 64 cycles
+
+``make requant-proofs`` passes (4 of 4).
 
 The bench finds one survivor more than in 1.2. It sets bit 2 of an entry's
 offset to 0 in the response queue's gate enable, so that the entry is also
