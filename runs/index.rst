@@ -263,3 +263,13 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      -
      - 29,337 cells after synthesis (29,923 before), 6,435 flops
      - ``result-buffer.rst``
+   * - top-control
+     - top
+     - clock tree stage, two forms of the 1.3 RTL
+     - -36.1 placed, +5.5 at the clock tree
+     - -170.9 placed, 0
+     - +8.5 (FF)
+     -
+     -
+     - 28,512 own cells after synthesis
+     - ``top-control.rst``
