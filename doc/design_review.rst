@@ -378,3 +378,104 @@ bench is frozen for this release, so a run for it belongs to a later one.
        and the egress keeps its two spare entries and the grant without
        ``m_axis_tready``.
      - timing of the routed top (run ``top-1.1``)
+
+Release 1.3
+-----------
+
+Release 1.3 changes the flow control and the result path of the top: the
+result buffer's watermark and its output-kind FIFO, the requantizer without
+its input register, and the response queue's gates. Before the review, the
+worst cases of the result path were worked through, and they show that row
+N6 was wrong: four lanes that write in the same cycles can outrun the egress
+with ``m_axis_tready`` high, so the watermark acts (specification, Result
+buffer bound). One reviewer with no part in the changes then worked cases
+through the requirements, the changed specification and the interface note,
+without reading the RTL. The cases and their outcome follow. The bench is
+frozen for this release, so a case that needs a bench run is covered by a
+run of the bench probe or a proof, or is listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - No bench run brings a buffer above two output tiles, so nothing
+       exercises the watermark that the 16-entry output-kind FIFO relies on.
+       A design with the watermark at 30 over 16 entries passes every bench
+       run, and the sign-off mutants cannot catch it.
+     - high
+     - The bench probe has a run of its own, ``watermark``, that brings
+       every lane to 16 output tiles, and a spoiled copy with the watermark
+       at 30 fails it. The sign-off bench still has no such run.
+     - ``make bench-probe`` (in CI); a bench run belongs to the next bench
+       release
+   * - P2
+     - The specification still described the requantizer input register,
+       the shift taken from the table in the cycle of the beat, and the
+       response queue's muxes. An overflow formed beside the shift from the
+       floor alone gives -128 for 255 shifted by 1.
+     - high
+     - The Result path and Top size now describe the 1.3 forms: the shift
+       from the lane's register, cleared by a table write and by a core
+       reset, the overflow with the rounding's carry, and the response
+       queue's gates.
+     - ``make requant-proofs`` on the 1.3 requantizer (every value and
+       shift); ``requant``, ``core_reset`` and ``malformed``
+   * - P3
+     - The bound counted the removed requantizer input register among the
+       beats in flight after room falls, and the 1.3 cells left the
+       requantizer as in 1.1.
+     - medium
+     - Eight beats at most follow the 16th tile's first, against 12 in a
+       tile, so no 17th tile starts. The cells are those of the 1.3 form.
+     - assertions ``tile_bound`` and ``word_bound`` in every bench and probe
+       run; probe run ``watermark`` (peak 16 tiles)
+   * - P4
+     - A lane released by the watermark holds at least 14 egress beats, not
+       15, when all its outputs are requantized.
+     - medium
+     - Stated as 14 beats, 28 cycles of egress against about 20 cycles to
+       the lane's next beat.
+     - argument only
+   * - P5
+     - The derivation said that one more output tile starts after room
+       falls, and counted three beats launched after it where two are.
+     - low
+     - Restated: room falls with the 16th tile's first beat, and no 17th
+       starts.
+     - as P3
+   * - P6
+     - The specification said both that the response queue keeps its muxes
+       and that it is clock-gated.
+     - low
+     - One statement, in Top size.
+     - ``malformed``, ``queues``
+   * - P7
+     - The interface note gives the shift as the table's content in the
+       cycle of requantization, while the beat takes it from a register
+       loaded earlier.
+     - low
+     - No fault: a table write clears the lanes' shift registers, so a beat
+       after a write takes a shift read after it. The specification now
+       says so.
+     - ``requant``
+   * - P8
+     - The specification gave 32 MACs per cycle, a 16-beat drain and 4 bits
+       of result per cycle at K = 128, figures of four array rows.
+     - low
+     - 24 MACs, 12 beats and 3 bits, for three rows.
+     - ``workload`` (96 MACs per cycle at the top)
+
+The reviewer worked these cases with no fault found: four lanes of K = 1
+against an egress that takes a beat every cycle; a stall of any length and
+``m_axis_tready`` toggling; split-K into lane 0 with the egress stalled;
+requantized and plain outputs mixed; whether a 17th output tile can start;
+a core reset with output tiles in a buffer and the first command after it;
+an A1 tile taking even-cycle fills during a stall; the response queue with
+several completions in one cycle, full, and with its ready low for long; and
+the size and queue-depth tables.

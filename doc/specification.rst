@@ -179,8 +179,8 @@ Command order and the shadow registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tile holds the executing command and two more. Back-to-back 256-deep
-commands then run with no idle read slot, so the tile reaches 32 MACs per
-cycle. Short commands are limited by the 16-beat drain instead.
+commands then run with no idle read slot, so the tile reaches 24 MACs per
+cycle. Short commands are limited by the 12-beat drain instead.
 
 A finished result is copied as soon as the shadow registers are empty, and
 waits in the accumulators until then. A command's first read issues only when
@@ -198,9 +198,10 @@ A tile holds its array while ``drain_ready`` is low and while a first read
 waits for the shadow registers. A hold stops read issue at a strip boundary;
 strips already read finish into the accumulators. The top drives
 ``drain_ready`` low on every lane while the egress has a beat that it cannot
-send, and on one lane while its result buffer is near full. Egress
+send, and on one lane while its result buffer holds more than 15 output
+tiles (Result buffer bound). Egress
 backpressure therefore reaches the arrays within 8 cycles, which a
-quarter-time stall needs: at K = 128 each lane makes only about 4 bits of
+quarter-time stall needs: at K = 128 each lane makes only about 3 bits of
 result per cycle, and the result buffers alone would take thousands of cycles
 of unbroken stall to fill.
 
@@ -316,7 +317,10 @@ phase register, and write it into the packing slots of the lane's buffer in
 the same cycle. A shift taken from the table in the cycle that it is read
 would reach the packing slots through the table's 64-way select, which missed
 timing by 223 ps at the clock tree stage. A beat whose shift is still on its
-way from the table, as after a table write, leaves a cycle after it arrives. The
+way from the table leaves a cycle after it arrives. A write to the table
+and a core reset clear both shift registers of every lane, so a beat after
+a write waits for a lookup made after it, and no beat uses a shift from
+before a reset. The
 packing slots hold a word until it is written, and each buffer holds the
 first word of its next egress beat, so that the egress can send a beat from
 any buffer in the cycle after its grant.
@@ -339,7 +343,9 @@ and a sticky bit instead of a wide add, because a 32-bit rounding add
 overflows for 0x7FFFFFFF shifted by 1 and turns 127 into -128. The sticky bit
 and the overflow are taken from the value under masks of the shift, beside
 the shift stages, so a value read from a lane queue reaches the packing slots
-through the shift and the rounding alone.
+through the shift and the rounding alone. The overflow counts the carry of
+the rounding (255 shifted by 1 gives 127, not -128), and a shift of 0 has no
+guard or sticky bit.
 ``make requant-proofs`` proves with Yosys SAT, over every value and shift,
 that the INT8 byte equals the rounding of the interface note, that the other
 bits pass the value through, and that the result equals that of the 1.0
@@ -390,26 +396,34 @@ The other cases add nothing to this one:
 
 A lane holds its tile while its buffer holds more than 15 output tiles
 (``TILE_LIMIT``). An output tile counts from its first beat at the packing
-slots to the egress read of its last word. If room falls after cycle c,
-``drain_ready`` is low from c + 2 and the tile's ``array_hold`` from c + 3, so
-the tile launches at most three more beats. The drain output register, the
-four lane queue slots, lane 0's sum register or lane 2's phase register, and
-the requantizer input register hold at most seven. These ten beats follow one
-another in the lane, and an output has 12, so at most one more output tile
-starts. A buffer therefore holds at most 16 output tiles, or 96 words of
-plain outputs, and the output-kind FIFO has 16 entries. The same count holds
-for lane 0 in split-K mode, whose beats are the sums of four queue heads.
+slots to the egress read of its last word, so room falls in the cycle c in
+which the first beat of a 16th tile arrives. ``drain_ready`` is then low from
+c + 2 and the tile's ``array_hold`` from c + 3, so the tile launches at most
+two beats after cycle c. Between the tile's drain output register and the
+packing slots a beat can wait in the drain output register, the four lane
+queue slots and, on lanes 0 and 2, the split-K sum or the phase register, so
+at most eight beats reach the packing slots after the 16th tile's first. An
+output has 12 beats, so the 16th tile is not complete when they have
+arrived, and no 17th tile starts. A buffer therefore holds at most 16 output
+tiles, or 96 words of plain outputs, and the output-kind FIFO has 16 entries.
+The same count holds for lane 0 in split-K mode, whose beats are the sums of
+four queue heads.
 
-The watermark must not hold a lane that the egress still needs. After room
-rises, the lane's next requantized output completes an egress beat about 20
-cycles later, and one buffer gives at most one beat every two cycles, so a
-lane released with 15 output tiles, at least 15 beats, keeps the egress
-busy. In the run above, the watermark of 15 held lanes 0 and 1 at 16 output
-tiles (89 words), and the egress sent 16,398 beats, as many as with a
-watermark of 30. No bench run brings a buffer above two output
-tiles (``make bench-probe``), so the watermark never acts in the bench. Two
-RTL assertions in the result buffer check in every bench run that a buffer
-holds at most 16 output tiles and 96 words.
+The watermark must not hold a lane that the egress still needs. Room rises
+when the egress reads the last word of the oldest tile. The buffer then
+holds at least 14 whole egress beats (14 requantized outputs and part of the
+16th), and one buffer gives at most one beat every two cycles, so the egress
+has 28 cycles of beats from that lane. The released lane's next output
+completes an egress beat about 20 cycles later, so the egress does not go
+idle on its account. In the run above, the watermark of 15 held lanes 0 and
+1 at 16 output tiles (89 words), and the egress sent 16,398 beats, as many as
+with a watermark of 30. No bench run brings a buffer above two output tiles,
+so the watermark never acts in the bench. ``make bench-probe`` adds a run of
+its own (``watermark``) whose short MATMULs bring every lane to 16 output
+tiles, and it rejects a copy with the watermark at 30 over the 16-entry FIFO
+(runs record ``result-buffer``). Two RTL assertions in the result buffer
+check in every bench and probe run that a buffer holds at most 16 output
+tiles and 96 words.
 
 Top size
 ~~~~~~~~
@@ -428,8 +442,8 @@ Release 1.1 also saves cells that the organisation does not set.
 
 - Entries written at a pointer have a clock gate each instead of a hold mux
   (the ingress FILL queue, the lane command queues and the MATMUL tracker).
-  The response queue keeps its muxes, since the enables of its gates come
-  late from the completion logic.
+  The response queue kept its muxes in 1.1, since the enables of its gates
+  came late from the completion logic.
 - The kit's flops have only an inverted output. Registers that drive the tile
   pins, the buffer macros' data pins or the egress port hold their data
   inverted, so that no inverter follows them.
@@ -438,8 +452,7 @@ Release 1.1 also saves cells that the organisation does not set.
   the overflowing bits apart, and only its low byte depends on the mode.
 
 The cells of the top's own logic by unit, from a synthesis that keeps every
-module apart, and the flow's flat synthesis (runs records ``top-cells`` for
-1.0 and 1.1, ``result-buffer`` for 1.3):
+module apart, and the flow's flat synthesis (runs record ``top-cells``):
 
 .. list-table::
    :header-rows: 1
@@ -463,29 +476,29 @@ module apart, and the flow's flat synthesis (runs records ``top-cells`` for
      - 197
      - 904
      - 195
-     - 916
+     - 924
      - 195
    * - command and sequencer
      - 4,155
      - 767
      - 3,930
      - 764
-     - 3,930
+     - 3,189
      - 764
    * - lane control and queues
      - 5,732
      - 1,460
      - 4,712
      - 1,468
-     - 4,712
+     - 4,828
      - 1,468
    * - reduction and requantizer
      - 8,395
      - 1,126
      - 6,954
      - 782
-     - 6,954
-     - 782
+     - 6,946
+     - 482
    * - result path and FIFOs
      - 5,056
      - 1,344
@@ -519,26 +532,35 @@ module apart, and the flow's flat synthesis (runs records ``top-cells`` for
      - 8,473
      - 30,606
      - 6,527
-     - 30,130
-     - 6,451
+     - 29,505
+     - 6,151
    * - flat synthesis (``synth_cells``)
      - 34,607
      - 8,457
      - 29,923
      - 6,511
-     - 29,337
-     - 6,435
+     - 27,946
+     - 6,135
 
-Release 1.3 halves the output-kind FIFO of each result buffer from 32 to 16
-entries (Result buffer bound). The top's own logic is then 29,337 cells,
-1,337 over the ceiling. The ingress, whose RTL is unchanged, maps to 12
-cells more with the modules apart. A form of 27,794
-cells, without the requantizer input register and with one egress spare,
-missed timing at the clock tree stage by up to 223 ps (runs record
-``top-cells``). What remains is mostly data path whose width the ports set:
-the fill ports' 512 bits with their five-way select, the eight requantizers,
-the packing slots and first words of the four result buffers, and the egress
-queue.
+Release 1.3 brings the top's own logic to 27,946 cells, under the ceiling,
+with three changes:
+
+- The output-kind FIFO of each result buffer has 16 entries instead of 32,
+  the bound that the watermark gives (Result buffer bound).
+- The requantizer input register is gone. A lane looks its shifts up a row
+  ahead, and a beat leaves its queue only with its row's shift in the lane's
+  shift register, so the requantizers take the beat and its shift from flops
+  and write the packing slots in the same cycle (Result path).
+- The response queue clocks each entry through a gate whose enable comes
+  from the write pointer and the count, which are registers. The free entry
+  at the write pointer and the two after it are clocked in every cycle and
+  take the word that would land there, so the completions, which arrive late
+  from the trackers, reach only data inputs and the hold muxes go.
+
+The egress keeps its second spare entry (Result path). What remains is
+mostly data path whose width the ports set: the fill ports' 512 bits with
+their five-way select, the eight requantizers, the packing slots and first
+words of the four result buffers, and the egress queue.
 
 Queue depths
 ~~~~~~~~~~~~
@@ -783,8 +805,9 @@ Hold onset and release
   of the result path. A stall whose first cycle is s and whose last cycle is e
   holds every tile from cycle s + 3 to cycle e + 3. Onset and release take
   three cycles each, inside the bound of 8 cycles in the interface note.
-- Both: a lane whose result queue or result buffer is near full holds its own
-  tile as well.
+- Both: a lane holds its own tile as well while its queue holds a beat that
+  does not leave in this cycle, or while its result buffer holds more than 15
+  output tiles.
 - A1: the tiles write a pending strip in every cycle from s + 3 to e + 3.
   From s + 3 a tile first writes the strips that it held at the onset (at
   most four, with its input register), and the ``fill_ready`` loop takes

@@ -280,3 +280,50 @@ size: the fill ports' 512 bits with a five-way select each (about six cells
 a bit as ABC maps it), the eight requantizers, the packing slots and first
 words of the four result buffers, and the egress queue of three 259-bit
 entries.
+
+Release 1.3: attempts two and three
+-----------------------------------
+
+Two more attempts were made on the top's own logic, with the tile and the
+bench of 1.2 unchanged.
+
+- Attempt two (runs record ``result-buffer``) went after the structures that
+  the ports do not size. The watermark could not go: a legal command stream
+  keeps four lanes writing in the same cycles, the egress then grants one
+  beat every two cycles, and a lane's buffer grows without bound. It stays,
+  at 15 output tiles with a bound of 16, so the output-kind FIFO has 16
+  entries instead of 32. Every other queue of the top has its depth derived
+  (specification, Queue depths), and none could be smaller.
+- Attempt three (runs record ``top-control``) moved the timing fixes of 1.1
+  from data to control. The shift reaches the requantizers from the lane's
+  shift register, so the requantizer input register goes, and the response
+  queue's gates take enables from its own registers. The egress keeps its
+  second spare: a registered copy of ``m_axis_tready`` cannot replace it,
+  since the receiver may drop the ready in any cycle and the second word of
+  a granted beat is on the macro's output for one cycle only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - flat cells
+     - flops
+   * - release 1.2
+     - 29,923
+     - 6,511
+   * - attempt two alone
+     - 29,337
+     - 6,435
+   * - attempt three alone
+     - 28,512
+     - 6,211
+   * - both (release 1.3)
+     - 27,946
+     - 6,135
+
+The form of both attempts meets the goal of at most 28,000 cells by 54. With
+the modules apart it is 29,505 cells (``make top-modules``): the reduction
+and requantizer lose 300 flops and the result path 76, and the command and
+sequencer 741 cells with the response queue's muxes. Its build (runs record
+``top-1.3``) met setup at the clock tree stage with +8.9 ps at SS, where the
+27,794-cell form of 1.1 gave -226.9 ps.
