@@ -99,47 +99,55 @@ these figures:
 Placement fails only on lane 0's split-K sum, from the lane queues' read
 pointers through the four-way add (7 endpoints), logic that 1.1 has too.
 The stage's repair closes it with 53 resized cells and 5 buffers, and adds
-1,485 hold buffers. Release 1.1 gave +4.9 ps and +9.7 ps (FF) at this stage
-(runs record ``top-1.1``).
+1,485 hold buffers. The RTL of 1.1 (7016be2) was built beside it with the
+same views and gave +23.8 ps placed (TNS 0), -67.2 ps before the clock tree
+stage's repair (TNS -363.3 ps) and +4.9 ps after it, hold +9.7 ps (FF), the
+figures of runs record ``top-1.1``.
 
-The paths were grouped in an OpenSTA session on ``5_cts.odb`` loaded as the
-stage's clock report loads it (SS, placement parasitics, the clock's wires
-as M5). That session reads the input ports' paths about 5 ps better than the
-stage's own report, which times both corners at once; the table gives the
-stage's figure where it names the path.
+The paths were grouped in an OpenSTA session on each ``5_cts.odb``, loaded as
+the stage's clock report loads it (SS, placement parasitics, the clock's
+wires as M5). That session times paths from the input ports up to 15 ps away
+from the stage's own report, which times both corners at once, so the table
+gives the stage's figure for a port where its report names the path.
 
 .. list-table::
    :header-rows: 1
 
    * - path
      - 27,794 cells (8e87e34)
-     - this form
+     - 1.1 (7016be2)
+     - this form (9cbd02b)
    * - table lookup to the packing slots
      - -223 ps
-     - no such path; lookup index to the lanes' shift registers +216.4 ps,
-       shift registers to the packing slots +71.7 ps
+     - lookup index to the requantizer input registers +148.0 ps, those
+       registers to the packing slots +13.7 ps
+     - lookup index to the lanes' shift registers +216.4 ps, shift
+       registers to the packing slots +71.7 ps
    * - lane queue read pointers to the packing slots
      - -162 ps
+     - no such path
      - +11.0 ps
    * - ``m_axis_tready``
      - -206 ps into the result buffers' pointers
-     - +5.5 ps into the output register's clock gate, and no path into the
-       result buffers (as in 1.1)
+     - +6.3 ps into the output register's clock gate
+     - +5.5 ps into the output register's clock gate
    * - ``s_axis_tvalid``
      - -122 ps into the fill store's and port registers' clock gates
-     - +9.4 ps into a port's valid flag, and no path into a clock gate (as
-       in 1.1)
+     - above +8.1 ps (not among the report's worst three), into data and
+       flags only
+     - +9.4 ps into a port's valid flag, into data and flags only
    * - ``tracker_read`` into the response queue
      - -64 ps into its clock gates
+     - +35.8 ps into the hold muxes
      - +67.4 ps into the entries' data; the gates' enables +391.2 ps from
        the queue's own registers
 
 No path fails after the stage's repair, so no group is left. The stage's
-electrical report lists 64 slew violations (41 in the first build), at scan
-inputs and at outputs of lane-queue, fill-router and shift-table registers,
-which the flow repairs at global route. Neither build went past the clock
-tree stage, and no 1.1 top was rebuilt beside them, so the 1.1 figures above
-are those of its records.
+electrical report lists 64 slew violations (41 in the first build, 33 for
+1.1), at scan inputs and at outputs of lane-queue, fill-router and
+shift-table registers, which the flow repairs at global route. No build went
+past the clock tree stage, so routed timing, hold after route and sign-off
+were not run.
 
 Function
 --------
