@@ -3,3 +3,11 @@
 .PHONY: requant-proofs
 requant-proofs:
 	formal/requant_proofs.sh
+
+# RESPONSE QUEUE PROOF
+# The mutant of entry 8's gate enable must be proven equal to the queue, and
+# the spoiled copy must be rejected by the proof and by the search for a word
+# taken on the port.
+.PHONY: queue-proofs
+queue-proofs:
+	formal/response_queue_proofs.sh
