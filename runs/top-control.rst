@@ -163,3 +163,139 @@ is loaded again before a completion lands in it, so no output can show the
 mutant. The tool did not prove this within its limit, since the proof needs
 the rule that the count keeps the loaded entries free. The other survivor is
 1.2's (tile fill queue entry 2).
+
+Response queue proof
+--------------------
+
+We prove the new survivor equivalent instead. ``make queue-proofs`` makes the
+mutant from the RTL with ``tests/cases/queue_proofs/mutant_entry8_offset2.sed``,
+which masks bit 2 of entry 8's offset in the gate enable's compare
+(``offset < 4'd3``) and changes nothing else. Yosys's ``sat -tempinduct``
+then proves on a miter of the queue and the mutant
+(``formal/tsa_response_queue_equiv.sv``) that ``cmd_rsp_valid``,
+``cmd_rsp_data`` and ``response_taken`` are equal in every cycle after a
+reset cycle, for every input sequence that the queue's own assertion allows.
+Every register of both copies starts free, and ``scan_en`` is free in every
+cycle.
+
+The entry clock gates are read with the simulation model of the kit's ICG, a
+latch open while ``clk`` is low and an AND gate. Yosys's
+``formalff -declockgate`` turns every flop on a gated clock into a flop on
+``clk`` that loads while the latch's input (``ENA`` or ``SE``) is high, and
+this load enable is our formal model of the ICG. The script checks that all
+32 entry flops were turned and that ``clk`` is left driving clock pins alone.
+
+There is one assumption. The original's ``response_overflow`` assertion
+becomes an assumption: while ``rst_n`` is high, the count and a cycle's
+pushes never exceed 16. It follows from the command port, since every
+accepted command returns exactly one completion word and at most 16 commands
+are in flight until their words are taken (interface note, Completion). The
+mutant's instance of the assertion stays an assertion and is proven with the
+rest.
+
+The outputs alone are not inductive, so the miter states these invariants as
+assertions, and the induction proves them with the outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - invariant
+     - assertions
+   * - write pointer, read pointer and count equal in both copies
+     - ``same_write_pointer``, ``same_read_pointer``, ``same_count``
+   * - port register equal in both copies
+     - ``same_port_valid``, ``same_port_word``
+   * - count at most 16
+     - ``count_bound``
+   * - read pointer plus count equal to the write pointer (mod 16)
+     - ``read_behind_write``
+   * - every entry whose ``entry_free`` is low holds the same word in both
+     - ``g_entry[i].same_entry``
+
+A free entry may differ between the copies, which is exactly what the mutant
+does to entry 8. The induction closes at length 1.
+
+The spoiled copy (``spoiled_entry8_ungated.sed``) clocks entry 8 at the
+mutant's offsets (0 to 2 and 4 to 6) whether or not the entry is free. The
+proof must end in a counterexample on it, and so must a bounded search (30
+steps) for a word taken on the port that differs from the original's. A
+time-out (120 s for one SAT call), an induction that has not closed within 30
+steps, a Yosys error or a log without a verdict fails the step. With the
+limits set to 1 s and 4 steps all three runs failed as undecided.
+
+``make queue-proofs`` on 355f756, with the search on the spoiled copy on a
+second thread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - mutant, proof
+     - proven, induction length 1
+     - 2 s
+   * - spoiled copy, proof
+     - counterexample of 9 steps
+     - 32 s
+   * - spoiled copy, search for a word taken
+     - counterexample of 12 steps
+     - 34 s
+
+The target takes 35 s. CI's ``requant-proofs`` step now runs
+``requant-proofs`` and then ``queue-proofs``, 44 s in all
+(``make ci-requant-proofs`` on the same files).
+
+The search's counterexample, from ``build/formal/queue/spoiled_transfer.log``
+(words in hex):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - write pointer
+     - count
+     - entry 8, original
+     - entry 8, spoiled
+     - port word, original
+     - port word, spoiled
+     - taken
+   * - 10
+     - 3
+     - 12
+     - a60
+     - a60
+     - 0ab
+     - 0ab
+     - 1
+   * - 11
+     - 5
+     - 13
+     - a60
+     - ae0
+     - a60
+     - a60
+     - 1
+   * - 12
+     - 7
+     - 14
+     - 410
+     - 410
+     - a60
+     - ae0
+     - 1
+
+In step 10 entry 8 is at offset 5 and holds a word. The spoiled copy clocks it
+and loads the FILL completion (ae0) meant for offset 1. The port register
+loads entry 8 in step 11, and in step 12 the original hands out a60 where the
+spoiled copy hands out ae0. The solver also raises ``scan_en`` in step 11,
+which loads every entry of both copies alike, so entry 8 reads 410 in both
+afterwards. The proof's own counterexample is shorter: in step 8 (write
+pointer 2, count 14) entry 8 is at offset 6 and holds 9c4, the spoiled copy
+loads the malformed word 9c5 into it, and ``same_entry`` of entry 8 fails in
+step 9.
+
+The proof covers the RTL with the ICG model, not a netlist. The sign-off's
+``mutants`` item still counts the mutant as a survivor (28 of 30), and this
+proof is its written reason. The search for a differing word is bounded and
+runs on the spoiled copy alone.
