@@ -35,6 +35,9 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design -slew_margin 10 -cap_margin 10
+# A path from the core reset's fan-out to cmd_ready came out of detailed
+# route 1.5 ps short at SS (run top-1.3), so setup is repaired here too.
+repair_timing -setup -setup_margin 3
 repair_timing -hold -hold_margin 4
 detailed_placement
 foreach name $locked {
