@@ -273,3 +273,13 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      -
      - 28,512 own cells after synthesis
      - ``top-control.rst``
+   * - top-1.3
+     - top, A0
+     - ECO stage, sign-off
+     - +7.8
+     - 0
+     - +6.2 (FF)
+     - none
+     - none judged
+     - 27,946 own cells after synthesis, 33,432 placed, 3,343 hold buffers
+     - ``top-1.3.rst``

@@ -26,6 +26,21 @@ is on the spine edge at the bottom.
 | 1.1 | b5a3eab | `release-1.1` | SIGNOFF PASS at `tsa_tile`, `tsa_tile_a1` and `tsa_top_a1` with `--release`; `tsa_top` SIGNOFF OPEN, its only open item the cells goal |
 | 1.2 | 1ba3c60 | `release-1.2` | as 1.1: SIGNOFF PASS at `tsa_tile`, `tsa_tile_a1` and `tsa_top_a1` with `--release`; `tsa_top` SIGNOFF OPEN, its only open item the cells goal |
 
+Release 1.3 is built but not yet released. Its top meets the goal of at most
+28,000 cells after synthesis with 27,946, from two attempts at the top's own
+logic (runs records `result-buffer`, `top-control` and `top-cells`), and its
+flow reads the SDC after each stage's parasitics, as sign-off does, which
+took the top's hold buffers from 4,059 to 3,343. The build of run `top-1.3`
+gave SIGNOFF PASS with `--release` at `tsa_tile` and `tsa_tile_a1`, and
+SIGNOFF FAIL at `tsa_top` and `tsa_top_a1` on their `record` check alone:
+their figures moved with the design (27,946 cells against the recorded
+29,923), and the runs that write the new record had not ended when this was
+written. Every other check of both tops passed, the goals included, and so
+did the A0 top's own checks (flat timing, four-state, scan shift). That
+build ran the steps of `make signoff` by hand as each part ended, not as one
+run from a clean checkout; the release run is still to be made, and 1.2
+stays buildable from 1ba3c60.
+
 Release 1.2 changes the bench, its cases and its proofs, not the design
 (runs record `bench-1.2`): the RTL, constraints and flow scripts are 1.1's.
 Its release run built the tile's and the top's routed databases with the
@@ -65,41 +80,43 @@ signoff` that built both levels of both revisions from an empty build
 folder. The 1.1 figures are from run `top-1.1` (the top of commits 0f5a0e7
 and a786247 over the tile of 1.0, with fresh sign-off runs of both tile
 revisions), unless the row names another run; the release run `release-1.1`
-(commit b5a3eab, 1 h 46 min) built a top byte for byte the same. A0 and A1 share a figure unless the cell gives
-both. Slacks are at SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup
+(commit b5a3eab, 1 h 46 min) built a top byte for byte the same. The 1.3
+figures are from run `top-1.3`, a build of the 1.3 top over a fresh build of
+the same tile; its A1 top and the A1 top's own checks are not in the column.
+A0 and A1 share a figure unless the cell gives both. Slacks are at SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup
 uncertainty; hold is at FF with 8 ps of uncertainty (23 ps at the tiles'
 clock pins in the top's SDC).
 
-| target | specification | 1.0 | 1.1 |
-|---|---|---|---|
-| tile setup, SS | slack >= 0 at 1.0 GHz | +34.2 ps | +34.2 ps (the same tile) |
-| tile hold, FF | slack >= 0 | +9.9 ps | +9.9 ps |
-| top setup, SS | slack >= 0 at 1.0 GHz | +31.7 ps | +19.2 ps |
-| top hold, FF | slack >= 0 | +8.0 ps | +4.8 ps |
-| flat timing, both levels' routed netlists and parasitics | slack >= 0 | setup +31.3 ps (SS); hold +8.0 ps (FF), func and shift | setup +19.2 ps (SS); hold +4.8 ps (FF), func and shift |
-| clock, tile | insertion about 250 ps | latency 230 ps, skew 34.2 ps, port skew 17.6 ps | the same tree |
-| clock, top | slew 60 ps (TT), port skew 50 ps on `clk` | latency 451 ps, skew 67.8 ps, port skew 36.6 ps, slew 36.5 ps | latency 454 ps, skew 67.3 ps, port skew 26.4 ps, slew 27.5 ps |
-| throughput | 96 MACs per cycle (three array rows) | 96 | 96 |
-| fill rate in stalls | A0 one strip every other cycle; A1 one strip per cycle | A0 0.50, A1 1.0 strip per cycle | A0 0.50, A1 1.0 strip per cycle |
-| scatter fill to four tiles | ingress at full rate | 1.00 beat per cycle | 1.00 beat per cycle |
-| tile static IR drop | 1% (of the 3% total) | 0.51% | 0.51% |
-| top static IR drop | 2% | VDD 1.39% (9.72 mV), VSS 1.24% (8.64 mV) | VDD 1.39% (9.71 mV), VSS 1.24% (8.65 mV) |
-| power on the workload (TT) | | tile 65.5 mW; top with four tiles 302.1 mW | tile 65.5 mW; top with four tiles 300.6 mW, of it the top's own 39.0 mW (40.2 mW at 1.0) |
-| A1 tile ECO | at most 400 cells added or moved; pins, clock tree and grid kept | 2 of 400 (one AND2 and a renamed register), 3 nets rerouted | the same |
-| DRC, LVS | clean | no judged marker at either level (top: 198 of 990 windows), LVS clean | no judged marker at either level, LVS clean |
-| control outputs after reset (four-state) | none unknown | none, RTL and routed netlists, A0 and A1 (run `release-1.1`; A0 also in `top-1.1`) | none, RTL and routed netlists, A0 and A1 |
-| scan chains | 4 a tile; top chains through the tiles, and a `pclk` chain | every chain shifts with the kit's cell models, 20,585 scan flops | every chain shifts with the kit's cell models, A0 and A1 (run `release-1.1`); 6,507 scan flops at the top |
-| tile utilization, aspect | 52%, at most 1.3 | 51.9% at the floorplan (54.3% routed), 1.01 (runs `tile-place` at 6f1acc2, `tile-route` at fc84bf5) | the same outline |
-| tile outline (die) | at most 15,371 um2 | 15,370.4 um2 (122.688 x 125.28 um) | the same |
-| top outline (die) | no larger than 1.0 (goal) | 96,299.6 um2 | 96,299.6 um2; the spine carries the same crossing nets, so it stays 40 um |
-| routing layers | tile M1 to M6, pins on the spine edge; top signals to M7 | tile M1 to M6, 251 pins on the south edge; top M1 to M7 | the same |
-| top channels, keep-out | at most 12 um, 20 x 20 um | 9.936 um, 20 x 20 um clear | the same |
-| SLVT share | at most 25% | 0% at both levels | 0% at both levels |
-| top's own cells after synthesis | about 14,000 planned; at most 28,000 (goal of 1.1) | 34,607 (8,457 flops) | 29,923 (6,511 flops); goal not met |
-| top placed cells | fewer than 1.0 | 40,263, of them 3,601 hold buffers | 35,939, of them 4,059 hold buffers (31,880 without, against 36,662) |
-| top wire length | | 348,966 um | 337,872 um |
-| top route times, 12 threads | | global route with repairs 22 min, detailed route 37 min | global route with repairs 4 min, detailed route 32 min (run `top-1.1`) |
-| cells, both levels | tile about 27,000 | tile 25,935 after synthesis (A1 25,691); 129,437 placed at both levels (A1 128,441) | tile the same; 125,113 placed at both levels (A1 124,117) |
+| target | specification | 1.0 | 1.1 | 1.3 (run `top-1.3`) |
+|---|---|---|---|---|
+| tile setup, SS | slack >= 0 at 1.0 GHz | +34.2 ps | +34.2 ps (the same tile) | the same tile |
+| tile hold, FF | slack >= 0 | +9.9 ps | +9.9 ps | the same tile |
+| top setup, SS | slack >= 0 at 1.0 GHz | +31.7 ps | +19.2 ps | +7.8 ps |
+| top hold, FF | slack >= 0 | +8.0 ps | +4.8 ps | +6.2 ps |
+| flat timing, both levels' routed netlists and parasitics | slack >= 0 | setup +31.3 ps (SS); hold +8.0 ps (FF), func and shift | setup +19.2 ps (SS); hold +4.8 ps (FF), func and shift | setup +10.0 ps (SS); hold +6.2 ps (FF), func and shift |
+| clock, tile | insertion about 250 ps | latency 230 ps, skew 34.2 ps, port skew 17.6 ps | the same tree | the same tree |
+| clock, top | slew 60 ps (TT), port skew 50 ps on `clk` | latency 451 ps, skew 67.8 ps, port skew 36.6 ps, slew 36.5 ps | latency 454 ps, skew 67.3 ps, port skew 26.4 ps, slew 27.5 ps | latency 479 ps, port skew 22.3 ps (SS) |
+| throughput | 96 MACs per cycle (three array rows) | 96 | 96 | 96 |
+| fill rate in stalls | A0 one strip every other cycle; A1 one strip per cycle | A0 0.50, A1 1.0 strip per cycle | A0 0.50, A1 1.0 strip per cycle | A0 0.50, A1 1.0 strip per cycle |
+| scatter fill to four tiles | ingress at full rate | 1.00 beat per cycle | 1.00 beat per cycle | 1.00 beat per cycle |
+| tile static IR drop | 1% (of the 3% total) | 0.51% | 0.51% | 0.51% |
+| top static IR drop | 2% | VDD 1.39% (9.72 mV), VSS 1.24% (8.64 mV) | VDD 1.39% (9.71 mV), VSS 1.24% (8.65 mV) | VDD 1.39% (9.73 mV), VSS 1.24% (8.65 mV) |
+| power on the workload (TT) | | tile 65.5 mW; top with four tiles 302.1 mW | tile 65.5 mW; top with four tiles 300.6 mW, of it the top's own 39.0 mW (40.2 mW at 1.0) | top with four tiles 300.3 mW, of it the top's own 38.7 mW |
+| A1 tile ECO | at most 400 cells added or moved; pins, clock tree and grid kept | 2 of 400 (one AND2 and a renamed register), 3 nets rerouted | the same | the same |
+| DRC, LVS | clean | no judged marker at either level (top: 198 of 990 windows), LVS clean | no judged marker at either level, LVS clean | no judged marker at either level, LVS clean |
+| control outputs after reset (four-state) | none unknown | none, RTL and routed netlists, A0 and A1 (run `release-1.1`; A0 also in `top-1.1`) | none, RTL and routed netlists, A0 and A1 | none, RTL and routed netlists, A0 |
+| scan chains | 4 a tile; top chains through the tiles, and a `pclk` chain | every chain shifts with the kit's cell models, 20,585 scan flops | every chain shifts with the kit's cell models, A0 and A1 (run `release-1.1`); 6,507 scan flops at the top | every chain shifts with the kit's cell models, A0 |
+| tile utilization, aspect | 52%, at most 1.3 | 51.9% at the floorplan (54.3% routed), 1.01 (runs `tile-place` at 6f1acc2, `tile-route` at fc84bf5) | the same outline | the same outline |
+| tile outline (die) | at most 15,371 um2 | 15,370.4 um2 (122.688 x 125.28 um) | the same | the same |
+| top outline (die) | no larger than 1.0 (goal) | 96,299.6 um2 | 96,299.6 um2; the spine carries the same crossing nets, so it stays 40 um | 96,299.6 um2 |
+| routing layers | tile M1 to M6, pins on the spine edge; top signals to M7 | tile M1 to M6, 251 pins on the south edge; top M1 to M7 | the same | the same |
+| top channels, keep-out | at most 12 um, 20 x 20 um | 9.936 um, 20 x 20 um clear | the same | the same |
+| SLVT share | at most 25% | 0% at both levels | 0% at both levels | 0% at both levels |
+| top's own cells after synthesis | about 14,000 planned; at most 28,000 (goal of 1.1) | 34,607 (8,457 flops) | 29,923 (6,511 flops); goal not met | 27,946 (6,135 flops); goal met |
+| top placed cells | fewer than 1.0 | 40,263, of them 3,601 hold buffers | 35,939, of them 4,059 hold buffers (31,880 without, against 36,662) | 33,432, of them 3,343 hold buffers |
+| top wire length | | 348,966 um | 337,872 um | 336,356 um |
+| top route times, 12 threads | | global route with repairs 22 min, detailed route 37 min | global route with repairs 4 min, detailed route 32 min (run `top-1.1`) | global route with repairs 35 min, detailed route 85 min, beside other runs |
+| cells, both levels | tile about 27,000 | tile 25,935 after synthesis (A1 25,691); 129,437 placed at both levels (A1 128,441) | tile the same; 125,113 placed at both levels (A1 124,117) | tile the same |
 
 ## RTL freeze
 
@@ -169,29 +186,52 @@ Closed:
   `release-1.2`); `scripts/compare_builds.py` compares builds without them.
 
 Open (`signoff/pending`):
-- `tsa_top:goals:synth_cells`: the top's own logic is 29,923 cells after
-  synthesis against the goal of 28,000. A form of 27,794 cells missed
-  timing by up to 223 ps at the clock tree stage (runs record `top-cells`).
-- `ci:time` (the project's own row): `make ci` took 1,656 s from a fresh
-  clone of 1.2 on this machine, against the aim of 20 minutes.
-- `tsa_top_clock:port_skew` (the project's own row): 26.4 ps of port skew
-  on `clk` at the top against the aim of 25 ps; the limit of 50 ps is met.
+- `tsa_top:record` and `tsa_top_a1:record`: the 1.3 tops' figures differ
+  from those recorded for 1.1 (27,946 cells after synthesis against 29,923),
+  and the runs with `--record` that write them had not ended on the build of
+  run `top-1.3` when this was written.
+- `ci:time` (the project's own row): `make ci` runs in three lanes and took
+  810 s from a fresh clone beside other jobs, an upper figure; it has not
+  been timed with the machine to itself against the aim of 20 minutes.
+
+Closed in the 1.3 build (run `top-1.3`), not yet by a release run:
+- The top's own logic is 27,946 cells after synthesis, within the goal of
+  28,000 (runs record `top-cells`).
+- The port skew on `clk` is 22.3 ps at SS, within the aim of 25 ps. No
+  change to the tree made it: the worst port register is now a fill-router
+  port register 22 ps before the mean, where 1.1's was a command input
+  register 26 ps after it, and the tree's alignment still lets a register
+  group stand 15 ps past the 90th percentile, so the figure can come back.
 
 Known weaknesses:
 - The top's own logic is still about twice the plan's 14,000 cells. What
   remains is mostly data path that the ports size: the fill ports' 512 bits
   with a five-way select each, eight requantizers, the packing slots and
   first words of the four result buffers, and the egress queue.
-- The top's hold buffers rose from 3,601 to 4,059 (run `top-1.1`). The
-  input ports' minimum delay is 0 against a clock that reaches the registers
-  about 450 ps later, so every path from an input port needs that much delay
-  at FF; in 1.1 the low half of `s_axis_tdata` also reaches the four fill
-  port registers, and the packing slots drive the result buffers' data pins
-  without an inverter between.
-- The result buffer watermark never acts (specification, Result path): the
-  watermark, its term in `drain_ready` and the 32-entry depth of the
-  output-kind FIFO that it sizes (303 cells a lane) serve no function. The
-  design is unchanged in 1.2; the next area job can remove them.
+- The top still has 3,343 hold buffers, 1,344 of them on input paths and
+  1,048 at the result buffers' inputs (run `top-1.3`). An input's launch
+  counts from the early clock arrival of the register nearest the mean and
+  its capture from the late arrival of its own register, with 5% OCV on each
+  and no common path to credit, so at FF about 30 ps open between them
+  before the 8 ps of uncertainty and the register's own offset from the
+  mean. The earlier explanation here, that the clock reaches the registers
+  450 ps after the port, was wrong: the budgets count from the mean
+  register, not from the port.
+- The result buffer watermark acts: four lanes that write in the same
+  cycles outrun the egress with `m_axis_tready` high (specification, Result
+  buffer bound), so 1.2's statement that it never acts was wrong. No run of
+  the sign-off bench reaches it, so the sign-off mutants cannot catch a
+  watermark above what the 16-entry output-kind FIFO holds. The bench
+  probe's run `watermark` reaches 16 output tiles on every lane and rejects
+  such a copy (review row P1); a bench run belongs to the next bench
+  release.
+- The bound of 16 output tiles is derived (eight beats at most follow the
+  16th tile's first) and held by RTL assertions in every run; two attempts
+  to prove it by induction stopped undecided (runs record `result-buffer`).
+- The top's mutation run finds a survivor more than 1.2 (28 of 30): bit 2
+  of a response-queue entry's offset forced to 0 in its gate enable. `make
+  queue-proofs` proves that mutant equal to the original at the queue's
+  outputs (runs record `top-control`), so no test can catch it.
 - In `fill_order` (review row N2) the marked trials, whose unicast beat the
   bench checks to be taken in the cycle after the broadcast beat, all meet
   the target's `fill_ready` high. The low state (8 pairs, `make
@@ -239,8 +279,8 @@ Known weaknesses:
 - The SRAM timing views are typical only, so every SRAM figure rests on them
   with a 10% derate and is an estimate.
 - CI runs no scan shift simulation; `make signoff` runs it.
-- CI took 1,656 s from a fresh clone of 1.2 on this machine, over the aim
-  of 20 minutes; no step was cut to meet it.
+- CI has been timed in lanes only beside other jobs (810 s at `nice -n
+  10`); alone it took 1,656 s in series for 1.2, and no step was cut.
 
 ## Repository
 
@@ -255,7 +295,7 @@ Known weaknesses:
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `make` |
 | `scripts/` | own checks: floorplan and scan, four-state and scan shift simulations, the bad-input driver, the bench and phase probes, and the build comparison |
-| `formal/` | the requantizer's SAT proofs, with the 1.0 form and the exact rounding it is proven against |
+| `formal/` | the requantizer's SAT proofs, with the 1.0 form and the exact rounding it is proven against, and the response queue's equivalence proof for its surviving mutant |
 | `signoff/` | sign-off configurations and the pending list; the `.limits.toml` files are the specification's |
 | `eco/` | revision A1 as patches to the RTL and the bench, applied to a copy of the tree |
 | `runs/` | run table, run records, pictures |
@@ -277,7 +317,8 @@ It runs `signoff` on the RTL of both levels and of both A1 configurations
 with its constraint, macro and supply checks, `signoff --early` on the placed
 tile and on the top's synthesized netlist, the floorplan and scan check
 with its bad inputs, the bench probe with its spoiled inputs (`make
-bench-probe`) and the requantizer proofs (`make requant-proofs`).
+bench-probe`) and the requantizer and response queue proofs (`make
+requant-proofs queue-proofs`).
 The eleven steps run in three lanes side by side, on at most 15 cores. The
 tile's lane builds the tile through global placement at its pinned 8
 threads, and then the top's early sign-off on a synthesis against the placed
