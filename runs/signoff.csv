@@ -33,32 +33,32 @@ tsa_tile_a1,wire_length_um,151749
 tsa_top,bench_fill_strips_per_cycle,0.5
 tsa_top,bench_macs_per_cycle,96
 tsa_top,bench_scatter_beats_per_cycle,1
-tsa_top,cell_area_um2,5262.42
+tsa_top,cell_area_um2,5068.05
 tsa_top,core_area_um2,95629.2
 tsa_top,die_area_um2,96299.6
 tsa_top,excepted_endpoints,102
 tsa_top,exceptions,9
-tsa_top,hold_slack_ns,0.004849
+tsa_top,hold_slack_ns,0.006166
 tsa_top,max_delays_ns,1
 tsa_top,period_ns,1
-tsa_top,power_mw,300.628
-tsa_top,setup_slack_ns,0.01922
-tsa_top,synth_cells,29923
-tsa_top,timed_endpoints,29483
-tsa_top,wire_length_um,337872
+tsa_top,power_mw,300.349
+tsa_top,setup_slack_ns,0.007754
+tsa_top,synth_cells,27946
+tsa_top,timed_endpoints,28003
+tsa_top,wire_length_um,336370
 tsa_top_a1,bench_fill_strips_per_cycle,1
 tsa_top_a1,bench_macs_per_cycle,96
 tsa_top_a1,bench_scatter_beats_per_cycle,1
-tsa_top_a1,cell_area_um2,5262.42
+tsa_top_a1,cell_area_um2,5068.05
 tsa_top_a1,core_area_um2,95629.2
 tsa_top_a1,die_area_um2,96299.6
 tsa_top_a1,excepted_endpoints,102
 tsa_top_a1,exceptions,9
-tsa_top_a1,hold_slack_ns,0.004849
+tsa_top_a1,hold_slack_ns,0.006165
 tsa_top_a1,max_delays_ns,1
 tsa_top_a1,period_ns,1
-tsa_top_a1,power_mw,300.629
-tsa_top_a1,setup_slack_ns,0.01922
-tsa_top_a1,synth_cells,29923
-tsa_top_a1,timed_endpoints,29483
-tsa_top_a1,wire_length_um,337872
+tsa_top_a1,power_mw,300.35
+tsa_top_a1,setup_slack_ns,0.007754
+tsa_top_a1,synth_cells,27946
+tsa_top_a1,timed_endpoints,28003
+tsa_top_a1,wire_length_um,336370

@@ -145,6 +145,7 @@ The steps of ``make signoff``, in its lanes, ran by hand on this build:
     PASS scan shift (1234 s)
     FAIL top signoff (2920 s)
     FAIL A1 top signoff (2978 s)
+    PASS A1 flat timing, scan shift and four-state (2086 s)
 
 ``tsa_top``: SIGNOFF FAIL, 29 passed, failed ``record`` alone. The goals passed
 (``synth_cells`` 27,946 against at most 28,000; die 96,300 um2 against at
@@ -167,11 +168,14 @@ the tile). ``record`` compares the run's figures with those recorded for
 top was: SIGNOFF FAIL, 29 passed, failed ``record`` alone, on the same three
 figures, with the held fill at 1.0 strip per cycle.
 
-The A1 top's flat timing, scan shift and four-state were still running
-when this record was written, as were the runs with ``--record`` of both
-top levels (rows ``tsa_top:record`` and ``tsa_top_a1:record`` in
-``signoff/pending``). The hand-off views (``make views``) were not built on
-this build.
+The A1 top's flat timing, scan shift and four-state then passed (2,086 s),
+after the sign-off runs above. The runs with ``--record`` (``signoff run
+signoff/tsa_top.toml --record`` and ``make top-a1-signoff
+A1_TOP_SIGNOFF_ARGS=--record``) then wrote the 1.3 figures to
+``runs/signoff.csv`` and gave SIGNOFF PASS at both tops, 29 passed, with
+``record`` not applicable to a run that writes it. The hand-off views
+(``make views``) were not built on this build, and no run with
+``--release`` was made at the tops.
 
 Figures
 -------

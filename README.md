@@ -30,16 +30,16 @@ Release 1.3 is built but not yet released. Its top meets the goal of at most
 28,000 cells after synthesis with 27,946, from two attempts at the top's own
 logic (runs records `result-buffer`, `top-control` and `top-cells`), and its
 flow reads the SDC after each stage's parasitics, as sign-off does, which
-took the top's hold buffers from 4,059 to 3,343. The build of run `top-1.3`
-gave SIGNOFF PASS with `--release` at `tsa_tile` and `tsa_tile_a1`, and
-SIGNOFF FAIL at `tsa_top` and `tsa_top_a1` on their `record` check alone:
-their figures moved with the design (27,946 cells against the recorded
-29,923), and the runs that write the new record had not ended when this was
-written. Every other check of both tops passed, the goals included, and so
-did the A0 top's own checks (flat timing, four-state, scan shift). That
-build ran the steps of `make signoff` by hand as each part ended, not as one
-run from a clean checkout; the release run is still to be made, and 1.2
-stays buildable from 1ba3c60.
+took the top's hold buffers from 4,059 to 3,343. On the build of run
+`top-1.3`, `tsa_tile` and `tsa_tile_a1` gave SIGNOFF PASS with `--release`.
+Both tops first gave SIGNOFF FAIL on their `record` check alone, since their
+figures had moved with the design (27,946 cells against the recorded
+29,923), and then SIGNOFF PASS in the runs with `--record` that wrote the new
+figures to `runs/signoff.csv`. The project's own checks passed at both
+revisions. That build ran the steps of `make signoff` by hand as each part
+ended, not as one run from a clean checkout; the release run with
+`--release` at every level is still to be made, and 1.2 stays buildable from
+1ba3c60.
 
 Release 1.2 changes the bench, its cases and its proofs, not the design
 (runs record `bench-1.2`): the RTL, constraints and flow scripts are 1.1's.
@@ -82,7 +82,7 @@ and a786247 over the tile of 1.0, with fresh sign-off runs of both tile
 revisions), unless the row names another run; the release run `release-1.1`
 (commit b5a3eab, 1 h 46 min) built a top byte for byte the same. The 1.3
 figures are from run `top-1.3`, a build of the 1.3 top over a fresh build of
-the same tile; its A1 top and the A1 top's own checks are not in the column.
+the same tile; its A1 top shares the A0 figures unless a cell names A1.
 A0 and A1 share a figure unless the cell gives both. Slacks are at SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup
 uncertainty; hold is at FF with 8 ps of uncertainty (23 ps at the tiles'
 clock pins in the top's SDC).
@@ -104,8 +104,8 @@ clock pins in the top's SDC).
 | power on the workload (TT) | | tile 65.5 mW; top with four tiles 302.1 mW | tile 65.5 mW; top with four tiles 300.6 mW, of it the top's own 39.0 mW (40.2 mW at 1.0) | top with four tiles 300.3 mW, of it the top's own 38.7 mW |
 | A1 tile ECO | at most 400 cells added or moved; pins, clock tree and grid kept | 2 of 400 (one AND2 and a renamed register), 3 nets rerouted | the same | the same |
 | DRC, LVS | clean | no judged marker at either level (top: 198 of 990 windows), LVS clean | no judged marker at either level, LVS clean | no judged marker at either level, LVS clean |
-| control outputs after reset (four-state) | none unknown | none, RTL and routed netlists, A0 and A1 (run `release-1.1`; A0 also in `top-1.1`) | none, RTL and routed netlists, A0 and A1 | none, RTL and routed netlists, A0 |
-| scan chains | 4 a tile; top chains through the tiles, and a `pclk` chain | every chain shifts with the kit's cell models, 20,585 scan flops | every chain shifts with the kit's cell models, A0 and A1 (run `release-1.1`); 6,507 scan flops at the top | every chain shifts with the kit's cell models, A0 |
+| control outputs after reset (four-state) | none unknown | none, RTL and routed netlists, A0 and A1 (run `release-1.1`; A0 also in `top-1.1`) | none, RTL and routed netlists, A0 and A1 | none, RTL and routed netlists, A0 and A1 |
+| scan chains | 4 a tile; top chains through the tiles, and a `pclk` chain | every chain shifts with the kit's cell models, 20,585 scan flops | every chain shifts with the kit's cell models, A0 and A1 (run `release-1.1`); 6,507 scan flops at the top | every chain shifts with the kit's cell models, A0 and A1 |
 | tile utilization, aspect | 52%, at most 1.3 | 51.9% at the floorplan (54.3% routed), 1.01 (runs `tile-place` at 6f1acc2, `tile-route` at fc84bf5) | the same outline | the same outline |
 | tile outline (die) | at most 15,371 um2 | 15,370.4 um2 (122.688 x 125.28 um) | the same | the same |
 | top outline (die) | no larger than 1.0 (goal) | 96,299.6 um2 | 96,299.6 um2; the spine carries the same crossing nets, so it stays 40 um | 96,299.6 um2 |
@@ -186,10 +186,6 @@ Closed:
   `release-1.2`); `scripts/compare_builds.py` compares builds without them.
 
 Open (`signoff/pending`):
-- `tsa_top:record` and `tsa_top_a1:record`: the 1.3 tops' figures differ
-  from those recorded for 1.1 (27,946 cells after synthesis against 29,923),
-  and the runs with `--record` that write them had not ended on the build of
-  run `top-1.3` when this was written.
 - `ci:time` (the project's own row): `make ci` runs in three lanes and took
   810 s from a fresh clone beside other jobs, an upper figure; it has not
   been timed with the machine to itself against the aim of 20 minutes.
