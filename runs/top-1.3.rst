@@ -2,7 +2,8 @@ Run top-1.3: the top of release 1.3 built from synthesis and signed off
 =======================================================================
 
 The top of release 1.3 (the RTL of runs records ``result-buffer`` and
-``top-control``, and the flow of commit 9c9c2cb) was built from synthesis to
+``top-control``, and the constraints and flow of commit 486ddcc, whose
+ECO stage ran again after its setup repair was added) was built from synthesis to
 its ECO stage with ``make top`` on 12 threads, over a fresh build of the
 frozen tile, whose ``6_final.odb`` has the md5 of release 1.1
 (``2296cd47...``). The sign-off runs and the project's own checks then ran

@@ -81,8 +81,8 @@ folder. The 1.1 figures are from run `top-1.1` (the top of commits 0f5a0e7
 and a786247 over the tile of 1.0, with fresh sign-off runs of both tile
 revisions), unless the row names another run; the release run `release-1.1`
 (commit b5a3eab, 1 h 46 min) built a top byte for byte the same. The 1.3
-figures are from run `top-1.3`, a build of the 1.3 top over a fresh build of
-the same tile; its A1 top shares the A0 figures unless a cell names A1.
+figures are from run `top-1.3`, a build of the 1.3 top (RTL, constraints and
+flow of commit 486ddcc) over a fresh build of the same tile; its A1 top shares the A0 figures unless a cell names A1.
 A0 and A1 share a figure unless the cell gives both. Slacks are at SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup
 uncertainty; hold is at FF with 8 ps of uncertainty (23 ps at the tiles'
 clock pins in the top's SDC).
@@ -186,6 +186,9 @@ Closed:
   `release-1.2`); `scripts/compare_builds.py` compares builds without them.
 
 Open (`signoff/pending`):
+- `mutants:top_survivors` (the project's own row): the top's mutation run
+  leaves 2 of 30 alive against 1.2's 1; the new survivor is proven
+  equivalent by `make queue-proofs` (runs record `top-control`).
 - `ci:time` (the project's own row): `make ci` runs in three lanes and took
   810 s from a fresh clone beside other jobs, an upper figure; it has not
   been timed with the machine to itself against the aim of 20 minutes.
