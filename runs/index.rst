@@ -283,3 +283,13 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      - none judged
      - 27,946 own cells after synthesis, 33,432 placed, 3,343 hold buffers
      - ``top-1.3.rst``
+   * - ci-1.3
+     - both, A0 and A1
+     - make ci from a fresh clone of 3c7f263, machine to itself
+     -
+     -
+     -
+     -
+     -
+     - 13 passed, 0 failed in 915 s (aim 1,200 s)
+     - ``ci-1.3.rst``

@@ -189,9 +189,6 @@ Open (`signoff/pending`):
 - `mutants:top_survivors` (the project's own row): the top's mutation run
   leaves 2 of 30 alive against 1.2's 1; the new survivor is proven
   equivalent by `make queue-proofs` (runs record `top-control`).
-- `ci:time` (the project's own row): `make ci` runs in three lanes and took
-  810 s from a fresh clone beside other jobs, an upper figure; it has not
-  been timed with the machine to itself against the aim of 20 minutes.
 
 Closed in the 1.3 build (run `top-1.3`), not yet by a release run:
 - The top's own logic is 27,946 cells after synthesis, within the goal of
@@ -278,8 +275,6 @@ Known weaknesses:
 - The SRAM timing views are typical only, so every SRAM figure rests on them
   with a 10% derate and is an estimate.
 - CI runs no scan shift simulation; `make signoff` runs it.
-- CI has been timed in lanes only beside other jobs (810 s at `nice -n
-  10`); alone it took 1,656 s in series for 1.2, and no step was cut.
 
 ## Repository
 
@@ -326,19 +321,18 @@ the proofs, and then the checks on the placed tile. A lane of 3 cores runs
 the two A1 configurations and the bench probe. `build/ci/steps.txt` lists
 each step's verdict and time, and `build/ci/logs` keeps each step's output.
 
-From a fresh clone of commit 2b9c40f, with an empty HOME, CI ended `13
-passed, 0 failed` in 810 s, within the aim of 20 minutes. It ran at
-`nice -n 10` beside other jobs on this machine, so this is an upper figure:
+From a fresh clone of commit 3c7f263, with an empty HOME and the machine to
+itself, CI ended `13 passed, 0 failed` in 915 s, within the aim of 20
+minutes (run `ci-1.3`):
 
 | lane | steps (s) | sum (s) |
 |---|---|---|
-| tile, 8 threads | tile-flow 491, top-early 197 | 688 |
-| main, 4 cores | top-function 432, tile-function 181, requant-proofs 1, tile-early 63, tile-floorplan 3, bad-cases 71 | 751 |
-| A1, 3 cores | a1-top-function 562, a1-tile-function 179, bench-probe 61 | 802 |
+| tile, 8 threads | tile-flow 441, top-early 245 | 686 |
+| main, 4 cores | top-function 439, tile-function 185, requant-proofs 83, tile-early 64, tile-floorplan 4, bad-cases 69 | 844 |
+| A1, 3 cores | a1-top-function 579, a1-tile-function 198, bench-probe 129 | 906 |
 
-Run in series, the same steps took 1,656 s from a fresh clone of 1ba3c60
-with the machine to itself (runs record `release-1.2`). CI has not yet been
-timed alone in lanes, so `ci:time` stays listed until it is.
+Run in series, 1.2's steps took 1,656 s from a fresh clone of 1ba3c60
+(runs record `release-1.2`).
 
 Outside CI, `make phase-probe` runs the A1 held-fill run at 64 phases of
 its results on this commit, on release 1.1 and on the top RTL of commit
