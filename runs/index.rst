@@ -293,3 +293,13 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      -
      - 13 passed, 0 failed in 915 s (aim 1,200 s)
      - ``ci-1.3.rst``
+   * - release-1.3
+     - both, A0 and A1
+     - make signoff from a clean checkout of 3c7f263, every step
+     - +7.8 (sign-off)
+     - 0
+     - +6.2 (FF); +6.2 (FF) flat
+     - 0
+     - SIGNOFF PASS at all four levels with ``--release``
+     - 44 stage files the same as run top-1.3's build
+     - ``release-1.3.rst``

@@ -25,21 +25,17 @@ is on the spine edge at the bottom.
 | 1.0 | 43279a4 | `release-1.0b` | SIGNOFF PASS at `tsa_tile`, `tsa_tile_a1`, `tsa_top` and `tsa_top_a1`, without `--release` |
 | 1.1 | b5a3eab | `release-1.1` | SIGNOFF PASS at `tsa_tile`, `tsa_tile_a1` and `tsa_top_a1` with `--release`; `tsa_top` SIGNOFF OPEN, its only open item the cells goal |
 | 1.2 | 1ba3c60 | `release-1.2` | as 1.1: SIGNOFF PASS at `tsa_tile`, `tsa_tile_a1` and `tsa_top_a1` with `--release`; `tsa_top` SIGNOFF OPEN, its only open item the cells goal |
+| 1.3 | 3c7f263 | `release-1.3` | SIGNOFF PASS at `tsa_tile`, `tsa_tile_a1`, `tsa_top` and `tsa_top_a1`, all four with `--release` |
 
-Release 1.3 is built but not yet released. Its top meets the goal of at most
-28,000 cells after synthesis with 27,946, from two attempts at the top's own
-logic (runs records `result-buffer`, `top-control` and `top-cells`), and its
-flow reads the SDC after each stage's parasitics, as sign-off does, which
-took the top's hold buffers from 4,059 to 3,343. On the build of run
-`top-1.3`, `tsa_tile` and `tsa_tile_a1` gave SIGNOFF PASS with `--release`.
-Both tops first gave SIGNOFF FAIL on their `record` check alone, since their
-figures had moved with the design (27,946 cells against the recorded
-29,923), and then SIGNOFF PASS in the runs with `--record` that wrote the new
-figures to `runs/signoff.csv`. The project's own checks passed at both
-revisions. That build ran the steps of `make signoff` by hand as each part
-ended, not as one run from a clean checkout; the release run with
-`--release` at every level is still to be made, and 1.2 stays buildable from
-1ba3c60.
+Release 1.3 is signed off at all four levels with `--release` (run
+`release-1.3`, a `make signoff` from a clean checkout of 3c7f263). Its top
+meets the goal of at most 28,000 cells after synthesis with 27,946, from two
+attempts at the top's own logic (runs records `result-buffer`,
+`top-control` and `top-cells`), and its flow reads the SDC after each
+stage's parasitics, as sign-off does, which took the top's hold buffers from
+4,059 to 3,343. The release run built all 44 stage files of the four levels
+the same as run `top-1.3`, whose figures are given below. The tile is that of 1.1 and
+1.2, and 1.2 stays buildable from 1ba3c60.
 
 Release 1.2 changes the bench, its cases and its proofs, not the design
 (runs record `bench-1.2`): the RTL, constraints and flow scripts are 1.1's.
@@ -66,9 +62,10 @@ Sign-off is the installed `signoff` command; only its SIGNOFF PASS counts.
 The runs are recorded in `runs/`; the weaknesses that are known are listed
 below.
 
-![routed top](runs/pictures/tsa_top_1.1.png)
+![routed top](runs/pictures/tsa_top_1.3.png)
 
-The routed top of release 1.1 (run `top-1.1`). The lower tiles are flipped
+The routed top of release 1.3 (run `top-1.3`, the same database in run
+`release-1.3`). The lower tiles are flipped
 about the horizontal axis so that all four face the spine, the result
 buffers stand in two pairs at the east end, and the keep-out sits in the
 channel between `u_tile0` and `u_tile1`.
@@ -82,7 +79,10 @@ and a786247 over the tile of 1.0, with fresh sign-off runs of both tile
 revisions), unless the row names another run; the release run `release-1.1`
 (commit b5a3eab, 1 h 46 min) built a top byte for byte the same. The 1.3
 figures are from run `top-1.3`, a build of the 1.3 top (RTL, constraints and
-flow of commit 486ddcc) over a fresh build of the same tile; its A1 top shares the A0 figures unless a cell names A1.
+flow of commit 486ddcc) over a fresh build of the same tile, and the
+release run `release-1.3` (commit 3c7f263) built the tile and the top
+byte for byte the same. The A1 top shares the A0 figures unless a cell
+names A1.
 A0 and A1 share a figure unless the cell gives both. Slacks are at SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup
 uncertainty; hold is at FF with 8 ps of uncertainty (23 ps at the tiles'
 clock pins in the top's SDC).
@@ -123,8 +123,9 @@ clock pins in the top's SDC).
 The RTL was frozen for release 1.0 at commit bddd21e ("Register the
 shift-table lookup index in the result path"). Release 1.1 changes only the
 top's RTL, for area and power recovery, in commits 8e87e34, 1d4d37b and
-0f5a0e7; the tile's RTL is that of 1.0. The tile outline that 52%
-utilization gives is:
+0f5a0e7; the tile's RTL is that of 1.0. Release 1.3 changes the top's RTL
+again, for the cells goal (runs records `result-buffer` and
+`top-control`). The tile outline that 52% utilization gives is:
 
 | outline | size (um) | area (um2) |
 |---|---|---|
@@ -135,13 +136,14 @@ utilization gives is:
 
 Closed:
 - The bench passes its runs on the RTL of both levels, and on the
-  synthesized and routed top (signoff's gatesim, 24 runs in 1.2), in both
-  revisions. Mutants at the top: 29 of 30, 20 of 20 in control logic; at the
-  tile 27 of 30 and 20 of 20. Coverage: 100% of lines and branches at the
-  tile, 100% of lines and 99.7% of branches at the top (the branch not
-  taken is the reset synchronizer's `test_mode` bypass). These equal 1.0's,
-  and the one survivor at the top is 1.0's (tile fill queue entry 2,
-  equivalent). The A1 configurations pass the same runs with the A1
+  synthesized and routed top (signoff's gatesim, 24 runs), in both
+  revisions. Mutants at the top: 28 of 30 in 1.3 (29 of 30 in 1.0 to 1.2),
+  20 of 20 in control logic; at the tile 27 of 30 and 20 of 20. Coverage:
+  100% of lines and branches at the tile, 100% of lines and 99.7% of
+  branches at the top (the branch not taken is the reset synchronizer's
+  `test_mode` bypass). The two survivors at the top are 1.0's (tile fill
+  queue entry 2, equivalent) and the response queue's gate enable, proven
+  equivalent (row `mutants:top_survivors`). The A1 configurations pass the same runs with the A1
   patches; CI runs their design, bench, coverage and mutants too.
 - The bench of 1.2 (runs record `bench-1.2`): `stall_a1` opens each stall
   window on an offered beat, so its held fill passes at all 64 phases of the
@@ -190,7 +192,7 @@ Open (`signoff/pending`):
   leaves 2 of 30 alive against 1.2's 1; the new survivor is proven
   equivalent by `make queue-proofs` (runs record `top-control`).
 
-Closed in the 1.3 build (run `top-1.3`), not yet by a release run:
+Closed in release 1.3 (runs `top-1.3` and `release-1.3`):
 - The top's own logic is 27,946 cells after synthesis, within the goal of
   28,000 (runs record `top-cells`).
 - The port skew on `clk` is 22.3 ps at SS, within the aim of 25 ps. No
@@ -198,6 +200,8 @@ Closed in the 1.3 build (run `top-1.3`), not yet by a release run:
   port register 22 ps before the mean, where 1.1's was a command input
   register 26 ps after it, and the tree's alignment still lets a register
   group stand 15 ps past the 90th percentile, so the figure can come back.
+- CI ends in 915 s from a fresh clone with the machine to itself, within
+  the aim of 20 minutes (run `ci-1.3`), against 1,656 s in series for 1.2.
 
 Known weaknesses:
 - The top's own logic is still about twice the plan's 14,000 cells. What
@@ -355,8 +359,9 @@ whose inputs changed run again; an empty build folder rebuilds everything
 from synthesis. From a clean checkout of commit b5a3eab the
 whole sequence took 1 h 46 min on the machine of that time (run `release-1.1`;
 4 h 54 min for 1.2 on a slower machine shared with other runs, run
-`release-1.2`; 2 h 16 min
-for 1.0 in run `release-1.0b`).
+`release-1.2`; 4 h 9 min for 1.3 on this machine, run `release-1.3`, of
+which the top's build took 2 h 17 min; 2 h 16 min for 1.0 in run
+`release-1.0b`).
 
 Its steps can also run alone, each from the checkpoint of the one before,
 under `build/`:
