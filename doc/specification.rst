@@ -425,6 +425,16 @@ tiles, and it rejects a copy with the watermark at 30 over the 16-entry FIFO
 check in every bench and probe run that a buffer holds at most 16 output
 tiles and 96 words.
 
+``make bound-proofs`` proves the bound by induction on one lane of the RTL
+(lane queue, lane control, result buffer and its kind FIFO) in a free
+environment: the tile may send in any cycle that ``array_hold`` allows, the
+egress may grant and stall in any cycle, and pops and table grants are free.
+A lane command queue of at most eight entries is the only assumption. The
+proof closes at length 1 for lanes 1 and 3 and for lanes 0 and 2, and shows
+at most four beats (five on lanes 0 and 2) reaching the packing slots after
+the 16th tile's first, fewer than the eight derived above (runs record
+``result-buffer``).
+
 Top size
 ~~~~~~~~
 

@@ -11,3 +11,9 @@ requant-proofs:
 .PHONY: queue-proofs
 queue-proofs:
 	formal/response_queue_proofs.sh
+
+# RESULT BUFFER BOUND
+# Both lane forms must be proven and the spoiled copy must not be.
+.PHONY: bound-proofs
+bound-proofs:
+	formal/result_bound_proofs.sh

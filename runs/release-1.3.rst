@@ -199,5 +199,7 @@ Not done here
 - The top's mutation run leaves 28 of 30 caught, one fewer than 1.2 (row
   ``mutants:top_survivors``); the new survivor is proven equivalent by
   ``make queue-proofs``.
-- The result buffer bound is derived, not proven (README, known
-  weaknesses), and no run of the sign-off bench reaches the watermark.
+- The result buffer bound was derived, not proven, at the release commit.
+  A proof on one lane (``make bound-proofs``, runs record
+  ``result-buffer``) landed after this run and changes no design file. No
+  run of the sign-off bench reaches the watermark.

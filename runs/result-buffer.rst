@@ -276,3 +276,59 @@ Not checked
   invariant was written. The harness is not committed.
 - The lower limit of the watermark (the egress is not starved on a release)
   rests on the latency in the specification, not on a run that measures it.
+
+Proof of the bound
+------------------
+
+``make bound-proofs`` (``formal/result_bound_proofs.sh``) proves the bound
+with Yosys ``sat -tempinduct`` on one lane of the RTL in a free environment
+(``formal/tsa_result_bound.sv``). The lane's own RTL is read as written:
+``tsa_lane_queue``, ``tsa_lane_control``, ``tsa_result_fifo`` and its kind
+FIFO. The buffer macro is cut out and its read data left free, since no
+check reads the data, and the requantizers are left out, since they change
+data alone. Clock gates become load enables (``formalff -declockgate``),
+the formal model of the ICG. The rest is free in every cycle:
+
+- The tile may send a beat whenever ``array_hold`` is low, and
+  ``array_hold`` and ``drain_ready`` are registered as in the RTL, with the
+  egress stall free. The script checks with grep that the six RTL lines the
+  harness repeats still stand.
+- Pops take any cycle with a beat and a command at the heads, the egress
+  may grant the buffer and the shift table the lane in any cycle, and
+  split-K commands skip the lane, which covers lane 0 as well.
+- The one assumption is the lane command queue's own overflow check, which
+  stands for the sequencer's tracker of eight MATMULs. The lane control's
+  shift handshake check is dropped, since the free table grant does not
+  keep it.
+
+The bound alone is not inductive. Nine invariants are proven with it, among
+them a loop count (queued beats, the drain register, and the beats that
+``array_hold`` and ``drain_ready`` still allow, at most four), a word
+account over the kind FIFO's entries (words stored, in flight, held and
+still to write equal six a plain tile and two a requantized one), and the
+held lane: at 16 output tiles the open tile's beat index and the beats
+still to come add to at most five (six on lanes 0 and 2). So at most four
+beats (five) follow the 16th tile's first, against the eight that the
+specification derives. The checks are immediate assertions, because the
+RTL's clocked checks read the cycle before and defeat an induction of
+length 1. A count of requantized tiles by FIFO slot replaced a sum over the
+occupied window, on which the solver stalled.
+
+On this machine, one job at a time:
+
+::
+
+    bound-proofs lanes 1 and 3: PASS, induction length 1, in 122 s
+    bound-proofs lanes 0 and 2: PASS, induction length 1, in 89 s
+    bound-proofs spoiled copy: PASS, not proven: undecided after 4 steps
+    bound-proofs: PASS (3 of 3)
+
+The spoiled copy (``tests/cases/bound_proofs/watermark_thirty_tiles.sed``:
+the watermark at 30 over the 16-entry kind FIFO) is rejected because the
+induction does not close, not by a trace. A trace past the bound needs
+about 195 cycles, and three searches were stopped undecided: a free
+``sat -tempinduct-baseonly`` at step 97 after 20 minutes, abc's bmc3 at
+step 115 after 15, and a search with the tile always sending and the
+egress never granting at step 137 after 15. That the copy does overflow is
+shown by the bench probe's run ``watermark``. The proof is not in CI, since
+its four minutes would take the main lane past the aim of 20 minutes.

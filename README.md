@@ -225,9 +225,13 @@ Known weaknesses:
   probe's run `watermark` reaches 16 output tiles on every lane and rejects
   such a copy (review row P1); a bench run belongs to the next bench
   release.
-- The bound of 16 output tiles is derived (eight beats at most follow the
-  16th tile's first) and held by RTL assertions in every run; two attempts
-  to prove it by induction stopped undecided (runs record `result-buffer`).
+- The bound of 16 output tiles and 96 words is proven on one lane in a free
+  environment (`make bound-proofs`, runs record `result-buffer`), not on
+  the whole top. Its one assumption is the lane command queue's own bound
+  of eight, which stands for the sequencer's tracker. The copy with the
+  watermark at 30 is rejected because the induction does not close, not by
+  a trace (one needs about 195 cycles, and no search reached it in 20
+  minutes). The proof is not in CI (about 4 minutes).
 - The top's mutation run finds a survivor more than 1.2 (28 of 30): bit 2
   of a response-queue entry's offset forced to 0 in its gate enable. `make
   queue-proofs` proves that mutant equal to the original at the queue's
@@ -293,7 +297,7 @@ Known weaknesses:
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `make` |
 | `scripts/` | own checks: floorplan and scan, four-state and scan shift simulations, the bad-input driver, the bench and phase probes, and the build comparison |
-| `formal/` | the requantizer's SAT proofs, with the 1.0 form and the exact rounding it is proven against, and the response queue's equivalence proof for its surviving mutant |
+| `formal/` | the requantizer's SAT proofs, with the 1.0 form and the exact rounding it is proven against, the response queue's equivalence proof for its surviving mutant, and the result buffer bound's proof on one lane |
 | `signoff/` | sign-off configurations and the pending list; the `.limits.toml` files are the specification's |
 | `eco/` | revision A1 as patches to the RTL and the bench, applied to a copy of the tree |
 | `runs/` | run table, run records, pictures |
@@ -338,7 +342,9 @@ minutes (run `ci-1.3`):
 Run in series, 1.2's steps took 1,656 s from a fresh clone of 1ba3c60
 (runs record `release-1.2`).
 
-Outside CI, `make phase-probe` runs the A1 held-fill run at 64 phases of
+Outside CI, `make bound-proofs` proves the result buffer bound on one lane
+of each form and rejects a copy with the watermark at 30 (about 4 minutes,
+runs record `result-buffer`), and `make phase-probe` runs the A1 held-fill run at 64 phases of
 its results on this commit, on release 1.1 and on the top RTL of commit
 8e87e34 (about ten minutes; runs record `bench-1.2`).
 
