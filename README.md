@@ -87,7 +87,7 @@ A0 and A1 share a figure unless the cell gives both. Slacks are at SS (0.63 V, 1
 uncertainty; hold is at FF with 8 ps of uncertainty (23 ps at the tiles'
 clock pins in the top's SDC).
 
-| target | specification | 1.0 | 1.1 | 1.3 (run `top-1.3`) |
+| target | specification | 1.0 (run `release-1.0b`, 43279a4) | 1.1 (run `top-1.1`, the same top in `release-1.1` at b5a3eab) | 1.3 (runs `top-1.3` at 486ddcc and `release-1.3` at 3c7f263) |
 |---|---|---|---|---|
 | tile setup, SS | slack >= 0 at 1.0 GHz | +34.2 ps | +34.2 ps (the same tile) | the same tile |
 | tile hold, FF | slack >= 0 | +9.9 ps | +9.9 ps | the same tile |
