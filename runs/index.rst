@@ -303,3 +303,14 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      - SIGNOFF PASS at all four levels with ``--release``
      - 44 stage files the same as run top-1.3's build
      - ``release-1.3.rst``
+   * - tile-mirroring
+     - tile
+     - 1.3's global placement through global route, no optimize_mirroring
+     - +14.6
+     - 0
+     - +12.0 (FF)
+     -
+     -
+     -
+     - global route wire 197,775 um against 197,906
+     - ``tile-mirroring.rst``

@@ -165,7 +165,6 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 12
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # REPORTS

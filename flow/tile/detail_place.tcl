@@ -9,8 +9,10 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use $::env(RESIZE_DONT_USE)
 
 # LEGALIZATION
+# No optimize_mirroring: it visits its candidates in the order of a hash map
+# keyed by net address, so two runs of one input can mirror different cells
+# (run release-1.0), and every later stage follows.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # REPORTS
