@@ -309,7 +309,7 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      - +14.6
      - 0
      - +12.0 (FF)
-     -
+     - 0
      -
      -
      - global route wire 197,775 um against 197,906
