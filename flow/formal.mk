@@ -17,3 +17,10 @@ queue-proofs:
 .PHONY: bound-proofs
 bound-proofs:
 	formal/result_bound_proofs.sh
+
+# FILL QUEUE BOUND
+# The bound of three strips must be proven in both revisions and reached, and
+# each spoiled copy must be rejected with a counterexample.
+.PHONY: fill-proofs
+fill-proofs:
+	formal/fill_proofs.sh
