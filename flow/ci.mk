@@ -119,8 +119,8 @@ ci-bench-probe:
 	PROBE_BUILD=$(CI_BUILD)/bench_probe PROBE_JOBS=$(CI_A1_JOBS) scripts/bench_probe.sh
 	PROBE_BUILD=$(CI_BUILD)/bench_probe PROBE_JOBS=$(CI_A1_JOBS) scripts/bench_probe.sh --bad
 
-# REQUANTIZER AND RESPONSE QUEUE PROOFS
-ci-requant-proofs: requant-proofs queue-proofs
+# REQUANTIZER, RESPONSE QUEUE AND FILL QUEUE PROOFS
+ci-requant-proofs: requant-proofs queue-proofs fill-proofs
 
 # REVISION A1
 # The lock is compared from the main root, because the patched copy has no
