@@ -851,6 +851,23 @@ more than three strips, and an RTL assertion added by the A1 patch checks this
 in every bench run. R8 is settled with no change to the queue or the
 watermark.
 
+Fill queue bound. ``make fill-proofs`` proves the bound by induction on the
+RTL of the fill queue and of the whole sequencer, which gives the fill grant,
+for A0 and for A1 (the ECO patch applied to a copy). The sequencer's command,
+shadow and ``drain_ready`` inputs are free, and so is the tile reset after the
+first cycle. The only assumption is the top-to-tile handshake of the interface
+note (Tile ports), under which the top launches a strip only in a cycle in
+which it sees ``fill_ready`` high, and its port register puts the strip on the
+tile's pins in the next cycle. We prove that the queue holds at most three
+strips, that no strip arrives while the input register is full and not taken
+(``fill_input_overflow``), and that a head is written only from a non-empty
+queue (``fill_write_from_empty``). Both revisions close at induction length 4.
+A limit of two strips is exceeded by a 9-cycle trace, so the bound is exact.
+Copies with the watermark at three held strips, or with a grant that skips
+the odd cycles while a command waits, are rejected by counterexamples of 11
+and 8 cycles. The target took 7 s on ed00565 and runs in CI's
+``requant-proofs`` step.
+
 End of a hold, and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
