@@ -27,18 +27,18 @@ select -assert-none {t:$dlatch}
 select -assert-none {t:$dff} {t:$dffe} %u w:clk {%co1:+[CLK]} %d
 
 # CHECKS
-# The fill queue's own checks and the harness bound are proven, with the
-# sequencer's grant checks. The result handoff checks need the drain's shadow
-# registers, which are free here, so they are dropped.
-select -assert-count 1 {t:$check} c:u_queue.fill_input_overflow %i
-select -assert-count 1 {t:$check} c:u_queue.fill_write_from_empty %i
-select -assert-count 1 {t:$check} c:queue_limit %i
+# The harness checks stand for any form of the queue. The fill queue's own
+# checks and the sequencer's grant checks are proven as well. The result
+# handoff checks need the drain's shadow registers, which are free here, so
+# they are dropped.
+select -assert-count 3 {t:$check} c:queue_limit c:no_strip_lost c:write_from_queue %u %u %i
 select -assert-count 1 {t:$check} c:u_sequencer.read_fill_exclusive %i
 if {$revision eq "A1"} {
   select -assert-count 1 {t:$check} c:u_sequencer.even_fill_only_when_held %i
 }
 select -assert-count 2 {t:$check} c:u_sequencer.result_not_overwritten c:u_sequencer.load_after_copy %u %i
 chformal -remove c:u_sequencer.result_not_overwritten c:u_sequencer.load_after_copy
+select -list {t:$check} r:FLAVOR=assert %i
 
 # async2sync samples a clocked RTL check at clk, so it fails one step after
 # the values that it reads.
@@ -53,4 +53,4 @@ select -assert-none w:clk {%co1:-[CLK]} {c:*} %i
 # proven from step 2 on.
 sat -tempinduct -prove-asserts -set-assumes -seq 1 -set-at 1 rst_n 0 -maxsteps $steps -timeout $timeout \
   -show rst_n -show launch -show u_queue.fill_valid -show u_queue.fill_ready -show u_queue.input_valid \
-  -show u_queue.queue_count -show u_sequencer.phase_odd -show u_sequencer.array_hold -show fill_write
+  -show u_queue.queue_count -show strips_owed -show u_sequencer.phase_odd -show u_sequencer.array_hold -show fill_write

@@ -46,7 +46,7 @@ spoil() {
   done
 }
 
-spoil watermark_three_strips tsa_tile_fill_queue.sv " *fill_ready <= strips_outstanding <= 3'd3;\$"
+spoil watermark_three_strips tsa_tile_fill_queue.sv " *fill_ready <= strips_[a-z]* <= 3'd3;\$"
 spoil grant_yields_to_command tsa_tile_sequencer.sv " *assign fill_slot = phase_odd & !command_valid[ |;]"
 
 # Prints the verdict of one run from its log
@@ -65,9 +65,9 @@ prove() {
     local trace
     trace=$(awk '/model found for base case: FAIL!/ { found = 1 }
       found && $1 ~ /^[0-9]+$/ { step = $1; value[$2] = $3 }
-      END { printf "%s steps, last step: %s strips queued, input register %s, strip on the pins %s, head write %s",
-        step, value["\\u_queue.queue_count"], value["\\u_queue.input_valid"], value["\\u_queue.fill_valid"],
-        value["\\fill_write"] }' $log)
+      END { printf "%s steps, last step: %s strips owed, %s queued, input register %s, strip on the pins %s, head write %s",
+        step, value["\\strips_owed"], value["\\u_queue.queue_count"], value["\\u_queue.input_valid"],
+        value["\\u_queue.fill_valid"], value["\\fill_write"] }' $log)
     echo "FAIL: counterexample of $trace, in $time s (see $log)"
   elif grep -q '^Reached maximum number of time steps' $log; then
     echo "FAIL: undecided after $PROOF_STEPS steps (see $log)"

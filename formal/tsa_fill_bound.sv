@@ -57,12 +57,13 @@ module tsa_fill_bound #(
   end
 
   // FILL QUEUE
+  // The held-strip count that goes to the command queue is left open, so the
+  // harness does not depend on its width.
   logic             fill_write;
   logic             head_valid;
   logic [2:0]       head_buffer;
   logic [7:0]       head_address;
   logic [3:0][31:0] head_bank_data;
-  logic [2:0]       strips_outstanding;
 
   tsa_tile_fill_queue u_queue (
     .clk                (clk),
@@ -77,8 +78,7 @@ module tsa_fill_bound #(
     .head_valid         (head_valid),
     .head_buffer        (head_buffer),
     .head_address       (head_address),
-    .head_bank_data     (head_bank_data),
-    .strips_outstanding (strips_outstanding)
+    .head_bank_data     (head_bank_data)
   );
 
   // SEQUENCER
@@ -151,10 +151,30 @@ module tsa_fill_bound #(
     .status_result_waiting      (status_result_waiting)
   );
 
+  // STRIP ACCOUNT
+  // Strips that have reached the tile's pins out of reset and are not yet
+  // written. A strip lost at the input register, or over a full queue, makes
+  // the account differ from the strips that the fill queue holds.
+  logic [2:0] strips_owed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strips_owed <= 3'd0;
+    end else begin
+      strips_owed <= strips_owed + 3'(fill_valid) - 3'(fill_write);
+    end
+  end
+
   // BOUND
+  // The limit is read from the account, since a queue count as wide as the
+  // queue could not show a fourth strip.
   always_comb begin
     if (rst_n) begin
-      queue_limit: assert (u_queue.queue_count <= 3'(QUEUE_LIMIT));
+      queue_limit: assert (strips_owed - 3'(u_queue.input_valid) <= 3'(QUEUE_LIMIT));
+
+      no_strip_lost: assert (strips_owed == 3'(u_queue.queue_count) + 3'(u_queue.input_valid));
+
+      write_from_queue: assert (!fill_write || u_queue.queue_count != '0);
     end
   end
 

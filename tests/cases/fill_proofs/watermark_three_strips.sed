@@ -1,1 +1,1 @@
-s/^\( *fill_ready <= strips_outstanding <= \)3'd2;$/\13'd3;/
+s/^\( *fill_ready <= strips_[a-z]* <= \)3'd2;$/\13'd3;/
