@@ -858,15 +858,18 @@ shadow and ``drain_ready`` inputs are free, and so is the tile reset after the
 first cycle. The only assumption is the top-to-tile handshake of the interface
 note (Tile ports), under which the top launches a strip only in a cycle in
 which it sees ``fill_ready`` high, and its port register puts the strip on the
-tile's pins in the next cycle. We prove that the queue holds at most three
-strips, that no strip arrives while the input register is full and not taken
-(``fill_input_overflow``), and that a head is written only from a non-empty
-queue (``fill_write_from_empty``). Both revisions close at induction length 4.
-A limit of two strips is exceeded by a 9-cycle trace, so the bound is exact.
-Copies with the watermark at three held strips, or with a grant that skips
-the odd cycles while a command waits, are rejected by counterexamples of 11
-and 8 cycles. The target took 7 s on ed00565 and runs in CI's
-``requant-proofs`` step.
+tile's pins in the next cycle. The harness counts the strips that have arrived
+and are not yet written, and we prove three things. The count always equals
+the strips in the input register and the queue, so no strip is lost at the
+input register or over a full queue. At most three of them wait beyond the
+input register. A head is written only from a non-empty queue. The
+fill queue's and the grant's own assertions are proven with them. Both
+revisions close at induction length 4, and a limit of two strips is exceeded
+by a 9-cycle trace, so the bound is exact. Copies with the watermark at three
+held strips, or with a grant that skips the odd cycles while a command waits,
+are rejected by counterexamples of 11 and 8 cycles. The target took 5 s on
+1cd4d35, with the four-entry queue and again with the three-entry RTL of the
+tile respin, and runs in CI's ``requant-proofs`` step.
 
 End of a hold, and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
