@@ -210,10 +210,11 @@ Fill
 
 A fill writes one row strip to the four banks of one buffer. In revision A0
 it uses only the odd cycles, so it never meets a read on a bank. The third
-buffer of a command is idle, but A0 still fills it only on odd cycles. The
-tile's fill queue holds four strips in both revisions, and revision A1 adds
-no entry. How the queue and ``fill_ready`` carry one strip per cycle in A1 is
-given under Revision A1.
+buffer of a command is idle, but A0 still fills it only on odd cycles. A
+strip spends one cycle in the tile's fill input register and then waits in a
+queue of three entries, in both revisions, and revision A1 adds no entry.
+Why three entries are enough, and how they carry one strip per cycle in A1,
+is given under Revision A1 (Fill ready and queue depth).
 
 Timing points
 ~~~~~~~~~~~~~
@@ -828,9 +829,11 @@ Hold onset and release
 Fill ready and queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A1 changes neither ``fill_ready`` nor the fill queue. Review finding R8 asked
-whether four queued strips are enough for one strip per cycle across the
-registered ``fill_ready`` loop. We count the loop as follows.
+Both revisions have the same fill queue and ``fill_ready``. Release 1.4 sizes
+the queue at three entries behind the input register, which is the most that
+legal traffic uses. Review finding R8 asked whether the queue is deep enough
+for one strip per cycle across the registered ``fill_ready`` loop. We count
+the loop as follows.
 
 - The tile samples the strips held in its input register and queue in cycle
   n, and ``fill_ready`` leaves a flop in n + 1.
@@ -841,15 +844,68 @@ registered ``fill_ready`` loop. We count the loop as follows.
   strips can arrive after any sample.
 
 In both revisions ``fill_ready`` is high while at most two strips are held.
-Two held and three in flight make five, which the input register and the
-four entries can hold even if no strip were written. At one write per cycle
-the loop settles with two strips held, the one in the input register and the
-head being written, so ``fill_ready`` stays high and one strip enters in every
-cycle. The fourth entry is therefore margin and not rate. Because a pending
-head is written in every odd cycle in both revisions, the queue never holds
-more than three strips, and an RTL assertion added by the A1 patch checks this
-in every bench run. R8 is settled with no change to the queue or the
-watermark.
+Two held and three in flight would make five with no write, but a pending head
+is written in every odd cycle, and that bounds the queue at three.
+
+- The count can rise above two only from a cycle t in which two strips are
+  held and three are held in t + 1. A strip arrived and none was written in
+  t, so t is an even cycle (in A1, an even cycle without hold). The queue
+  holds at least two strips in t + 1, which is odd, so its head is written
+  then.
+- A strip is on the pins in cycle k only if at most two strips were held in
+  k - 2. While three or more are held from t + 1 on, only the strips on the
+  pins in t, t + 1 and t + 2 can arrive, in t + 1 to t + 3. At most
+  2 + 3 - 1 = 4 strips are then held, and four only in t + 3, which is odd
+  and writes the head. The count then falls until it is two again.
+- Four strips are therefore held only in a cycle that writes one. The input
+  register's strip always finds an entry, so the register has no hold, and a
+  fourth entry would never be used.
+
+At one write per cycle the loop settles with two strips held, the one in the
+input register and the head being written, so ``fill_ready`` stays high and A1
+takes one strip in every cycle of a hold. Three entries cost no rate. The
+watermark stays at two held, because a watermark scaled to the smaller queue
+(ready at one held) would cap A1 below one strip per cycle.
+
+The counts that follow the fill queue take the same bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - range
+     - bits
+     - derivation
+   * - ``queue_count`` (fill queue)
+     - 0 to 3
+     - 2
+     - three entries, and a strip moves in only when one is free
+   * - ``strips_left`` (fill queue to command queue)
+     - 0 to 3
+     - 2
+     - strips held after this cycle's head write; four are held only in a
+       writing cycle
+   * - ``input_fills_held``, ``entry_fills_ahead``, ``head_fills_ahead``,
+       ``exec_fills_ahead``
+     - 0 to 3
+     - 2
+     - a waiting command takes ``strips_left`` in its first cycle in the
+       command input register and counts down on every fill write, so no
+       count exceeds the one it started from
+
+In release 1.3 the wait counts had three bits, and a command's count started
+from the strips held before that cycle's write, up to four. It now starts
+after the write. The stored counts are those of release 1.3, so every first
+read issues in the same cycle as before. The assertion
+``fill_queue_bound`` fails if a strip ever finds three entries full with no
+write, and every bench run of both revisions checks it.
+
+The top counts FILL commands for the wait bit, not strips. Its
+``fill_outstanding`` and the sequencer's ``fills_ahead`` and wait counts hold,
+for each tile, the FILLs accepted and not yet handed to the tile in full.
+They are bounded by the ingress FILL queue of four (Queue depths), so they
+keep three bits, and the tile's queue does not set them. The top is
+unchanged.
 
 End of a hold, and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,15 +1,3 @@
---- a/rtl/tile/tsa_tile_fill_queue.sv
-+++ b/rtl/tile/tsa_tile_fill_queue.sv
-@@ -142,4 +142,9 @@
-   fill_queue_bound: assert property (@(posedge clk) disable iff (!reset_n)
-     queue_count <= 3'd4);
- 
-+  // The fourth entry covers three strips in flight with no write at all. A pending head is written in every
-+  // odd cycle, so that entry stays empty.
-+  fill_fourth_entry_unused: assert property (@(posedge clk) disable iff (!reset_n)
-+    queue_count <= 3'd3);
-+
- endmodule
 --- a/rtl/tile/tsa_tile_sequencer.sv
 +++ b/rtl/tile/tsa_tile_sequencer.sv
 @@ -91,8 +91,9 @@

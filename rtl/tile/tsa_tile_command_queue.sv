@@ -10,7 +10,7 @@ module tsa_tile_command_queue (
   input  logic [7:0] seq_k_strips,
   input  logic       seq_wait,
   output logic       seq_ready,
-  input  logic [2:0] fill_strips_outstanding,
+  input  logic [1:0] fill_strips_left,     // held after this cycle's fill write
   input  logic       fill_write,
   input  logic       head_taken,
   output logic       head_valid,
@@ -19,13 +19,13 @@ module tsa_tile_command_queue (
   output logic [5:0] head_q_base,
   output logic [2:0] head_p_row,
   output logic [7:0] head_k_strips,
-  output logic [2:0] head_fills_ahead      // fill strips still to be written before the first read
+  output logic [1:0] head_fills_ahead      // strips still to write before the first read
 );
 
   localparam int COMMAND_BITS = 25;
 
-  function automatic logic [2:0] count_down(input logic [2:0] count, input logic written);
-    count_down = (written && count != 3'd0) ? count - 3'd1 : count;
+  function automatic logic [1:0] count_down(input logic [1:0] count, input logic written);
+    count_down = (written && count != 2'd0) ? count - 2'd1 : count;
   endfunction
 
   // INPUT REGISTER
@@ -66,14 +66,15 @@ module tsa_tile_command_queue (
 
   // FILL WAIT COUNT
   // In its first cycle here a waiting command counts every strip in the fill input register and queue. That
-  // includes a strip that reached the pins in the same cycle as the command.
-  logic [2:0] input_fills_ahead;
-  logic [2:0] input_fills_held;
+  // includes a strip that reached the pins in the same cycle as the command. Each count already leaves out
+  // this cycle's fill write, so it never exceeds three.
+  logic [1:0] input_fills_ahead;
+  logic [1:0] input_fills_held;
 
-  assign input_fills_ahead = input_fresh ? (input_wait ? fill_strips_outstanding : 3'd0) : input_fills_held;
+  assign input_fills_ahead = input_fresh ? (input_wait ? fill_strips_left : 2'd0) : count_down(input_fills_held, fill_write);
 
   always_ff @(posedge clk) begin
-    input_fills_held <= count_down(input_fills_ahead, fill_write);
+    input_fills_held <= input_fills_ahead;
   end
 
   // QUEUE
@@ -85,7 +86,8 @@ module tsa_tile_command_queue (
   logic                         input_to_queue;
   logic                         queue_pop;
   logic [1:0][COMMAND_BITS-1:0] entry_command;
-  logic [1:0][2:0]              entry_fills_ahead;
+  logic [1:0][1:0]              entry_fills_ahead;
+  logic [1:0][1:0]              entry_fills_left;
 
   assign queue_empty = queue_count == 2'd0;
   assign input_bypass = queue_empty & head_taken;
@@ -109,13 +111,17 @@ module tsa_tile_command_queue (
     end
   end
 
+  for (genvar entry = 0; entry < 2; entry++) begin : gen_fills_left
+    assign entry_fills_left[entry] = count_down(entry_fills_ahead[entry], fill_write);
+  end
+
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 2; entry++) begin
       if (input_to_queue && write_pointer == 1'(entry)) begin
         entry_command[entry] <= input_command;
-        entry_fills_ahead[entry] <= count_down(input_fills_ahead, fill_write);
+        entry_fills_ahead[entry] <= input_fills_ahead;
       end else begin
-        entry_fills_ahead[entry] <= count_down(entry_fills_ahead[entry], fill_write);
+        entry_fills_ahead[entry] <= entry_fills_left[entry];
       end
     end
   end
@@ -125,7 +131,7 @@ module tsa_tile_command_queue (
 
   assign head_valid = input_valid | !queue_empty;
   assign head_command = queue_empty ? input_command : entry_command[read_pointer];
-  assign head_fills_ahead = queue_empty ? input_fills_ahead : entry_fills_ahead[read_pointer];
+  assign head_fills_ahead = queue_empty ? input_fills_ahead : entry_fills_left[read_pointer];
   assign {head_op, head_p_base, head_q_base, head_p_row, head_k_strips} = head_command;
 
   // READY WATERMARK

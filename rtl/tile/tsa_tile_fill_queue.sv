@@ -1,4 +1,4 @@
-// Fill input register, write rotator and four-strip fill queue of one tile.
+// Fill input register, write rotator and three-strip fill queue of one tile.
 module tsa_tile_fill_queue (
   input  logic             clk,
   input  logic             reset_n,
@@ -13,12 +13,11 @@ module tsa_tile_fill_queue (
   output logic [2:0]       head_buffer,         // one-hot W, A, G
   output logic [7:0]       head_address,
   output logic [3:0][31:0] head_bank_data,      // already in bank order
-  output logic [2:0]       strips_outstanding   // input register plus queue
+  output logic [1:0]       strips_left          // held after this cycle's head write
 );
 
   // INPUT REGISTER
   logic             input_valid;
-  logic             input_taken;
   logic [1:0]       input_buffer;
   logic [7:0]       input_address;
   logic [3:0][31:0] input_lane;
@@ -41,7 +40,7 @@ module tsa_tile_fill_queue (
     if (!reset_n) begin
       input_valid <= 1'b0;
     end else begin
-      input_valid <= fill_valid | (input_valid & !input_taken);
+      input_valid <= fill_valid;
     end
   end
 
@@ -57,18 +56,19 @@ module tsa_tile_fill_queue (
   end
 
   // QUEUE COUNT
-  logic [2:0] queue_count;
-  logic [2:0] input_slot;                       // entry that a taken strip lands in
+  // A strip spends one cycle in the input register and then always finds an entry, so the register has no
+  // hold. The watermark below keeps this true, and the overflow assertion checks it.
+  logic [1:0] queue_count;
+  logic [1:0] input_slot;                       // entry that the input strip lands in
 
-  assign head_valid = queue_count != 3'd0;
-  assign input_taken = input_valid & (queue_count != 3'd4 | head_write);
-  assign input_slot = queue_count - 3'(head_write);
+  assign head_valid = queue_count != 2'd0;
+  assign input_slot = queue_count - 2'(head_write);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      queue_count <= 3'd0;
+      queue_count <= 2'd0;
     end else begin
-      queue_count <= queue_count + 3'(input_taken) - 3'(head_write);
+      queue_count <= queue_count + 2'(input_valid) - 2'(head_write);
     end
   end
 
@@ -76,18 +76,18 @@ module tsa_tile_fill_queue (
   // Entry 0 is the head and the others move down on every write, so the macro pins are driven straight
   // from flops.
   logic [2:0]             input_buffer_select;
-  logic [4:0][2:0]        entry_buffer;
-  logic [4:0][7:0]        entry_address;
-  logic [4:0][3:0][31:0]  entry_bank_data;
+  logic [3:0][2:0]        entry_buffer;
+  logic [3:0][7:0]        entry_address;
+  logic [3:0][3:0][31:0]  entry_bank_data;
 
   assign input_buffer_select = {input_buffer == 2'd2, input_buffer == 2'd1, input_buffer == 2'd0};
 
   // Nothing moves up from below the last entry.
-  assign entry_buffer[4] = 3'b000;
-  assign entry_address[4] = 8'd0;
-  assign entry_bank_data[4] = '0;
+  assign entry_buffer[3] = 3'b000;
+  assign entry_address[3] = 8'd0;
+  assign entry_bank_data[3] = '0;
 
-  for (genvar entry = 0; entry < 4; entry++) begin : gen_entry
+  for (genvar entry = 0; entry < 3; entry++) begin : gen_entry
     logic             load_input;
     logic             move_down;
     logic             entry_clock;
@@ -95,8 +95,8 @@ module tsa_tile_fill_queue (
     logic [7:0]       address;
     logic [3:0][31:0] bank_data;
 
-    assign load_input = input_taken & (input_slot == 3'(entry));
-    assign move_down = head_write & (queue_count > 3'(entry + 1));
+    assign load_input = input_valid & (input_slot == 2'(entry));
+    assign move_down = head_write & (3'(queue_count) > 3'(entry + 1));
 
     tsa_clock_gate u_entry_gate (
       .clk         (clk),
@@ -121,25 +121,29 @@ module tsa_tile_fill_queue (
   assign head_bank_data = entry_bank_data[0];
 
   // READY WATERMARK
-  // Three strips can still arrive after the count is sampled, so ready needs three free of five slots.
-  assign strips_outstanding = queue_count + 3'(input_valid);
+  // Three strips can still arrive after the count is sampled, and a head is written in every odd cycle
+  // among them. At most four strips are then held, four only in an odd cycle that writes one, so
+  // strips_left never exceeds three.
+  logic [2:0] strips_held;
+
+  assign strips_held = 3'(queue_count) + 3'(input_valid);
+  assign strips_left = 2'(strips_held - 3'(head_write));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fill_ready <= 1'b0;
     end else begin
-      fill_ready <= strips_outstanding <= 3'd2;
+      fill_ready <= strips_held <= 3'd2;
     end
   end
 
   // ASSERTIONS
-  fill_input_overflow: assert property (@(posedge clk) disable iff (!reset_n)
-    !(fill_valid && input_valid && !input_taken));
-
   fill_write_from_empty: assert property (@(posedge clk) disable iff (!reset_n)
     !(head_write && !head_valid));
 
+  // A strip that found the three entries full with no write would need a fourth entry, and the next strip
+  // would arrive at a full input register.
   fill_queue_bound: assert property (@(posedge clk) disable iff (!reset_n)
-    queue_count <= 3'd4);
+    !(input_valid && queue_count == 2'd3 && !head_write));
 
 endmodule

@@ -13,7 +13,7 @@ module tsa_tile_sequencer #(
   input  logic [5:0]            command_q_base,
   input  logic [2:0]            command_p_row,
   input  logic [7:0]            command_k_strips,
-  input  logic [2:0]            command_fills_ahead,
+  input  logic [1:0]            command_fills_ahead,
   output logic                  command_taken,
 
   // FILL HEAD
@@ -100,13 +100,13 @@ module tsa_tile_sequencer #(
   // copied. The predecessor is then copied by the cycle of this command's first load, so no result is lost.
   logic       exec_valid;
   logic       exec_started;
-  logic [2:0] exec_fills_ahead;
+  logic [1:0] exec_fills_ahead;
   logic [1:0] uncopied_count;
   logic       first_read_ready;
   logic       read_issue;
   logic       last_strip;
 
-  assign first_read_ready = shadow_empty & (uncopied_count < 2'd2) & (exec_fills_ahead == 3'd0);
+  assign first_read_ready = shadow_empty & (uncopied_count < 2'd2) & (exec_fills_ahead == 2'd0);
   assign read_issue = !phase_odd & !array_hold & exec_valid & (exec_started | first_read_ready);
   assign command_taken = command_valid & (!exec_valid | (read_issue & last_strip));
 
@@ -141,9 +141,9 @@ module tsa_tile_sequencer #(
 
   always_ff @(posedge clk) begin
     if (command_taken) begin
-      exec_fills_ahead <= (fill_write && command_fills_ahead != 3'd0) ? command_fills_ahead - 3'd1 : command_fills_ahead;
-    end else if (fill_write && exec_fills_ahead != 3'd0) begin
-      exec_fills_ahead <= exec_fills_ahead - 3'd1;
+      exec_fills_ahead <= command_fills_ahead;
+    end else if (fill_write && exec_fills_ahead != 2'd0) begin
+      exec_fills_ahead <= exec_fills_ahead - 2'd1;
     end
   end
 
