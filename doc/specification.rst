@@ -880,7 +880,7 @@ The counts that follow the fill queue take the same bound.
      - 0 to 3
      - 2
      - three entries, and a strip moves in only when one is free
-   * - ``strips_left`` (fill queue to command queue)
+   * - ``strips_pending`` (fill queue to command queue)
      - 0 to 3
      - 2
      - strips held after this cycle's head write; four are held only in a
@@ -889,7 +889,7 @@ The counts that follow the fill queue take the same bound.
        ``exec_fills_ahead``
      - 0 to 3
      - 2
-     - a waiting command takes ``strips_left`` in its first cycle in the
+     - a waiting command takes ``strips_pending`` in its first cycle in the
        command input register and counts down on every fill write, so no
        count exceeds the one it started from
 

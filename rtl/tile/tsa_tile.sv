@@ -49,7 +49,7 @@ module tsa_tile #(
   logic [2:0] command_p_row;
   logic [7:0] command_k_strips;
   logic [1:0] command_fills_ahead;
-  logic [1:0] fill_strips_left;
+  logic [1:0] fill_strips_pending;
   logic       fill_write;
 
   tsa_tile_command_queue u_command_queue (
@@ -63,7 +63,7 @@ module tsa_tile #(
     .seq_k_strips            (seq_k_strips),
     .seq_wait                (seq_wait),
     .seq_ready               (seq_ready),
-    .fill_strips_left        (fill_strips_left),
+    .fill_strips_pending     (fill_strips_pending),
     .fill_write              (fill_write),
     .head_taken              (command_taken),
     .head_valid              (command_valid),
@@ -95,7 +95,7 @@ module tsa_tile #(
     .head_buffer        (fill_head_buffer),
     .head_address       (fill_head_address),
     .head_bank_data     (fill_bank_data),
-    .strips_left        (fill_strips_left)
+    .strips_pending     (fill_strips_pending)
   );
 
   // SEQUENCER
@@ -341,7 +341,7 @@ module tsa_tile #(
 
   first_strip_in_time: assert property (@(posedge clk) disable iff (!reset_n)
     status_first_strip_at_edge || $past(array_hold, 2) || $past(array_hold, 3)
-      || !$past(seq_valid && tile_idle && !(seq_wait && (fill_strips_left != 2'd0 || fill_valid)), 5));
+      || !$past(seq_valid && tile_idle && !(seq_wait && (fill_strips_pending != 2'd0 || fill_valid)), 5));
 
   // Output latency is tracked for results that find the shadow free while drain_ready stays high. These
   // registers feed only the assertion, so synthesis removes them.

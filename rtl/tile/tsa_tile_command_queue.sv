@@ -10,7 +10,7 @@ module tsa_tile_command_queue (
   input  logic [7:0] seq_k_strips,
   input  logic       seq_wait,
   output logic       seq_ready,
-  input  logic [1:0] fill_strips_left,     // held after this cycle's fill write
+  input  logic [1:0] fill_strips_pending,  // held after this cycle's fill write
   input  logic       fill_write,
   input  logic       head_taken,
   output logic       head_valid,
@@ -71,7 +71,7 @@ module tsa_tile_command_queue (
   logic [1:0] input_fills_ahead;
   logic [1:0] input_fills_held;
 
-  assign input_fills_ahead = input_fresh ? (input_wait ? fill_strips_left : 2'd0) : count_down(input_fills_held, fill_write);
+  assign input_fills_ahead = input_fresh ? (input_wait ? fill_strips_pending : 2'd0) : count_down(input_fills_held, fill_write);
 
   always_ff @(posedge clk) begin
     input_fills_held <= input_fills_ahead;

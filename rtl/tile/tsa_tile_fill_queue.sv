@@ -13,7 +13,7 @@ module tsa_tile_fill_queue (
   output logic [2:0]       head_buffer,         // one-hot W, A, G
   output logic [7:0]       head_address,
   output logic [3:0][31:0] head_bank_data,      // already in bank order
-  output logic [1:0]       strips_left          // held after this cycle's head write
+  output logic [1:0]       strips_pending       // held after this cycle's head write
 );
 
   // INPUT REGISTER
@@ -123,11 +123,11 @@ module tsa_tile_fill_queue (
   // READY WATERMARK
   // Three strips can still arrive after the count is sampled, and a head is written in every odd cycle
   // among them. At most four strips are then held, four only in an odd cycle that writes one, so
-  // strips_left never exceeds three.
+  // strips_pending never exceeds three.
   logic [2:0] strips_held;
 
   assign strips_held = 3'(queue_count) + 3'(input_valid);
-  assign strips_left = 2'(strips_held - 3'(head_write));
+  assign strips_pending = 2'(strips_held - 3'(head_write));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
