@@ -178,9 +178,10 @@ two banks. A requantized output (24 bytes) is padded with zeros to one
 Command order and the shadow registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tile holds the executing command and two more. Back-to-back 256-deep
-commands then run with no idle read slot, so the tile reaches 24 MACs per
-cycle. Short commands are limited by the 12-beat drain instead.
+The tile holds the executing command, two more in its queue and a third in
+its command input register (Tile size). Back-to-back 256-deep commands then
+run with no idle read slot, so the tile reaches 24 MACs per cycle. Short
+commands are limited by the 12-beat drain instead.
 
 A finished result is copied as soon as the shadow registers are empty, and
 waits in the accumulators until then. A command's first read issues only when
@@ -234,6 +235,106 @@ command would still issue its first read in the next even cycle, and only the
 tile's command ready, and with it the cycle in which the top accepts later
 commands, would move. No figure that the bench measures changes then (runs
 record ``bench-1.2``).
+
+Tile size
+~~~~~~~~~
+
+Every queue, counter and pointer of the tile is sized to what legal traffic
+can bring into it. Legal traffic here is what the top sends: well-formed
+commands (K from 1 to 128, bases that are multiples of 4), strips only after
+``fill_ready`` was seen high, and ``drain_ready`` as the result path drives
+it. Release 1.4 removes the fourth fill queue entry and a bit from each fill
+count, which legal traffic never used (Fill ready and queue depth). Every
+other structure already matched its bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - 1.3
+     - 1.4
+     - what legal traffic reaches
+   * - command input register and command queue
+     - 1 + 2 commands
+     - 1 + 2 commands
+     - ``seq_ready`` is high only while both are empty, and three commands
+       can arrive after it is sampled. An executing long command takes none
+       of them, so all three slots fill.
+   * - command queue ``queue_count``
+     - 2 bits
+     - 2 bits
+     - 0 to 2
+   * - command queue ``write_pointer``, ``read_pointer``
+     - 1 bit each
+     - 1 bit each
+     - two entries
+   * - fill input register and fill queue
+     - 1 + 4 strips
+     - 1 + 3 strips
+     - at most four strips held, four only in a cycle that writes one
+   * - fill queue ``queue_count``
+     - 3 bits
+     - 2 bits
+     - 0 to 3
+   * - fill strips pending and the wait counts
+     - 3 bits
+     - 2 bits
+     - 0 to 3 (Fill ready and queue depth)
+   * - sequencer ``strips_left``
+     - 8 bits
+     - 8 bits
+     - K, 1 to 128, so bit 7 is set by K = 128
+   * - sequencer ``strip_index``
+     - 2 bits
+     - 2 bits
+     - strip 0 to 3 of an operand tile
+   * - sequencer ``buffer_base``
+     - 3 x 6 bits
+     - 3 x 6 bits
+     - any operand tile of a bank (word address bits 7 to 2)
+   * - sequencer ``p_row``
+     - 3 bits
+     - 3 bits
+     - first P row, 0 to 7
+   * - sequencer ``uncopied_count``
+     - 2 bits
+     - 2 bits
+     - 0 to 2, because a first read waits while two results are uncopied
+   * - read pipeline
+     - 4 stages
+     - 4 stages
+     - the array pipeline (Array and pipeline)
+   * - drain ``beat``
+     - 4 bits
+     - 4 bits
+     - beat 0 to 11 of an output
+   * - shadow registers
+     - 1 output
+     - 1 output
+     - one output drains while the next accumulates (Command order and the
+       shadow registers)
+
+The tile's data registers keep the widths of the arithmetic and the ports:
+
+- A product register has 16 bits, which the range of an INT8 product
+  (-16,256 to 16,384) needs.
+- An accumulator and a shadow word have 32 bits. A legal output is a sum of
+  at most 256 products, so its magnitude is at most 256 x 16,384 = 2^22, and
+  24 bits hold every legal output. Bits 31 to 24 carry only copies of the
+  sign. They stay, because the requirements set INT32 accumulators and the
+  interface note gives the output in INT32 with wrapping arithmetic. A
+  narrower accumulator would be an architecture change for design review.
+- A queued fill strip keeps its buffer one-hot, one bit more than the code,
+  so that the bank write enables come straight from flops.
+- K is kept in 8 bits in the command input register, the queue entries and
+  ``strips_left``. Seven bits with 128 held as 0 would count every legal K,
+  but the tile would then not read bit 7 of ``seq_k_strips``, a pin that the
+  interface note defines.
+
+Synthesis removes the registers whose value is constant (row 0 of
+``edge_p_zero``, the W and A bits of ``buffer_partial``), merges those that
+repeat another (the op decodes of the executing command), and removes those
+that feed only an assertion (the drain latency tracker).
 
 Top
 ---
