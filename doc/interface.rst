@@ -567,16 +567,19 @@ high is a transfer, and the receiver must take it.
 
 - Top to tile (``seq_*``, ``fill_*``): the top reads ready at its pin, and its
   valid leaves a flop, so a beat may arrive in cycle n + 1 when ready was high
-  in cycle n. The tile keeps ready high only while at least three slots are
-  free, counting its input flop as a slot.
+  in cycle n. Counting its input flops as slots, the tile keeps ``seq_ready``
+  high only while all three command slots are free, and ``fill_ready`` high
+  only while at most two of its four fill slots are used. The tile writes a
+  queued strip in every odd cycle, so the three strips that can follow a high
+  ``fill_ready`` always find a slot.
 - Tile to top (``drain_*``): the tile registers ``drain_ready`` before using
   it, so a beat may arrive in cycle n + 2 when ready was high in cycle n. The
   top keeps ``drain_ready`` high only while all four slots of the lane queue
   are free at the end of the cycle, that is while the queue is empty or its
   one beat leaves in this cycle.
 
-The tile holds two commands waiting besides the one that it executes, and
-four fill strips.
+The tile holds three commands waiting besides the one that it executes, and
+four fill strips, each count with its input flop.
 
 ``drain_ready`` low in cycle n holds the array in cycle n + 1, in both
 revisions. In revision A1 the tile writes a pending fill strip in every such
