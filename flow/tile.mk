@@ -52,7 +52,7 @@ $(TILE)/2_floorplan.odb: $(TILE)/1_synth.v $(call content,flow/tile/floorplan.tc
 $(TILE)/3_pdn.odb: $(TILE)/2_floorplan.odb $(call content,flow/tile/pdn.tcl) $(TILE_SCRIPTS)
 	$(call tile_openroad,flow/tile/pdn.tcl,3_pdn)
 
-$(TILE)/4_1_global.odb: $(TILE)/3_pdn.odb $(call content,flow/tile/global_place.tcl flow/common/scan.tcl $(TILE_SDC)) $(TILE_SCRIPTS)
+$(TILE)/4_1_global.odb: $(TILE)/3_pdn.odb $(call content,flow/tile/global_place.tcl flow/common/scan.tcl flow/common/spares.tcl $(TILE_SDC)) $(TILE_SCRIPTS)
 	$(call tile_openroad,flow/tile/global_place.tcl,4_1_global)
 
 $(TILE)/4_place.odb: $(TILE)/4_1_global.odb $(call content,flow/tile/detail_place.tcl $(TILE_SDC)) $(TILE_SCRIPTS)

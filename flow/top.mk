@@ -108,7 +108,7 @@ $(TOP)/reset_registers.txt: $(call content,$(TOP_RTL) flow/top/reset_registers.t
 	yosys -c flow/top/reset_registers.tcl -q -l $(TOP)/logs/reset_registers.log
 
 $(TOP)/4_1_global.odb: $(TOP)/3_pdn.odb $(TOP)/reset_registers.txt \
-  $(call content,flow/top/global_place.tcl flow/top/scan_stitch.tcl flow/common/scan.tcl $(TOP_SDC)) $(TOP_SCRIPTS)
+  $(call content,flow/top/global_place.tcl flow/top/scan_stitch.tcl flow/common/scan.tcl flow/common/spares.tcl $(TOP_SDC)) $(TOP_SCRIPTS)
 	$(call top_openroad,flow/top/global_place.tcl,4_1_global)
 
 $(TOP)/4_place.odb: $(TOP)/4_1_global.odb \

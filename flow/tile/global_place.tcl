@@ -1,6 +1,7 @@
 source flow/common/load.tcl
 source flow/common/report.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 
 read_db $build/3_pdn.odb
 read_sdc $::env(SDC_FILE)
@@ -15,6 +16,11 @@ global_placement -timing_driven -density 0.6
 # Four chains, each over a quarter of the flops from west to east, walked in
 # strips of 10 um.
 scan_stitch 4 10.0 $reports/scan_chains.txt
+
+# SPARE CELLS
+# Placed once the chains are stitched, so that the spare flops stay out of
+# them, and before repair, which must leave them as they are.
+place_spares tsa_tile $reports/spares.txt
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 estimate_parasitics -placement

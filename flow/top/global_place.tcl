@@ -2,6 +2,7 @@ source flow/common/load.tcl
 source flow/common/report.tcl
 source flow/common/scan.tcl
 source flow/top/scan_stitch.tcl
+source flow/common/spares.tcl
 
 read_db $build/3_pdn.odb
 read_sdc $::env(SDC_FILE)
@@ -14,6 +15,11 @@ global_placement -timing_driven -routability_driven -density 0.6
 
 # SCAN CHAINS
 top_scan_stitch $reports/scan_chains.txt
+
+# SPARE CELLS
+# After the chains and before the repair of the placement stage, as in the
+# tile
+place_spares tsa_top $reports/spares.txt
 
 # CHECKPOINT
 write_db $build/4_1_global.odb
