@@ -513,13 +513,37 @@ for {set chain 0} {$chain < [llength $ins]} {incr chain} {
 item "scan chains" [llength $broken] \
   "[expr {[llength $broken] ? [first_few $broken] : "every chain runs from scan_in to scan_out"}] (lengths [join $lengths {, }])"
 
+# A spare flop is one named spare_* whose SI is tied by a spare tie cell.
+# Any other scan flop must be in a chain.
+proc spare_tie_net {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match spare_tie_* [[$iterm getInst] getName]] &&
+        [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spare_flop {inst} {
+  return [expr {[string match spare_* [$inst getName]] && [spare_tie_net [[$inst findITerm SI] getNet]]}]
+}
+
 set missed {}
 set synchronizers {}
 set others {}
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
+    if {[spare_flop $inst]} {
+      incr spare_flops
+      continue
+    }
     incr scan_flops
     if {![dict exists $chained [$inst getName]]} {
       lappend missed [$inst getName]
@@ -531,9 +555,422 @@ foreach inst [$block getInsts] {
   }
 }
 item "scan flops chained" [llength $missed] \
-  "[dict size $chained] of $scan_flops SDFH in a chain[expr {[llength $missed] ? ", not: [first_few $missed]" : ""}]"
+  "[dict size $chained] of $scan_flops SDFH in a chain, $spare_flops spare flops apart[expr {[llength $missed] ? ", not: [first_few $missed]" : ""}]"
 item "flops without scan" [llength $others] \
   "[llength $synchronizers] reset synchronizer flops, out of every chain[expr {[llength $others] ? ", other flops: [first_few $others]" : ""}]"
+
+# SPARE CELLS
+# The specification's spare cells: a set of cells by kind and master, one set
+# in each window of the grid that holds at least the least row area, and on
+# the top's spine, and two sets beside each group of named logic. The flow
+# labels each cluster's tie cell with its site (property spare_site).
+set spare_set {
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2  NOR2x1_ASAP7_75t_L  2
+  inv   INVx2_ASAP7_75t_L   2
+  and2  AND2x4_ASAP7_75t_L  1
+  or2   OR2x4_ASAP7_75t_L   1
+  ao22  AO22x2_ASAP7_75t_L  1
+  flop  SDFHx1_ASAP7_75t_L  1
+}
+set spare_masters [dict create tie TIELOx1_ASAP7_75t_L]
+set spare_counts [dict create]
+foreach {kind master count} $spare_set {
+  dict set spare_masters $kind $master
+  dict set spare_counts $kind $count
+}
+lassign [dict get {tsa_tile {20.0 100.0} tsa_top {40.0 400.0}} $level] spare_pitch spare_least
+set spare_reach 20.0
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mean_point {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+set ties [dict create]
+set members [dict create]
+set stray {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^spare_tie_(c\d+)$} $name -> id]} {
+    dict set ties $id $inst
+  } elseif {[regexp {^spare_(c\d+)_([a-z0-9]+)_\d+$} $name -> id kind]} {
+    dict lappend members $id [list $kind $inst]
+  } elseif {[string match spare_* $name]} {
+    lappend stray $name
+  }
+}
+set clusters [lsort -unique [concat [dict keys $ties] [dict keys $members]]]
+
+# Labels, content and count
+set labels [dict create]
+set wrong {}
+set totals [dict create]
+set spare_area 0.0
+foreach id $clusters {
+  if {![dict exists $ties $id] || ![dict exists $members $id]} {
+    lappend wrong "$id has no tie cell or no spare"
+    continue
+  }
+  set tie [dict get $ties $id]
+  set property [odb::dbStringProperty_find $tie spare_site]
+  if {$property eq "NULL"} {
+    lappend wrong "$id has no site label"
+    continue
+  }
+  set label [$property getValue]
+  dict lappend labels $label $id
+  set sets [expr {$label in {grid spine} ? 1 : 2}]
+  set found [dict create]
+  foreach entry [concat [list [list tie $tie]] [dict get $members $id]] {
+    lassign $entry kind inst
+    dict incr found $kind
+    dict incr totals $kind
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    if {![dict exists $spare_masters $kind] || [$master getName] ne [dict get $spare_masters $kind]} {
+      lappend wrong "[$inst getName] is [$master getName]"
+    }
+  }
+  dict for {kind count} $spare_counts {
+    set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+    if {$have != $count * $sets} {
+      lappend wrong "$id ($label) has $have $kind, not [expr {$count * $sets}]"
+    }
+  }
+}
+set set_text [lmap {kind count} $spare_counts {string cat $count " " $kind}]
+
+# Grid windows with at least the least row area, each wanting one cluster
+set spare_step [expr {round($spare_pitch * $dbu)}]
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend obstacles [$inst getBBox]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend obstacles [$blockage getBBox]
+  }
+}
+proc overlap {ax0 ay0 ax1 ay1 bx0 by0 bx1 by1} {
+  set dx [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set dy [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
+}
+set windows {}
+for {set y0 [$core yMin]} {$y0 < [$core yMax]} {incr y0 $spare_step} {
+  for {set x0 [$core xMin]} {$x0 < [$core xMax]} {incr x0 $spare_step} {
+    set x1 [expr {min($x0 + $spare_step, [$core xMax])}]
+    set y1 [expr {min($y0 + $spare_step, [$core yMax])}]
+    set area 0.0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set piece [overlap [$box xMin] [$box yMin] [$box xMax] [$box yMax] $x0 $y0 $x1 $y1]
+      if {$piece == 0} {
+        continue
+      }
+      set area [expr {$area + $piece}]
+      set px0 [expr {max([$box xMin], $x0)}]
+      set py0 [expr {max([$box yMin], $y0)}]
+      set px1 [expr {min([$box xMax], $x1)}]
+      set py1 [expr {min([$box yMax], $y1)}]
+      foreach obstacle $obstacles {
+        set area [expr {$area - [overlap $px0 $py0 $px1 $py1 [$obstacle xMin] [$obstacle yMin] [$obstacle xMax] [$obstacle yMax]]}]
+      }
+    }
+    if {$area / ($dbu * $dbu) >= $spare_least} {
+      lappend windows [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+
+# Sites: grid windows, spine positions and named logic, each {label x0 y0 x1 y1}
+# for a centroid that must lie in the box
+set sites {}
+foreach window $windows {
+  lappend sites [list grid {*}$window]
+}
+set reach [expr {round($spare_reach * $dbu)}]
+proc around {label point reach} {
+  lassign $point x y
+  return [list $label [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+}
+proc register_fanout {names} {
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL"} {
+      set insts [list $inst]
+      foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend insts [$iterm getInst]
+        }
+      }
+      return $insts
+    }
+  }
+  return {}
+}
+set missing_logic {}
+if {$level eq "tsa_tile"} {
+  set select {}
+  foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+      if {![string match addr_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      for {set depth 0} {$depth < 8} {incr depth} {
+        set driver ""
+        foreach pin [$net getITerms] {
+          if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+          }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      if {$driver ne ""} {
+        lappend select $driver
+      }
+    }
+  }
+  foreach {label insts} [list \
+    "fill grant" [register_fanout {u_sequencer.fill_slot_reg u_sequencer.phase_odd_reg}] \
+    "array hold" [register_fanout array_hold_reg] \
+    "bank address select" [lsort -unique $select]] {
+    if {[llength $insts]} {
+      lappend sites [around $label [mean_point $insts] $reach]
+    } else {
+      lappend missing_logic $label
+    }
+  }
+} else {
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  set south ""
+  set north ""
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+      set pins_x 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL"} {
+          incr pins_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+          incr count
+        }
+      }
+      set pins_x [expr {$pins_x / $count}]
+      set edge [expr {$pins_x - [$box xMin] < [$box xMax] - $pins_x ? [$box xMin] : [$box xMax]}]
+      lappend sites [around "result buffer [$inst getName]" [list $edge [expr {([$box yMin] + [$box yMax]) / 2}]] $reach]
+    } elseif {[$box yMax] <= $middle} {
+      set south [expr {$south eq "" ? [$box yMax] : max($south, [$box yMax])}]
+    } else {
+      set north [expr {$north eq "" ? [$box yMin] : min($north, [$box yMin])}]
+    }
+  }
+  if {$south eq "" || $north eq ""} {
+    lappend missing_logic spine
+  } else {
+    set quarter [expr {$spare_step / 4}]
+    for {set x [expr {[$core xMin] + $spare_step}]} {$x < [$core xMax]} {incr x $spare_step} {
+      set area 0.0
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        set area [expr {$area + [overlap [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+          [expr {$x - $quarter}] $south [expr {$x + $quarter}] $north]}]
+      }
+      if {$area > 0} {
+        lappend sites [list spine [expr {$x - $quarter}] $south [expr {$x + $quarter}] $north]
+      }
+    }
+  }
+}
+
+# Each site takes exactly one cluster of its label, and each cluster a site
+set placed_sites {}
+set used {}
+foreach site $sites {
+  lassign $site label x0 y0 x1 y1
+  set inside {}
+  if {[dict exists $labels $label]} {
+    foreach id [dict get $labels $label] {
+      set cells [lmap entry [dict get $members $id] {lindex $entry 1}]
+      lassign [mean_point $cells] x y
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        lappend inside $id
+      }
+    }
+  }
+  if {[llength $inside] != 1} {
+    lappend placed_sites "$label at [um $x0] [um $y0] holds [llength $inside] clusters"
+  }
+  lappend used {*}$inside
+}
+dict for {label ids} $labels {
+  foreach id $ids {
+    if {$id ni $used} {
+      lappend placed_sites "$id ($label) stands at no site of its label"
+    }
+  }
+}
+foreach label $missing_logic {
+  lappend placed_sites "no logic found for $label"
+}
+
+set expected [dict create]
+foreach site $sites {
+  set sets [expr {[lindex $site 0] in {grid spine} ? 1 : 2}]
+  dict for {kind count} $spare_counts {
+    dict incr expected $kind [expr {$count * $sets}]
+  }
+  dict incr expected tie
+}
+set count_text {}
+set count_wrong {}
+foreach kind [dict keys $spare_masters] {
+  set have [expr {[dict exists $totals $kind] ? [dict get $totals $kind] : 0}]
+  set want [expr {[dict exists $expected $kind] ? [dict get $expected $kind] : 0}]
+  lappend count_text "$kind $have"
+  if {$have != $want} {
+    lappend count_wrong "$kind $have, not $want"
+  }
+}
+set spare_total [expr {[tcl::mathop::+ {*}[dict values $totals]] - ([dict exists $totals tie] ? [dict get $totals tie] : 0)}]
+set problems [concat $count_wrong $wrong [lmap name $stray {string cat $name " is no planned spare"}]]
+set row_area 0.0
+foreach row [$block getRows] {
+  set row_area [expr {$row_area + [[$row getBBox] dx] * double([[$row getBBox] dy]) / ($dbu * $dbu)}]
+}
+item "spare cells" [expr {[llength $problems] || [llength $clusters] == 0}] \
+  [format "%d spares and %d tie cells in %d clusters (%s), %.1f um2, %.2f%% of the core and %.2f%% of the rows; %s" \
+    $spare_total [expr {[dict exists $totals tie] ? [dict get $totals tie] : 0}] [llength $clusters] \
+    [join $count_text {, }] $spare_area [expr {100 * $spare_area * $dbu * $dbu / ([$core dx] * double([$core dy]))}] \
+    [expr {100 * $spare_area / $row_area}] \
+    [expr {[llength $problems] ? [first_few $problems] : "as planned for [llength $sites] sites, a set being [join $set_text {, }]"}]]
+item "spare spread" [llength $placed_sites] \
+  "[llength $windows] grid windows of $spare_pitch um with at least $spare_least um2 of rows, [expr {[llength $sites] - [llength $windows]}] further sites[expr {[llength $placed_sites] ? ": [first_few $placed_sites]" : ", one cluster at each"}]"
+
+# Ties and outputs
+set untied {}
+set loaded {}
+set tied 0
+foreach id $clusters {
+  if {![dict exists $ties $id] || ![dict exists $members $id]} {
+    continue
+  }
+  set tie_net [[[dict get $ties $id] findITerm L] getNet]
+  foreach entry [dict get $members $id] {
+    set inst [lindex $entry 1]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && $pin ne "CLK"} {
+        if {$tie_net eq "NULL" || [$iterm getNet] ne $tie_net} {
+          lappend untied "[$inst getName]/$pin"
+        } else {
+          incr tied
+        }
+      } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loaded "[$inst getName]/$pin"
+            break
+          }
+        }
+      }
+    }
+  }
+  if {$tie_net ne "NULL"} {
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isInputSignal] && ![string match spare_${id}_* [[$iterm getInst] getName]]} {
+        lappend untied "[$tie_net getName] reaches [[$iterm getInst] getName]"
+      }
+    }
+  }
+}
+item "spare ties" [expr {[llength $untied] + [llength $loaded]}] \
+  "$tied inputs on their cluster's tie cell[expr {[llength $untied] ? ", not: [first_few $untied]" : ""}][expr {[llength $loaded] ? ", outputs in use: [first_few $loaded]" : ", no output in use"}]"
+
+# Gates and ties dont_touch, flops free for the tree builder
+set touchable {}
+set held_flops {}
+foreach id $clusters {
+  set insts [expr {[dict exists $ties $id] ? [list [dict get $ties $id]] : {}}]
+  if {[dict exists $members $id]} {
+    lappend insts {*}[lmap entry [dict get $members $id] {lindex $entry 1}]
+  }
+  foreach inst $insts {
+    set flop [string match SDFH* [[$inst getMaster] getName]]
+    if {$flop && [$inst isDoNotTouch]} {
+      lappend held_flops [$inst getName]
+    } elseif {!$flop && ![$inst isDoNotTouch]} {
+      lappend touchable [$inst getName]
+    }
+  }
+}
+item "spare dont_touch" [expr {[llength $touchable] + [llength $held_flops]}] \
+  "[expr {[llength $touchable] ? "not dont_touch: [first_few $touchable]" : "every spare gate and tie cell dont_touch"}][expr {[llength $held_flops] ? ", flops held: [first_few $held_flops]" : ", flops free"}]"
+
+# Flops on the ungated core clock, through clock buffers and inverters only,
+# and out of every chain
+set off_clock {}
+set in_chain {}
+set flops_checked 0
+foreach id $clusters {
+  if {![dict exists $members $id]} {
+    continue
+  }
+  foreach entry [dict get $members $id] {
+    lassign $entry kind inst
+    if {$kind ne "flop"} {
+      continue
+    }
+    incr flops_checked
+    if {[dict exists $chained [$inst getName]]} {
+      lappend in_chain [$inst getName]
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set root ""
+    for {set depth 0} {$depth < 16 && $net ne "NULL" && $root eq ""} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        set root [$bterm getName]
+      }
+      if {$root ne ""} {
+        break
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+        set root "[expr {$driver eq "" ? "no driver" : [[$driver getMaster] getName]}]"
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$root ne "clk"} {
+      lappend off_clock "[$inst getName] from [expr {$root eq "" ? "nothing" : $root}]"
+    }
+  }
+}
+item "spare flops" [expr {[llength $off_clock] + [llength $in_chain] + ($flops_checked == 0)}] \
+  "$flops_checked spare flops[expr {[llength $off_clock] ? ", not on clk: [first_few $off_clock]" : " on clk through buffers only"}][expr {[llength $in_chain] ? ", in a chain: [first_few $in_chain]" : ", out of every chain"}]"
 
 # VERDICT
 if {$failures} {

@@ -73,7 +73,8 @@ done
 
 # FLOORPLAN AND SCAN CHECK OF THE TILE
 for entry in "sram_r180 SRAM orientation" "pin_north pin sides" "chain_cut scan chains" "slvt_swap SLVT share" \
-  "wire_m7 routed layers"; do
+  "wire_m7 routed layers" "spare_missing spare cells" "spare_moved spare spread" "spare_untied spare ties" \
+  "spare_touchable spare dont_touch" "spare_flop_gated spare flops" "spare_flop_chained spare flops"; do
   set -- $entry
   name=$1
   shift
