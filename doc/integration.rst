@@ -427,6 +427,67 @@ specification's fixed power for each SRAM. The port arcs of the delivered
 models do not either, since every port of both levels is captured by or
 launched from a flop.
 
+Spare cells
+-----------
+
+From release 1.4 both levels carry spare cells, so that a late fix can be
+made by a change of metal alone. They are placed in clusters named
+``spare_cNN``, and every cell of a cluster is named after it: for example
+``spare_c07_and2_0``, with ``spare_tie_c07`` as its tie cell and tie net.
+The file ``reports/spares.txt`` of each level's build lists every cluster
+with its site and location.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - spares
+     - where
+   * - tile
+     - 300 in 27 clusters, with 27 tie cells
+     - one set in each 20 um window of the core that is mostly rows, and two
+       sets each beside the fill grant, ``array_hold_reg`` and the bank
+       address select
+   * - top
+     - 340 in 30 clusters, with 30 tie cells
+     - one set in each 40 um window that is mostly rows, one set every 40 um
+       along the spine, and two sets beside each result buffer's pin edge
+
+A set is two NAND2, two NOR2 and two inverters, an AND2x4, an OR2x4, an
+AO22x2 (the mux) and one ``SDFHx1``. The sizing is derived in the
+Mackenzie-TSA specification, Spare cells. Each copy of the tile carries its
+own spares, so the top holds 1,200 tile spares besides its own.
+
+In the delivered databases every spare input is tied low by its cluster's
+tie cell and every output is open. Spare gates, tie cells and tie nets are
+``dont_touch``. Spare flops hang on a leaf of the ungated ``clk`` tree and
+are in no scan chain. Spares do not change the outline, the pins or the
+floorplan's utilization.
+
+A metal-only change that uses spares works as follows:
+
+- The cells stay where they are, and with them every layer up to M1 and
+  ``V0``. Only signal routing changes: M2 to M6 with ``V1`` to ``V5`` in the
+  tile, M2 to M7 with ``V1`` to ``V6`` at the top. The supply grid (M5 and
+  M6 straps in the tile, M7 to M9 at the top) is not touched.
+- Each input of a spare that the fix uses is cut from its tie net and joined
+  to its new net. The tie cell stays in place for the rest of its cluster,
+  even when nothing is left on it. Outputs that the fix uses are wired to
+  their loads.
+- ``dont_touch`` must be cleared in the database on the spares and tie nets
+  that change, since odb refuses to connect or disconnect them otherwise
+  (ODB-0369 and ODB-0373). The floorplan and scan check then no longer
+  applies to those spares as it stands.
+- A spare flop already sits on a clock leaf. When a fix uses one, its ``SI``
+  takes the net on the ``SI`` of a chained flop beside it, that flop's
+  ``SI`` takes the spare's ``QN``, and its ``SE`` moves to that flop's scan
+  enable net. The chain is then one flop longer and inverts once more, and
+  the expected chain lengths and polarities of the scan shift test change
+  with it.
+
+The new netlist, parasitics, GDS and timing models of the changed level are
+delivered again. Its abstract does not change.
+
 Choosing A0 or A1
 -----------------
 

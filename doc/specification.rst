@@ -733,6 +733,193 @@ on M9. For static IR drop each 256x32 bank is taken as 2 mW and each 256x128
 result buffer as 5 mW. The drops of the two levels add, so the 3% budget is
 shared as 1% in the tile and 2% at the top.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late fix can be made in metal alone
+once the base layers are committed. Revision A1 of the tile is made that way
+from release 1.4. A spare is a standard cell placed with the logic and joined
+only to its supplies, a tie cell and, for a flop, the core clock.
+
+Sizing
+~~~~~~
+
+We size the spares from the fixes that the block has needed or may need:
+
+- The A1 change needs one two-input AND at the fill grant. Its output takes
+  over the grant net, which has 13 loads in the routed A0 tile, most of them
+  in the bank address select (run ``tile-a1-eco``), so the AND must drive
+  like a buffer.
+- Before the change was reduced to one gate, the plan allowed about 120
+  gates and six flops for it, on the address path beside the macros.
+- Of the weaknesses that we list, those that could call for logic late are
+  a take cycle or a watermark of a queue (a comparator of a few gates and a
+  flop, at the tile's sequencer or beside the top's result buffers) and a
+  hold or port-skew miss found after the base layers (a buffer, made from an
+  AND or OR with its inputs joined, or from two inverters).
+
+A fix therefore wants a few gates of each kind and one or two flops within a
+short wire of the logic that it changes, and more of them where late changes
+have fallen. The unit is a set of ten cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per set
+     - note
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     -
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     -
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     -
+   * - ``and2``
+     - ``AND2x4_ASAP7_75t_L``
+     - 1
+     - twice the drive of the AND2x2 that carried the A1 grant
+   * - ``or2``
+     - ``OR2x4_ASAP7_75t_L``
+     - 1
+     -
+   * - ``ao22``
+     - ``AO22x2_ASAP7_75t_L``
+     - 1
+     - the mux, with a spare inverter on one select, since the kit has no mux
+       cell
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - the design's own scan flop
+
+A set takes 1.24 um2. Each cluster of one or two sets has one
+``TIELOx1_ASAP7_75t_L``.
+
+Placement
+~~~~~~~~~
+
+The core is cut into square windows from its lower left corner. Every window
+of which at least a quarter is standard-cell rows gets a cluster of one set,
+at the free row point nearest the window's centre, so no logic is more than
+about one window from a set. Windows that are mostly macro, such as the bank
+channels, are covered by their neighbours. Beside named logic a cluster holds
+two sets. Its site is the mean location of that logic's placed cells, or the
+nearest free row point within 20 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sites
+     - sets each
+     - clusters
+     - spares
+   * - tile
+     - windows of 20 um with at least 100 um2 of rows
+     - 1
+     - 24
+     - 240
+   * - tile
+     - fill grant (the phase register, ``u_sequencer.fill_slot_reg`` or
+       ``u_sequencer.phase_odd_reg``, and the cells on its QN)
+     - 2
+     - 1
+     - 20
+   * - tile
+     - ``array_hold_reg`` and the cells on its QN
+     - 2
+     - 1
+     - 20
+   * - tile
+     - bank address select (the cells that drive the 96 SRAM address pins,
+       behind any buffer)
+     - 2
+     - 1
+     - 20
+   * - top
+     - windows of 40 um with at least 400 um2 of rows
+     - 1
+     - 18
+     - 180
+   * - top
+     - the spine's centre line, every 40 um, halfway between the windows'
+       centres
+     - 1
+     - 8
+     - 80
+   * - top
+     - 3 um out from the middle of each result buffer's pin edge
+     - 2
+     - 4
+     - 80
+
+The tile has 300 spares and 27 tie cells, 1.2% of its 25,469 cells at global
+placement. The top has 340 spares and 30 tie cells, 1.2% of its 27,326 own
+cells. The spine's windows and its own sites put a set about every 20 um
+along it. Within 20 um of the fill grant or the bank address select stand 14
+sets, 126 gates and 14 flops, which covers the plan's estimate for the A1
+change. The counts of windows follow the floorplan, so the check below
+recomputes them from the rows.
+
+Connections
+~~~~~~~~~~~
+
+- Every input of a spare, other than a flop's ``CLK``, is tied low by its
+  cluster's tie cell. Outputs are left open.
+- Spare gates, tie cells and tie nets are ``dont_touch``, so that repair
+  neither sizes nor buffers them. Spare flops are not, because the tree
+  builder moves their clock pins onto its leaves and stops on a
+  ``dont_touch`` sink (ODB-0370).
+- A spare flop's ``CLK`` is on the net of the ``clk`` port, the ungated core
+  clock, so the tree builder hangs it on an existing leaf of the register
+  tree. Its ``D``, ``SI`` and ``SE`` are tied low and ``QN`` is open.
+- The spares are inserted after global placement and after the scan stitch,
+  so that no spare flop is in a chain, and before port buffering and
+  repair. In the tile this is the global placement stage, at the top the end
+  of its global placement stage, ahead of the placement stage's repair.
+  Detailed placement legalises them with the rest. The tie cell of each
+  cluster carries the site's label (property ``spare_site``).
+
+A spare flop joins no chain until a change uses it, so the chains keep their
+lengths. A change that uses one links it into the chain of a flop beside it,
+in the same metal change. The spare's ``SI`` takes the net on that flop's
+``SI``, the flop's ``SI`` takes the spare's ``QN``, and the spare's ``SE``
+moves from the tie cell to that flop's ``scan_en`` net. The chain grows by
+one flop and one inversion, since ``SDFH`` has only ``QN``, so the chain
+lengths and polarities that the scan shift test expects must be taken again
+from the changed netlist.
+
+Utilization
+~~~~~~~~~~~
+
+Spares do not count in the floorplan's utilization. The outline is derived
+from the synthesized cells at 52% before the spares exist, and the floorplan
+and scan check measures utilization on the floorplan database, so the tile
+outline stays 122.688 x 125.28 um (15,370.4 um2) with its pins in the same
+order. The spares come out of the room left for repair, the clock tree and
+hold buffers. In the tile they take 38.4 um2, 0.26 points of the core, and at
+the top 43.4 um2, 0.18 points of its rows (run ``spares``).
+
+Check
+~~~~~
+
+The floorplan and scan check holds every placed database that it reads to
+this plan. It fails when a cluster's content differs from its sets, when a
+window, spine position or named-logic site has no cluster or two, or a
+cluster stands at no site of its label, when an input is off its cluster's
+tie cell or an output is in use, when a gate or tie cell is not
+``dont_touch`` or a flop is, and when a spare flop reaches ``clk`` through
+anything but buffers and inverters or is in a chain. A flop counts as a
+spare only with its ``SI`` on a spare tie cell, so every other scan flop must
+still be in a chain.
+
 Clocks
 ------
 

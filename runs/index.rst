@@ -303,3 +303,13 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      - SIGNOFF PASS at all four levels with ``--release``
      - 44 stage files the same as run top-1.3's build
      - ``release-1.3.rst``
+   * - spares
+     - both
+     - tile to the clock tree; top spare step and placement on the 1.3 top
+     - +49.3 (tile, clock tree)
+     - 0
+     - +10.1 (FF)
+     -
+     -
+     - 300 spares in the tile, 340 at the top; floorplan check passes at every stage
+     - ``spares.rst``
