@@ -314,3 +314,13 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      -
      - global route wire 197,775 um against 197,906
      - ``tile-mirroring.rst``
+   * - spares
+     - both
+     - tile to the clock tree; top spare step and placement on the 1.3 top
+     - +49.3 (tile, clock tree)
+     - 0
+     - +10.1 (FF)
+     -
+     -
+     - 300 spares in the tile, 340 at the top; floorplan check passes at every stage
+     - ``spares.rst``
