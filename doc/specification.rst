@@ -336,6 +336,79 @@ Synthesis removes the registers whose value is constant (row 0 of
 repeat another (the op decodes of the executing command), and removes those
 that feed only an assertion (the drain latency tracker).
 
+The cells by unit come from a synthesis of the tile that keeps every module
+apart (``flow/common/synth_modules.tcl``, with the flow's libraries and ABC
+script), of commit 551dfa3 for 1.3 and 751a1fd for 1.4. A unit's clock gates
+are counted with it. The last rows are the flow's flat synthesis
+(``make build/tsa_tile/1_synth.v``, and ``make a1-synth`` for A1) of the same
+commits, the 1.3 figures being those of run ``release-1.3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - 1.3 cells
+     - 1.3 flops
+     - 1.4 cells
+     - 1.4 flops
+   * - fill input register, rotator and queue
+     - 2,565
+     - 699
+     - 2,084
+     - 559
+   * - command input register and queue
+     - 502
+     - 92
+     - 469
+     - 89
+   * - sequencer
+     - 463
+     - 75
+     - 443
+     - 74
+   * - operand select and edge registers
+     - 2,254
+     - 176
+     - 2,273
+     - 176
+   * - MAC array
+     - 17,592
+     - 1,152
+     - 17,544
+     - 1,152
+   * - shadow registers and drain
+     - 2,631
+     - 839
+     - 2,631
+     - 839
+   * - tile and reset register
+     - 2
+     - 1
+     - 2
+     - 1
+   * - total, modules apart
+     - 26,009
+     - 3,034
+     - 25,446
+     - 2,890
+   * - flat synthesis, A0
+     - 25,935
+     - 3,033
+     - 25,366
+     - 2,889
+   * - flat synthesis, A1
+     - 25,691
+     - 3,033
+     - 25,309
+     - 2,889
+
+The fourth entry held 139 flops behind a clock gate, and the narrower counts
+save five flops (the fill queue count and four wait count bits). The fill
+unit is 481 cells smaller, and the flat A0 netlist 569. The operand select
+and the MAC array have the same RTL in both releases. Their figures differ
+by less than 1%, which we have not traced, and the flat figures are the ones
+that the flow uses.
+
 Top
 ---
 
