@@ -57,7 +57,7 @@ module tsa_tile_fill_queue (
 
   // QUEUE COUNT
   // A strip spends one cycle in the input register and then always finds an entry, so the register has no
-  // hold. The watermark below keeps this true, and the overflow assertion checks it.
+  // hold. The watermark below keeps this true, and fill_queue_bound checks it.
   logic [1:0] queue_count;
   logic [1:0] input_slot;                       // entry that the input strip lands in
 
