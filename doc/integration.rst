@@ -498,10 +498,11 @@ cycle. The customer's loader firmware needs A1, but the change still awaits
 the customer's approval, so both are delivered.
 
 - Both revisions have the same outline, pin positions, supply pins, port
-  budgets, clock pins and scan chain lengths. A1 is an ECO on the routed A0
-  tile that keeps macros, pins, clock tree and power grid, so the SoC can
-  take one revision's views for floorplanning and change to the other's GDS,
-  netlist, parasitics and models late.
+  budgets, clock pins and scan chain lengths. A1 is a change to metal and
+  vias only on the routed A0 tile, made from a spare AND2, so every cell,
+  macro, pin, clock buffer and grid shape stays, and the SoC can take one
+  revision's views for floorplanning and change to the other's GDS, netlist,
+  parasitics and models late, after A0's base layers are fixed.
 - Software sees only the fill rate during stalls. Commands, results,
   ordering and resets behave the same (Mackenzie-TSA specification, Revision
   A1).

@@ -1120,9 +1120,12 @@ Revision A1
 
 A1 lets a pending fill take an even cycle while the array is held. The
 customer's loader firmware needs this, but the change still awaits approval,
-so both revisions are delivered. It is made as an ECO on the routed A0 tile:
-macros, pins, clock tree and power grid stay, at most 400 cells are added or
-moved per tile, and any new flop joins an existing clock leaf and scan chain.
+so both revisions are delivered. It is made on the routed A0 tile as a change
+to metal and via layers only, so that it can follow A0's base layers. Every
+cell stays in its place, fill included, and macros, pins, clock tree and power
+grid are kept. The change takes its gates from the tile's spare cells (Spare
+cells), and a flop that a change needs is a spare flop, which is already on a
+clock leaf and joins a scan chain as that section describes.
 With egress stalled a quarter of the time, A1 fills at one strip per cycle per
 tile during the stalls, where A0 fills at one strip every other cycle. The A1
 RTL is the A0 RTL with the patches in ``eco/`` applied, and no port changes.
@@ -1158,13 +1161,16 @@ Strips already read when the hold begins finish into the accumulators as in
 A0. They do not use the banks again, because a read occupies its bank only in
 its issue cycle and its data reach the edge registers in the next, odd cycle.
 
-The change adds no flop and one gate, against the plan's estimate of about
-120 gates and six flops. Synthesis of A0 gave the phase register the name of
-its alias, ``u_sequencer.fill_slot_reg``, while synthesis of A1 names it
-``u_sequencer.phase_odd_reg``. The ECO can therefore rename that instance,
-put an AND of its inverted output and that of ``array_hold_reg`` on the net
-that it drove, and move only the phase toggle to the renamed register's own
-output.
+The change needs no flop and one gate, against the plan's estimate of about
+120 gates and six flops. Both flops have only an inverted output, so the
+grant's inverse becomes an AND of the two. The ECO connects the spare AND2
+nearest the grant's pins to the inverted outputs of the phase register and of
+``array_hold_reg``, drives the old grant net from it, and moves the phase
+toggle and the next scan input to the phase register's own output. Synthesis
+of A0 names the phase register after its alias (``u_sequencer.fill_slot_reg``)
+and synthesis of A1 names it ``u_sequencer.phase_odd_reg``. The ECO keeps
+A0's name, because a renamed instance would count as a removed and an added
+cell, and sign-off's equivalence check pairs renamed registers.
 
 Hold onset and release
 ~~~~~~~~~~~~~~~~~~~~~~

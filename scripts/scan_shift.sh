@@ -182,23 +182,28 @@ except (KeyError, ValueError, IndexError) as error:
 # FLOP CENSUS
 instance = re.compile(r"\s*(\w+?)_ASAP7_75t_\w+\s+(\S+)\s*\(")
 
+# Spare flops stay out of the chains until a change uses one (specification,
+# Spare cells), so they are counted apart.
 def census(path):
-    scan, other = 0, []
+    scan, spare, other = 0, 0, []
     for line in open(path):
         found = instance.match(line)
         if not found:
             continue
-        if found.group(1).startswith("SDF"):
+        if found.group(1).startswith("SDF") and found.group(2).lstrip("\\").startswith("spare_"):
+            spare += 1
+        elif found.group(1).startswith("SDF"):
             scan += 1
         elif re.match(r"DFF|DHL|DLL", found.group(1)):
             other.append(found.group(2).lstrip("\\"))
-    return scan, other
+    return scan, spare, other
 
-scan_flops, non_scan = census(netlist)
+scan_flops, spare_flops, non_scan = census(netlist)
 if level == "top":
     tiles = re.findall(r"^\s*tsa_tile\s+(\S+)\s*\(", open(netlist).read(), re.MULTILINE)
-    tile_scan, tile_non_scan = census(tile_netlist)
+    tile_scan, tile_spare, tile_non_scan = census(tile_netlist)
     scan_flops += len(tiles) * tile_scan
+    spare_flops += len(tiles) * tile_spare
     non_scan += [f"{name.lstrip(chr(92))}/{flop}" for name in tiles for flop in tile_non_scan]
 
 # RECORDED STREAMS
@@ -256,6 +261,7 @@ elif sum(measured.values()) != scan_flops:
     fail(f"scan flops: FAIL: {scan_flops} in the netlist, {sum(measured.values())} on the measured chains")
 else:
     say(f"scan flops: {scan_flops} in the netlist, {scan_flops} on the measured chains: PASS")
+say(f"spare flops: {spare_flops} in the netlist, out of the chains")
 for flop in non_scan:
     if re.search(r"reset_sync\.", flop):
         say(f"non-scan flop: {flop} (reset synchronizer)")
@@ -324,7 +330,7 @@ run_level() {
 # copies are simulated at once.
 if [ $bad = yes ]; then
   mkdir -p $out/${prefix}bad
-  scan_flops=$(grep -c -E '^ *SDF[[:alnum:]]+_ASAP7_75t_' $tile_netlist)
+  scan_flops=$(grep -E '^ *SDF[[:alnum:]]+_ASAP7_75t_' $tile_netlist | grep -c -v -E '^ *\S+ +\\?spare_')
   declare -A reasons=(
     [tied_scan_input]="FAIL: the pattern does not come through"
     [floating_scan_input]="FAIL: X at scan_out after fill"
