@@ -18,9 +18,7 @@ gds = "$a1_tile/6_final.gds"
 
 [frozen]
 start = "$a0_tile/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_sequencer.fill_slot_reg", "u_sequencer.phase_odd_reg"]
-reason = "the phase register keeps its flop, place and clock leaf and changes only its name, because A0 synthesis named it after its alias fill_slot and A1 synthesis names it phase_odd"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 
 [[mode]]
 name = "func"
@@ -73,8 +71,8 @@ names = ["test_mode"]
 reason = "the tile has no reset synchronizer for test_mode to bypass; the port keeps the tile's test ports the same as the top's"
 
 # GOALS
-# The ECO may add or move at most 400 cells, and the bench's held fill must
-# reach one strip per cycle.
+# The ECO may add or move at most 400 cells (a metal-only change adds, moves
+# and resizes none), and the bench's held fill must reach one strip per cycle.
 [[goal]]
 figure = "eco_cells_added_moved"
 value = "cells_added + cells_moved + cells_resized"

@@ -26,8 +26,8 @@ set block [ord::get_db_block]
 set initial [snapshot $block]
 
 # REGISTERS
-# The A1 synthesis must have the database's registers, clock gates and macros
-# under the same names but one: the phase register, which A0 synthesis named
+# The A1 synthesis must have the database's registers, clock gates and macros,
+# spare flops aside, under the same names but one: the phase register, which A0 synthesis named
 # after its alias fill_slot. Anything else means the patch below no longer
 # matches the RTL.
 proc plain_name {name} {
@@ -42,7 +42,7 @@ foreach {- name} [regexp -all -inline -line {^\s*(?:DFF|SDF|ICG|fakeram)\S*\s+(\
 }
 set placed {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(DFF|SDF|ICG|fakeram)} [[$inst getMaster] getName]]} {
+  if {[regexp {^(DFF|SDF|ICG|fakeram)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set placed [plain_name [$inst getName]] 1
   }
 }
@@ -87,13 +87,60 @@ if {$toggle eq "NULL" || [lsearch -exact [lmap iterm $own_loads {$iterm getInst}
   error "A1 ECO: the gate on the phase register's D pin does not read [$grant_net getName]"
 }
 
-# GRANT PATCH
+# SPARE GATE
 # fill_slot = phase_odd | array_hold becomes an AND of the two QN outputs on
-# the old net, so the grant keeps its place ahead of the address select.
-if {![$phase rename u_sequencer.phase_odd_reg]} {
-  error "A1 ECO: the phase register could not be renamed"
+# the old grant net, taken from the spare AND2 nearest the pins that it joins.
+# The spare's inputs leave their tie net, so no cell is added, moved or
+# resized and only metal and vias change.
+set target_x 0
+set target_y 0
+set count 0
+foreach net [list $grant_net $hold_net] {
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - x y
+    incr target_x $x
+    incr target_y $y
+    incr count
+  }
 }
+set target_x [expr {$target_x / $count}]
+set target_y [expr {$target_y / $count}]
+
+set gate NULL
+set best 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match AND2x* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[[$inst findITerm Y] getNet] ne "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+  if {$gate eq "NULL" || $distance < $best} {
+    set gate $inst
+    set best $distance
+  }
+}
+if {$gate eq "NULL"} {
+  error "A1 ECO: no free spare AND2 in the database"
+}
+set gate_name [$gate getName]
+set gate_master [[$gate getMaster] getName]
+set distance_um [expr {double($best) / [$block getDbUnitsPerMicron]}]
+puts "A1 ECO: spare $gate_name ($gate_master) at [$gate getLocation], $distance_um um from the pins' mean"
+
 set before [snapshot $block]
+set tie_nets {}
+$gate setDoNotTouch 0
+foreach pin {A B} {
+  set iterm [$gate findITerm $pin]
+  set tie_net [$iterm getNet]
+  lappend tie_nets [$tie_net getName]
+  $tie_net setDoNotTouch 0
+  $iterm disconnect
+  $tie_net setDoNotTouch 1
+}
 
 set phase_net [odb::dbNet_create $block u_sequencer.phase_even]
 [$phase findITerm QN] disconnect
@@ -102,63 +149,10 @@ foreach iterm $own_loads {
   $iterm disconnect
   $iterm connect $phase_net
 }
-set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] u_sequencer.fill_slot_gate]
 [$gate findITerm A] connect $phase_net
 [$gate findITerm B] connect $hold_net
 [$gate findITerm Y] connect $grant_net
-
-# PLACEMENT
-# The gate goes to the mean of the pins that it joins, between the two
-# registers and the address select. Fillers are cleared from a window of its
-# row there, and every other cell is locked while the gate is legalised.
-set sum_x 0
-set sum_y 0
-set count 0
-foreach net [list $grant_net $phase_net $hold_net] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] ne $gate} {
-      lassign [$iterm getAvgXY] - x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
-    }
-  }
-}
-set target_x [expr {$sum_x / $count}]
-set target_y [expr {$sum_y / $count}]
-
-set first_row [lindex [$block getRows] 0]
-set row_height [[$first_row getSite] getHeight]
-set row_y [lindex [$first_row getOrigin] 1]
-set row_y [expr {$row_y + ($target_y - $row_y) / $row_height * $row_height}]
-set window 1000
-set cleared 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box yMin] == $row_y && [$box xMax] > $target_x - $window && [$box xMin] < $target_x + $window} {
-    odb::dbInst_destroy $inst
-    incr cleared
-  }
-}
-puts "placing [$gate getName] near ($target_x, $target_y), $cleared fillers cleared in its row"
-
-$gate setLocation $target_x $row_y
-$gate setPlacementStatus PLACED
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst ne $gate && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
+$gate setDoNotTouch 1
 
 # ROUTE
 # The changed nets are routed alone, with every other net held as special
@@ -185,18 +179,11 @@ if {[llength $unrouted] > 0} {
   error "A1 ECO: [llength $unrouted] routed nets have no wires: $unrouted"
 }
 
-# FILL
-filler_placement -prefix A1_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement -verbose
-
 # CHANGE AGAINST A0
-# Every instance of the A0 database against this one, with the phase
-# register counted under its new name. Fillers are counted apart.
+# Every instance of the A0 database against this one, fillers counted apart.
+# A metal-only change leaves all of them as they were.
 set final [snapshot $block]
 set start_cells [lindex $initial 0]
-dict set start_cells u_sequencer.phase_odd_reg [dict get $start_cells u_sequencer.fill_slot_reg]
-dict unset start_cells u_sequencer.fill_slot_reg
 set final_cells [lindex $final 0]
 set changes {}
 dict for {name entry} $final_cells {
@@ -222,6 +209,9 @@ proc changed {kind change} {
   }
   return {}
 }
+if {[dict size $changes] > 0} {
+  error "A1 ECO: the base layers changed: [dict keys $changes]"
+}
 
 # CHECKPOINT
 # The DEF is compared with the A0 one before anything is written: every net
@@ -234,7 +224,8 @@ write_verilog $build/6_final.v
 
 set file [open $reports/6_final_eco.txt w]
 puts $file "start: $start/6_final.odb"
-puts $file "renamed: u_sequencer.fill_slot_reg to u_sequencer.phase_odd_reg"
+puts $file "spare gate: $gate_name ($gate_master) at [$gate getLocation], $distance_um um from the pins' mean"
+puts $file "inputs taken from the tie nets: [join [lsort -unique $tie_nets] {, }]"
 puts $file "moved to the phase register's own output: $own_names"
 puts $file ""
 puts $file "against A0        cells  fillers"
@@ -242,7 +233,7 @@ foreach change {added removed resized moved} {
   puts $file [format "%-16s %6d %8d" $change [llength [changed cell $change]] [llength [changed filler $change]]]
 }
 set total [expr {[llength [changed cell added]] + [llength [changed cell resized]] + [llength [changed cell moved]]}]
-puts $file "cells added, resized or moved: $total (limit 400)"
+puts $file "cells added, resized or moved: $total (goal 0, limit 400)"
 foreach change {added removed resized moved} {
   foreach name [changed cell $change] {
     puts $file "  $change $name"
