@@ -49,6 +49,132 @@ module tsa_probe_router (
 
 endmodule
 
+// FIRST READS HELD BY FILL STRIPS
+// A waiting command's first read is held by its fill count in an even cycle without hold in which the
+// shadow registers would let it issue. The bank addresses of such a cycle are the read's own, so the read
+// meets a strip still in the fill input register or queue when a bank that it would enable has that
+// strip's word in the same buffer.
+module tsa_probe_wait (
+  input logic             clk,
+  input logic             reset_n,
+  input logic             phase_odd,
+  input logic             array_hold,
+  input logic             exec_valid,
+  input logic             exec_started,
+  input logic             shadow_empty,
+  input logic [1:0]       uncopied_count,
+  input logic [1:0]       exec_fills_ahead,
+  input logic             command_taken,
+  input logic [1:0]       command_queue_count,
+  input logic [2:0]       buffer_read,
+  input logic [2:0]       buffer_partial,
+  input logic [3:0]       p_bank_read,
+  input logic [11:0][7:0] bank_address,
+  input logic             fill_input_valid,
+  input logic [1:0]       fill_input_buffer,
+  input logic [7:0]       fill_input_address,
+  input logic [1:0]       fill_queue_count,
+  input logic [3:0][2:0]  fill_entry_buffer,
+  input logic [3:0][7:0]  fill_entry_address
+);
+
+  int held = 0;
+  int held_queued = 0;                   // commands that came through the command queue
+  int meets = 0;
+  int meets_queued = 0;
+  bit from_queue = 1'b0;
+  bit held_seen = 1'b0;
+  bit meet_seen = 1'b0;
+
+  function automatic bit strip_queued(int buffer, logic [7:0] address);
+    if (fill_input_valid && int'(fill_input_buffer) == buffer && fill_input_address == address) return 1'b1;
+    for (int entry = 0; entry < 3; entry++)
+      if (entry < int'(fill_queue_count) && fill_entry_buffer[entry][buffer] && fill_entry_address[entry] == address)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(negedge clk) begin
+    bit meet;
+    if (reset_n && !phase_odd && !array_hold && exec_valid && !exec_started && shadow_empty
+        && uncopied_count < 2'd2 && exec_fills_ahead != 2'd0) begin
+      meet = 1'b0;
+      for (int buffer = 0; buffer < 3; buffer++)
+        for (int bank = 0; bank < 4; bank++)
+          if (buffer_read[buffer] && (!buffer_partial[buffer] || p_bank_read[bank])
+              && strip_queued(buffer, bank_address[4 * buffer + bank]))
+            meet = 1'b1;
+      if (!held_seen) begin
+        held++;
+        if (from_queue) held_queued++;
+      end
+      if (meet && !meet_seen) begin
+        meets++;
+        if (from_queue) meets_queued++;
+      end
+      held_seen = 1'b1;
+      meet_seen |= meet;
+    end
+    if (reset_n && command_taken) begin
+      from_queue = command_queue_count != 2'd0;
+      held_seen = 1'b0;
+      meet_seen = 1'b0;
+    end
+  end
+
+  final $display("PROBE wait %m: %0d first reads held by fill strips, %0d of them reading a queued strip, from the command queue %0d and %0d",
+                 held, meets, held_queued, meets_queued);
+
+endmodule
+
+// BANK WRITES AGAINST STRIPS RECEIVED
+// Every strip written to the banks must have reached the tile's fill pins since its last reset. The tile
+// may still write a strip in the first cycle of its reset, and none after it until a new strip arrives.
+module tsa_probe_fill_writes (
+  input logic        clk,
+  input logic        reset_n,
+  input logic        fill_valid,
+  input logic [11:0] bank_write
+);
+
+  int arrived = 0;                       // since the last reset
+  int written = 0;
+  int total = 0;
+  int unowed = 0;
+  int resets = 0;
+  longint cycle = 0;
+  longint first_unowed = -1;
+  bit in_reset = 1'b0;
+
+  always @(negedge clk) begin
+    cycle++;
+    if (!reset_n) begin
+      if (in_reset && bank_write != '0) begin
+        unowed++;
+        if (first_unowed < 0) first_unowed = cycle;
+      end
+      if (!in_reset) resets++;
+      in_reset = 1'b1;
+      arrived = 0;
+      written = 0;
+    end else begin
+      in_reset = 1'b0;
+      if (bank_write != '0 && written < arrived) begin
+        written++;
+        total++;
+      end else if (bank_write != '0) begin
+        unowed++;
+        if (first_unowed < 0) first_unowed = cycle;
+      end
+      if (fill_valid) arrived++;
+    end
+  end
+
+  final $display("PROBE fill writes %m: %0d strips written, %0d without a strip owed (first in cycle %0d), %0d left unwritten, %0d tile resets",
+                 total, unowed, first_unowed, arrived - written, resets);
+
+endmodule
+
 bind tsa_result_fifo tsa_probe_buffer u_probe_buffer (
   .clk          (clk),
   .rst_n        (rst_n),
@@ -64,4 +190,35 @@ bind tsa_fill_router tsa_probe_router u_probe_router (
   .beat_take    (beat_take),
   .beat_targets (beat_targets),
   .fill_ready   (fill_ready)
+);
+
+bind tsa_tile tsa_probe_wait u_probe_wait (
+  .clk                 (clk),
+  .reset_n             (reset_n),
+  .phase_odd           (u_sequencer.phase_odd),
+  .array_hold          (array_hold),
+  .exec_valid          (u_sequencer.exec_valid),
+  .exec_started        (u_sequencer.exec_started),
+  .shadow_empty        (shadow_empty),
+  .uncopied_count      (u_sequencer.uncopied_count),
+  .exec_fills_ahead    (u_sequencer.exec_fills_ahead),
+  .command_taken       (command_taken),
+  .command_queue_count (u_command_queue.queue_count),
+  .buffer_read         (u_sequencer.buffer_read),
+  .buffer_partial      (u_sequencer.buffer_partial),
+  .p_bank_read         (u_sequencer.p_bank_read),
+  .bank_address        (bank_address),
+  .fill_input_valid    (u_fill_queue.input_valid),
+  .fill_input_buffer   (u_fill_queue.input_buffer),
+  .fill_input_address  (u_fill_queue.input_address),
+  .fill_queue_count    (u_fill_queue.queue_count),
+  .fill_entry_buffer   (u_fill_queue.entry_buffer),
+  .fill_entry_address  (u_fill_queue.entry_address)
+);
+
+bind tsa_tile tsa_probe_fill_writes u_probe_fill_writes (
+  .clk        (clk),
+  .reset_n    (reset_n),
+  .fill_valid (fill_valid),
+  .bank_write (bank_write)
 );
