@@ -685,6 +685,48 @@ def watermark():
     return case
 
 
+def fill_wait():
+    case = Case("fill_wait", 115)
+    case.phase()
+    fill_everything(case, words=64)
+    case.matmul(ALL, 0, 0, 0, 0, 1)
+
+    # A trial is a MATMUL of K strips without the wait bit, then a FILL whose first beat is offered a gap
+    # after that MATMUL, then a waiting MATMUL whose first strip reads the FILL's last strips. Over the sweep
+    # the waiting MATMUL reaches the tiles idle, or busy with the first MATMUL so that it enters the command
+    # queue, while the FILL's last strips are still in the fill input register or queue. Fills of three
+    # beats bring more waiting MATMULs through the command queue than fills of two, which find the tiles
+    # idle more often. Each trial waits for the completions of those before it, so that a wrong wait count
+    # cannot move the later trials out of their cycles.
+    def trial(n, k, gap, beats, column):
+        case.barrier()
+        start = len(case.responses)
+        if column:
+            # Strip 0 of A by columns reads all four words of the operand tile, the last two from this FILL
+            q_addr = 32 + 4 * (n % 7)
+            case.matmul(ALL, 1, 4 * (n % 8), 4 * (n % 4), n % 6, k, wait=False)
+            case.fill(ALL, A, q_addr + 4 - 2 * beats, case.random_beats(beats), after_responses=start, beat_gap=gap)
+            case.matmul(ALL, 2, 4 * (n % 4), q_addr, n % 6, 1 + n % 2)
+        else:
+            # Strip 0 of G by rows reads the FILL's last word
+            q_addr = 36 + 4 * (n % 7)
+            case.matmul(ALL, 0, 4 * (n % 8), 4 * (n % 8), n % 6, k, wait=False)
+            case.fill(ALL, G, q_addr + 1 - 2 * beats, case.random_beats(beats), after_responses=start, beat_gap=gap)
+            case.matmul(ALL, 1, 4 * (n % 8), q_addr, n % 6, 1 + n % 2)
+
+    # The egress stalls of the second phase hold the arrays while strips wait, so that revision A1 writes
+    # them in even cycles too.
+    n = 0
+    for egress, ks, beats in (((ALWAYS, 0), (2, 3, 4, 6), 3), ((RANDOM, 30), (2, 4), 2)):
+        case.phase(egress=egress)
+        for k in ks:
+            for gap in range(14):
+                for column in (False, True):
+                    trial(n, k, gap, beats, column)
+                    n += 1
+    return case
+
+
 # REVISION A1 RUNS
 PERIODIC_ON_BEAT = 4  # egress mode of the A1 bench
 
@@ -722,7 +764,7 @@ def stall_a1():
 
 
 RUNS = [products, requant, fills, backpressure, queues, burst, malformed, core_reset, apb_reset, stall, workload,
-        fill_order, watermark]
+        fill_order, watermark, fill_wait]
 RUNS_A1 = [stall_a1]
 
 
