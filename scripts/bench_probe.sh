@@ -7,7 +7,7 @@ jobs=${PROBE_JOBS:-4}
 mkdir -p $out
 failed=0
 
-for tool in verilator make python3 timeout; do
+for tool in verilator make python3 timeout patch; do
   if ! command -v $tool > /dev/null; then
     echo "bench probe: FAIL: $tool not found"
     exit 1
@@ -16,13 +16,15 @@ done
 
 runs=$(python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-# The watermark run is the probe's own and stays out of the sign-off bench
+# The watermark and fill wait runs are the probe's own and stay out of the sign-off bench
 acting=watermark
-runs="$runs $acting"
+waiting=fill_wait
+runs="$runs $acting $waiting"
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # BUILD
 # $1 folder, then the RTL files
+optimize="OPT_FAST=-O1"
 build() {
   local folder=$1
   shift
@@ -30,7 +32,7 @@ build() {
   if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
       -Wno-TIMESCALEMOD --cc --main --exe --top-module tsa_tb --prefix Vbench -o bench --Mdir $folder/obj \
       sim/asap7_cells.sv sim/fakeram7_256x32.sv sim/fakeram_256x128.sv "$@" tb/tsa_tb.sv tb/tsa_probe.sv \
-      > $folder/build.log 2>&1 || ! make -s -C $folder/obj -f Vbench.mk -j $jobs OPT_FAST=-O1 >> $folder/build.log 2>&1; then
+      > $folder/build.log 2>&1 || ! make -s -C $folder/obj -f Vbench.mk -j $jobs $optimize >> $folder/build.log 2>&1; then
     echo "bench probe: FAIL: the bench did not build (see $folder/build.log)"
     exit 1
   fi
@@ -102,13 +104,111 @@ pairs() {
   fi
 }
 
+# FILL WAIT LINES
+# One line per tile: tile, first reads held by their fill count, those that would read a strip still in
+# the fill input register or queue, and the same two for commands taken from the command queue
+holds() {
+  sed -n 's/^PROBE wait .*u_tile\([0-3]\)\.u_probe_wait: \([0-9]*\) first reads held by fill strips, \([0-9]*\) of them reading a queued strip, from the command queue \([0-9]*\) and \([0-9]*\)$/\1 \2 \3 \4 \5/p' $1
+}
+
+# In the fill wait run every tile holds first reads that would meet a queued strip, both of MATMULs that
+# found the tile idle and of MATMULs that came through its command queue.
+waits() {
+  local log=$1 run lines figures parsed meets queued
+  run=$(basename $log .log)
+  lines=$(grep -c '^PROBE wait' $log)
+  figures=$(holds $log | sort -n)
+  parsed=$(echo "$figures" | grep -c .)
+  meets=$(echo "$figures" | awk '{printf "%s%s", (NR > 1 ? "/" : ""), $3}')
+  queued=$(echo "$figures" | awk '{printf "%s%s", (NR > 1 ? "/" : ""), $5}')
+  if ! grep -q '^BENCH PASS' $log; then
+    echo "FAIL $run: the run did not pass (see $log)"
+  elif [ $lines -ne 4 ] || [ $parsed -ne 4 ]; then
+    echo "FAIL $run: $lines fill wait lines, $parsed of them read, 4 expected"
+  elif ! echo "$figures" | awk '$3 > $5 && $5 > 0 {n++} END {exit n != 4}'; then
+    echo "FAIL $run: first reads held at a queued strip $meets, from the command queue $queued, on tiles 0 to 3; every tile needs both kinds"
+  else
+    echo "PASS $run: tiles 0 to 3 held $meets first reads at a queued strip, $queued of them from the command queue"
+  fi
+}
+
+# STRIP WRITE LINES
+# One line per tile: tile, strips written, bank writes with no strip owed, strips left unwritten
+strip_writes() {
+  sed -n 's/^PROBE fill writes .*u_tile\([0-3]\)\.u_probe_fill_writes: \([0-9]*\) strips written, \([0-9]*\) without a strip owed (first in cycle -*[0-9]*), \([0-9]*\) left unwritten, [0-9]* tile resets$/\1 \2 \3 \4/p' $1
+}
+
+# No tile writes its banks before a strip has reached its fill pins since the tile's reset, and every
+# strip that arrived is written by the end of the run. One line for each run that fails, else one for all.
+writes() {
+  local folder=$1 run log lines figures parsed unowed left first total=0 bad=0
+  shift
+  for run in "$@"; do
+    log=$folder/$run.log
+    lines=$(grep -c '^PROBE fill writes' $log)
+    figures=$(strip_writes $log)
+    parsed=$(echo "$figures" | grep -c .)
+    unowed=$(echo "$figures" | awk '{s += $3} END {print s + 0}')
+    left=$(echo "$figures" | awk '{s += $4} END {print s + 0}')
+    total=$(( total + $(echo "$figures" | awk '{s += $2} END {print s + 0}') ))
+    if [ $lines -ne 4 ] || [ $parsed -ne 4 ]; then
+      echo "FAIL $run: $lines strip write lines, $parsed of them read, 4 expected"
+      bad=1
+    elif [ $unowed -gt 0 ]; then
+      first=$(sed -n 's/^PROBE fill writes .*(first in cycle \([0-9]*\)).*/\1/p' $log | sort -n | head -n 1)
+      echo "FAIL $run: $unowed bank writes with no strip owed since the tile's reset, the first in cycle $first"
+      bad=1
+    elif [ $left -gt 0 ]; then
+      echo "FAIL $run: $left strips reached a tile and were never written"
+      bad=1
+    fi
+  done
+  if [ $bad -eq 0 ]; then
+    echo "PASS strip writes: $total strips in $# runs, each written after it arrived, none left"
+  fi
+}
+
+# Every run passes
+passes() {
+  local folder=$1 run
+  shift
+  for run in "$@"; do
+    if grep -q '^BENCH PASS' $folder/$run.log; then
+      echo "PASS $run"
+    else
+      echo "FAIL $run: the run did not pass (see $folder/$run.log)"
+    fi
+  done
+}
+
+# A copy of one RTL file spoiled by a sed edit of exactly one line, and a bench built with it
+# $1 edit under tests/cases/probe_bad, $2 RTL file
+spoil() {
+  local name=$1 file=$2 copy
+  copy=$out/$name/$(basename $file)
+  mkdir -p $out/$name
+  sed -f tests/cases/probe_bad/$name.sed $file > $copy
+  if [ $(diff $file $copy | grep -c '^>') -ne 1 ] || [ $(diff $file $copy | grep -c '^<') -ne 1 ]; then
+    echo "bench probe bad: FAIL: the $name edit did not change exactly one line of $file"
+    exit 1
+  fi
+  build $out/$name $(printf '%s\n' $rtl_files | grep -v "/$(basename $file)\$") $copy
+}
+
 # BAD INPUTS
 # A watermark of one output tile must be seen holding a lane, an assertion
 # bound of one output tile must fail a run, a watermark of 30 output tiles
 # over a 16-entry output-kind FIFO must fail the watermark run, and a run
 # without broadcast and unicast pairs (fills, from the good runs) must fail
-# the pair check.
+# the pair check. Each spoiled fill wait count must fail the fill wait run,
+# a fill queue that leaves its reset holding two strips must fail the strip
+# write check in core_reset, and a run in which no MATMUL from a command
+# queue is held at a queued strip (fills, from the good runs) must fail the
+# fill wait check.
 if [ "${1:-}" = --bad ]; then
+  # Each spoiled copy runs one short run, so its bench is compiled without optimization, which takes
+  # about a third less compile time.
+  optimize="OPT_FAST=-O0 OPT_SLOW=-O0"
   mkdir -p $out/bad $out/bad_bound $out/bad_depth
   fifo=rtl/top/tsa_result_fifo.sv
   sed -f tests/cases/probe_bad/watermark_one_tile.sed $fifo > $out/bad/tsa_result_fifo.sv
@@ -146,8 +246,37 @@ if [ "${1:-}" = --bad ]; then
   verdict=$(pairs $out/good/fills.log)
   echo "bench probe bad, pairs in fills: $verdict"
   [[ $verdict == FAIL* ]] || failed=1
+
+  # Wait count edits, as the tile's mutation run draws them. That draw puts the first two on queue entry 1
+  # alone.
+  for edit in "entry_fills_bit_one:command_queue:wait count bit 1 lost entering queue entry 1" \
+      "entry_fills_every_cycle:command_queue:wait count of queue entry 1 falling in every cycle" \
+      "head_fills_wrong_entry:command_queue:head wait count from the other queue entry" \
+      "first_read_no_fill_wait:sequencer:first read without the fill count"; do
+    IFS=: read name module what <<< "$edit"
+    spoil $name rtl/tile/tsa_tile_$module.sv
+    runs=$waiting simulate $out/$name
+    log=$out/$name/$waiting.log
+    reason=$(grep -m 1 -o -e '[a-z_]*\.sv:[0-9]*: Assertion failed in [^:]*' -e 'phase [0-9]*: [^:]*' $log | head -n 1)
+    if grep -q '^BENCH PASS' $log; then
+      echo "bench probe bad, $what: PASS $waiting: no bench check failed (see $log)"
+      failed=1
+    else
+      echo "bench probe bad, $what: FAIL $waiting: ${reason:-no BENCH PASS line}"
+    fi
+  done
+
+  spoil fill_queue_reset_two rtl/tile/tsa_tile_fill_queue.sv
+  runs=core_reset simulate $out/fill_queue_reset_two
+  verdict=$(writes $out/fill_queue_reset_two core_reset)
+  echo "bench probe bad, fill queue count reset to two: $verdict"
+  [[ $verdict == FAIL* ]] || failed=1
+  verdict=$(waits $out/good/fills.log)
+  echo "bench probe bad, fill waits in fills: $verdict"
+  [[ $verdict == FAIL* ]] || failed=1
+
   if [ $failed -eq 0 ]; then
-    echo "bench probe bad: PASS (all four spoiled inputs rejected)"
+    echo "bench probe bad: PASS (all ten spoiled inputs rejected)"
   else
     echo "bench probe bad: FAIL (a spoiled input was accepted)"
   fi
@@ -157,7 +286,24 @@ fi
 # GOOD RUNS
 build $out/good $rtl_files
 simulate $out/good
-results=$(watermark $out/good; pairs $out/good/$pair_run.log)
+results=$(watermark $out/good; pairs $out/good/$pair_run.log; waits $out/good/$waiting.log; writes $out/good $runs)
+
+# REVISION A1
+# The A0 bench runs on a copy of the RTL with the A1 patch applied, as make a1-bench does when given that
+# patch alone. In the core reset run the A1 grant opens every cycle of a tile reset to fills, which the
+# strip write check covers.
+a1_runs="$waiting core_reset"
+rm -rf $out/a1/rtl
+mkdir -p $out/a1
+cp -r rtl $out/a1/
+if ! patch -d $out/a1 -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < eco/a1_rtl.patch > $out/a1/patch.log 2>&1; then
+  echo "bench probe: FAIL: eco/a1_rtl.patch did not apply (see $out/a1/patch.log)"
+  exit 1
+fi
+build $out/a1 $(printf "$out/a1/%s\n" $rtl_files)
+runs=$a1_runs simulate $out/a1
+results="$results
+$( (passes $out/a1 core_reset; waits $out/a1/$waiting.log; writes $out/a1 $a1_runs) | sed 's/^\(PASS\|FAIL\) /\1 A1 /')"
 echo "$results" | sed 's/^/bench probe: /'
 if echo "$results" | grep -q '^FAIL'; then
   echo "bench probe: FAIL"
