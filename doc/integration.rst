@@ -433,7 +433,8 @@ Spare cells
 From release 1.4 both levels carry spare cells, so that a late fix can be
 made by a change of metal alone. They are placed in clusters named
 ``spare_cNN``, and every cell of a cluster is named after it: for example
-``spare_c07_and2_0``, with ``spare_tie_c07`` as its tie cell and tie net.
+``spare_c07_and2_0``, with ``spare_tie_c07`` as its tie cell and
+``spare_low_c07`` as its tie net.
 The file ``reports/spares.txt`` of each level's build lists every cluster
 with its site and location.
 

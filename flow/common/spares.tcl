@@ -274,7 +274,7 @@ proc spare_cluster {index label x y sets} {
 
   set tie [odb::dbInst_create $block [$db findMaster $::spare_tie] spare_tie_$name]
   odb::dbStringProperty_create $tie spare_site $label
-  set tie_net [odb::dbNet_create $block spare_tie_$name]
+  set tie_net [odb::dbNet_create $block spare_low_$name]
   [$tie findITerm L] connect $tie_net
   set cells [list $tie]
   foreach {kind master count} $::spare_set {
