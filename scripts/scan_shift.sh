@@ -182,20 +182,29 @@ except (KeyError, ValueError, IndexError) as error:
 # FLOP CENSUS
 instance = re.compile(r"\s*(\w+?)_ASAP7_75t_\w+\s+(\S+)\s*\(")
 
-# Spare flops stay out of the chains until a change uses one (specification,
-# Spare cells), so they are counted apart.
+# A spare flop stays out of the chains, with its scan input on its cluster's
+# tie net, until a change uses it (specification, Spare cells). It is counted
+# apart by that tie, so a used spare flop counts as a chained one.
+tied_scan_input = re.compile(r"\.SI\(\s*\\?spare_low_")
+
 def census(path):
     scan, spare, other = 0, 0, []
+    cell = ""
     for line in open(path):
         found = instance.match(line)
-        if not found:
+        if found:
+            cell, text = found.group(1), ""
+            if re.match(r"DFF|DHL|DLL", cell):
+                other.append(found.group(2).lstrip("\\"))
+        if not cell.startswith("SDF"):
             continue
-        if found.group(1).startswith("SDF") and found.group(2).lstrip("\\").startswith("spare_"):
-            spare += 1
-        elif found.group(1).startswith("SDF"):
-            scan += 1
-        elif re.match(r"DFF|DHL|DLL", found.group(1)):
-            other.append(found.group(2).lstrip("\\"))
+        text += line
+        if ");" in line:
+            if tied_scan_input.search(text):
+                spare += 1
+            else:
+                scan += 1
+            cell = ""
     return scan, spare, other
 
 scan_flops, spare_flops, non_scan = census(netlist)
@@ -330,7 +339,8 @@ run_level() {
 # copies are simulated at once.
 if [ $bad = yes ]; then
   mkdir -p $out/${prefix}bad
-  scan_flops=$(grep -E '^ *SDF[[:alnum:]]+_ASAP7_75t_' $tile_netlist | grep -c -v -E '^ *\S+ +\\?spare_')
+  spare_flops=$(grep -c -E '\.SI\( *\\?spare_low_' $tile_netlist)
+  scan_flops=$(($(grep -c -E '^ *SDF[[:alnum:]]+_ASAP7_75t_' $tile_netlist) - spare_flops))
   declare -A reasons=(
     [tied_scan_input]="FAIL: the pattern does not come through"
     [floating_scan_input]="FAIL: X at scan_out after fill"
