@@ -156,9 +156,10 @@ $gate setDoNotTouch 1
 
 # ROUTE
 # The changed nets are routed alone, with every other net held as special
-# wiring, and checked in a fresh session (route_and_check). The check found
-# an M3 corner-spacing marker to a clock leaf on this tile that the router
-# missed; it was blocked and routed again.
+# wiring, and checked in a fresh session (route_and_check). A marker that the
+# check finds is blocked at its own size: grown by a pitch, a blockage from a
+# corner-spacing marker 0.04 um from a pin of the hold net left that pin no
+# clean way in.
 set after [snapshot $block]
 set changed [changed_nets $block $before $after]
 puts "A1 ECO: [llength $changed] nets to route: $changed"
@@ -167,7 +168,7 @@ lassign [route_and_check $block $changed $scratch {
   signal_layers M2-M6
   clock_layers M4-M6
   layer_adjustments {M2 0.5 M3 0.4 M4-M6 0.2}
-} $reports/6_final_eco_check] markers routed unrouted checked session
+} $reports/6_final_eco_check 0] markers routed unrouted checked session
 set route_time [expr {[clock seconds] - $route_start}]
 if {$markers != 0} {
   error "A1 ECO: $markers router markers after the route, see $scratch/drc.rpt"
