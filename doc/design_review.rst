@@ -479,3 +479,210 @@ a core reset with output tiles in a buffer and the first command after it;
 an A1 tile taking even-cycle fills during a stall; the response queue with
 several completions in one cycle, full, and with its ready low for long; and
 the size and queue-depth tables.
+
+Release 1.4
+-----------
+
+Release 1.4 respins the tile after its freeze. The fill queue drops its
+fourth entry, the fill input register loses its hold, the wait counts that
+follow the queue drop to two bits, both levels gain spare cells, and revision
+A1 becomes a change to metal and vias only, with the grant taken from a spare
+AND2 on the routed A0 tile. The review was made apart from the change. Its
+cases were worked through the requirements, the changed specification (Tile
+size, Fill, Command order and the shadow registers, Spare cells, Revision
+A1), the interface note and the integration notes (Spare cells, Choosing A0
+or A1), and the RTL was not read. The evidence read was the proof harness and
+``make fill-proofs``, sign-off's bench check of the three-entry RTL (15 of 15
+items in A0 and in A1, 16 of 16 at the top), runs ``spares`` and
+``tile-a1-eco``, the scan shift and four-state scripts, the A1 ECO stage, and
+a build of commit 86d1932 through ``make tile``, the tile's sign-off and
+``make tile-a1``. We ran ``make fill-proofs`` (8 of 8 in 5 s on 86d1932) and
+a timing report of the grant's paths on the A0 tile of that build. The A1
+ECO stage stopped in that build (Q9), so no A1 sign-off was there to read,
+and no scan shift or four-state run had been made on a 1.4 netlist (Q4).
+The bench is frozen for
+this release, so a case that needs a bench run is covered by a proof or a
+probe, or is listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - A strip on the pins in the cycle in which ``fill_ready`` falls. Two
+       strips are held in an even cycle t and strips are on the pins in t,
+       t + 1 and t + 2. The last was launched on the ``fill_ready`` of t + 1,
+       which the sample of t set, and the sample of t + 1 (three held) lowers
+       ``fill_ready`` in t + 2, when that strip is on the pins. The held
+       count runs 2, 3, 3, 4 from t to t + 3, and four are held only in
+       t + 3, an odd cycle that writes the head, so the input register's
+       strip finds the entry that the write frees. With t odd, or in A1 with
+       a hold in any of t to t + 2, a write comes earlier and the peak is
+       lower. A cycle of A1 without hold is an A0 cycle.
+     - no fault
+     -
+     - ``make fill-proofs``: the bound of three queued strips and the strip
+       account in both revisions, any strip timing under the handshake; the
+       limit of two is exceeded by a 9-step trace whose A1 end holds four
+       strips in a writing cycle. ``fill_queue_bound`` in every bench run of
+       both revisions
+   * - Q2
+     - A core reset with strips in the input register and the queue, and
+       the first fill after it. The top's registers reset two cycles before
+       the tile's and clear the port registers' valid flags. The head may
+       still be written in the tile's first reset cycle, then the input
+       register, queue, ``strips_pending`` and wait counts clear, and the
+       operand words are unknown as the interface note says. ``fill_ready``
+       is low through the rest of the reset and returns no earlier than the
+       third cycle after release, so the first strip reaches an empty queue
+       and a waiting MATMUL counts only strips that arrive after release. In
+       A1 the reset value of ``array_hold`` grants the first cycles to fills
+       while the queue is empty.
+     - no fault
+     -
+     - ``make fill-proofs`` (tile reset free after the first step, the
+       harness's port register not reset, so strips launched before a reset
+       still arrive); ``core_reset`` in both revisions. No kept run shows
+       whether the bench's reset falls with strips in both the register and
+       the queue.
+   * - Q3
+     - An A1 tile taking even-cycle fills during a stall. From s + 3 it
+       writes the up to four strips held at the onset one a cycle, then
+       holds two (input register and head) and takes one a cycle. A short
+       stall can end with three held in e + 3. Cycle e + 4, if even, goes
+       to a read, the count can reach four in e + 5, which is odd and writes.
+       A read and a fill never share an even cycle, because both grants read
+       the one ``array_hold`` flop.
+     - no fault
+     -
+     - ``make fill-proofs`` for A1 (``drain_ready`` free, so any onset,
+       length and release, with ``read_fill_exclusive`` and
+       ``even_fill_only_when_held`` proven); ``stall_a1`` (held fill 1.0
+       strip per cycle) and ``stall`` in the A1 bench
+   * - Q4
+     - A tie cell and its tie net have one name (``spare_tie_c07``).
+       Verilog keeps nets and instances in one name space, so the written
+       netlists are illegal. On the tile of 86d1932, Yosys stops with
+       ``Cannot add cell `\spare_tie_c00' because a signal with the same
+       name was already created``, and sign-off's rtl, structure,
+       crossings, equiv, gatesim, power and ir checks end in errors. The
+       SPEF names both objects alike, so OpenSTA reads the tie nets' inner
+       nodes as pins of the tie cells (6,006 ``STA-1652`` warnings, past the
+       message limit), and parasitics fails on the 27 tie nets. Icarus and
+       Verilator reject the same form, so the scan shift and four-state runs
+       would not compile a 1.4 netlist either.
+     - high
+     - Open. The spare step must give each tie net a name of its own, and
+       the integration notes then name it.
+     - sign-off of ``tsa_tile`` on 86d1932 (SIGNOFF FAIL, 19 passed); a
+       six-line probe with Icarus, Yosys and Verilator
+   * - Q5
+     - The scan shift run takes every flop named ``spare_*`` as a spare,
+       while the floorplan and scan check takes a flop as a spare only when
+       its ``SI`` is on a spare tie cell. No 1.4 change uses a spare flop.
+       After a change that links one into a chain as Spare cells describes,
+       the run would still count it apart and fail a correct netlist by one
+       flop on the measured chains.
+     - low
+     - Open. The run should find spares by their tie, as the floorplan check
+       does, before a change uses a spare flop.
+     - floorplan and scan check (run ``spares``: 30 spare flops out of every
+       chain, a chained spare rejected); no scan shift run on a 1.4 netlist
+       (Q4)
+   * - Q6
+     - The interface note said that every flop but the reset synchronizers
+       shifts in a chain. The spare flops are in no chain, so a scan test
+       written from the note fails on 30 flops in each tile.
+     - low
+     - The note now excepts the unused spare flops.
+     - as Q5
+   * - Q7
+     - A spare flop has no reset. Its ``D``, ``SI`` and ``SE`` are tied low,
+       so it is known after one clock edge and its open ``QN`` reaches no
+       output. The tie cells are constant and the other spare outputs are
+       open, so no spare can make a control output unknown. A later change
+       that keeps state in a spare flop that feeds back on itself (a
+       watermark or take-cycle fix of Spare cells, Sizing) would stay
+       unknown, and the specification did not say so.
+     - low
+     - Spare cells (Connections) now says that such a change resets the flop
+       through a spare gate on its ``D``.
+     - four-state on the routed netlists (``make four-state-final``), not
+       run on 1.4 (Q4); the A1 change uses no flop
+   * - Q8
+     - Revision A1 said that the slack of the phase register's paths in the
+       A0 sign-off timing covers the added gate, and cited the figures above
+       (Revision A1). Those come from the 1.0 tile with a gate placed at its
+       pins. In 1.4 the gate is the spare AND2x4 that stands nearest those
+       pins (``spare_c24_and2_1`` in the 86d1932 build, 3 um from the phase
+       register and 22 um from ``array_hold_reg``), with larger inputs.
+     - low
+     - The sentence now rests on the A1 ECO stage's report of the paths
+       through the spare gate and on the A1 sign-off. In the A0 tile of
+       86d1932 at SS, paths through the grant net have at least +298 ps,
+       paths to the SRAM address pins +402 ps and paths from
+       ``array_hold_reg`` +330 ps, against the 61 ps that the gate added in
+       run ``tile-a1-eco``.
+     - our timing session on the A0 tile of 86d1932 (SS, the tile's SDC and
+       SPEF, worst setup +30.8 ps where the flow reports +33.0 ps); the A1
+       ECO report and sign-off not run (Q9)
+   * - Q9
+     - The A1 ECO on the 1.4 tile stops. Its first route left three corner
+       spacing markers on the grant and hold nets. The second route, with
+       each marker blocked one pitch larger all round, left a metal spacing
+       marker on M2 between an obstruction and the hold net beside the
+       ``A2`` pin of its load ``_24888_``, 0.04 um from a marker of the first
+       route, and the stage ended with ``A1 ECO: 1 router markers after the
+       route``. The block most likely closed that pin's access.
+     - medium
+     - Open. The stage needs a way past a marker beside a pin of the routed
+       net itself, for example a block that leaves that pin's access clear.
+     - ``make tile-a1`` on 86d1932; its sign-off, scan shift and
+       four-state not run
+   * - Q10
+     - The integration notes gave a grid cluster to every window that is
+       mostly rows, and Spare cells left windows that are mostly macro to
+       their neighbours. The placement rule and the check use a quarter of
+       rows (100 um2 of 400 in the tile, 400 of 1,600 at the top), so a
+       window with 30% of rows has a cluster that both texts deny.
+     - low
+     - Both now state the quarter.
+     - floorplan and scan check (spare spread)
+   * - Q11
+     - The integration notes said that every spare input in the delivered
+       databases is tied low and every output open. In the A1 tile one AND2
+       has both inputs and its output in use.
+     - low
+     - The sentence now speaks of the spares that no change uses.
+     -
+
+These cases were worked with no fault found:
+
+- The ECO's split of the old grant net. Of its 11 pins in the tile of
+  86d1932, the stage moved the phase toggle (``_47125_/A``) and the next
+  scan input (``u_sequencer.uncopied_count[1]_reg/SI``) to the phase
+  register's own output. One remaining load (``_34785_``) also reads
+  ``array_hold_reg``, so it gives the same output on either net. We did not
+  trace the other seven. Sign-off's equivalence check of ``tsa_tile_a1``
+  covers them and was not run (Q9).
+- The tie net of the chosen spare's cluster (``spare_tie_c24``) is among the
+  four nets that the ECO routes, so no old tie wire stays on the gate's
+  inputs.
+- The A1 tile keeps A0's chain lengths and polarities, because the scan
+  input that followed the phase register moves to its own output with the
+  toggle.
+- The A1 grant stays a gate on two flops with no register, so each bank
+  address is still formed in its issue cycle.
+- A waiting MATMUL that takes its count while four strips are held starts
+  from three at most, since the count is taken after that cycle's write,
+  and a count only falls. The fill proof leaves the command queue's count
+  free, so this rests on the derivation and on the bench's read-back of
+  waiting MATMULs.
+- A spare flop in scan shift has ``SE`` tied low, takes ``D`` (low) and
+  disturbs no chain.
+- The rows of Tile size other than the fill queue and its counts.

@@ -445,23 +445,24 @@ with its site and location.
      - where
    * - tile
      - 300 in 27 clusters, with 27 tie cells
-     - one set in each 20 um window of the core that is mostly rows, and two
-       sets each beside the fill grant, ``array_hold_reg`` and the bank
-       address select
+     - one set in each 20 um window of the core of which at least a quarter
+       is rows, and two sets each beside the fill grant, ``array_hold_reg``
+       and the bank address select
    * - top
      - 340 in 30 clusters, with 30 tie cells
-     - one set in each 40 um window that is mostly rows, one set every 40 um
-       along the spine, and two sets beside each result buffer's pin edge
+     - one set in each 40 um window of which at least a quarter is rows, one
+       set every 40 um along the spine, and two sets beside each result
+       buffer's pin edge
 
 A set is two NAND2, two NOR2 and two inverters, an AND2x4, an OR2x4, an
 AO22x2 (the mux) and one ``SDFHx1``. The sizing is derived in the
 Mackenzie-TSA specification, Spare cells. Each copy of the tile carries its
 own spares, so the top holds 1,200 tile spares besides its own.
 
-In the delivered databases every spare input is tied low by its cluster's
-tie cell and every output is open. Spare gates, tie cells and tie nets are
-``dont_touch``. Spare flops hang on a leaf of the ungated ``clk`` tree and
-are in no scan chain. Spares do not change the outline, the pins or the
+In the delivered databases every spare that no change uses has its inputs
+tied low by its cluster's tie cell and its outputs open. Spare gates, tie
+cells and tie nets are ``dont_touch``. Spare flops hang on a leaf of the
+ungated ``clk`` tree and are in no scan chain. Spares do not change the outline, the pins or the
 floorplan's utilization.
 
 A metal-only change that uses spares works as follows:

@@ -597,8 +597,9 @@ Scan
 ----
 
 In scan shift (``scan_en`` = 1, ``test_mode`` = 1) every flop but the reset
-synchronizers shifts from ``scan_in`` to ``scan_out`` of its chain, one bit per
-clock. ASAP7 scan flops have only an inverted output, so a chain may invert the
-data: ``scan_out`` gives the bit that entered ``scan_in`` N clocks earlier,
-inverted if the chain holds an odd number of inverting stages. The chain
-lengths and inversions are listed by the scan insertion step.
+synchronizers and the unused spare flops shifts from ``scan_in`` to
+``scan_out`` of its chain, one bit per clock. ASAP7 scan flops have only an
+inverted output, so a chain may invert the data: ``scan_out`` gives the bit
+that entered ``scan_in`` N clocks earlier, inverted if the chain holds an
+odd number of inverting stages. The chain lengths and inversions are listed
+by the scan insertion step.

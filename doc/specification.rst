@@ -983,9 +983,9 @@ Placement
 The core is cut into square windows from its lower left corner. Every window
 of which at least a quarter is standard-cell rows gets a cluster of one set,
 at the free row point nearest the window's centre, so no logic is more than
-about one window from a set. Windows that are mostly macro, such as the bank
-channels, are covered by their neighbours. Beside named logic a cluster holds
-two sets. Its site is the mean location of that logic's placed cells, or the
+about one window from a set. Windows with less than a quarter of rows, such
+as the bank channels, are covered by their neighbours. Beside named logic a
+cluster holds two sets. Its site is the mean location of that logic's placed cells, or the
 nearest free row point within 20 um.
 
 .. list-table::
@@ -1069,7 +1069,10 @@ in the same metal change. The spare's ``SI`` takes the net on that flop's
 moves from the tie cell to that flop's ``scan_en`` net. The chain grows by
 one flop and one inversion, since ``SDFH`` has only ``QN``, so the chain
 lengths and polarities that the scan shift test expects must be taken again
-from the changed netlist.
+from the changed netlist. A spare flop has no reset. A change that keeps
+state in one resets it through a spare gate on its ``D``, for example an AND2
+with the level's synchronous reset, because a flop that feeds back on itself
+would otherwise stay unknown in the four-state run.
 
 Utilization
 ~~~~~~~~~~~
@@ -1151,10 +1154,12 @@ Hold section above, but it does not open an even cycle to a fill.
   waits for the shadow registers or for its fills) stays unused.
 
 The grant stays a function of two flops, so each bank address is still formed
-in the cycle in which it issues, from the step counter and the grant. The OR
-gate adds one level ahead of the address select, which the slack of the phase
-register's paths in the A0 sign-off timing covers (Design review, Revision
-A1). Granting the other idle even cycles as well would put the read grant's
+in the cycle in which it issues, from the step counter and the grant. The
+gate adds one level ahead of the address select. The slack that the Design
+review (Revision A1) gives for it was measured on the 1.0 tile, with a gate
+placed at its pins, so for each build the A1 ECO stage's report of the
+worst paths through the spare gate and the timing of the A1 sign-off cover
+it. Granting the other idle even cycles as well would put the read grant's
 inputs ahead of the address select, and A1 does not do it.
 
 Strips already read when the hold begins finish into the accumulators as in
