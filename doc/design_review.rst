@@ -655,15 +655,15 @@ probe, or is listed.
      - floorplan and scan check (spare spread)
    * - Q11
      - The integration notes said that every spare input in the delivered
-       databases is tied low and every output open. In the A1 tile one AND2
-       has both inputs and its output in use.
+       databases is tied low and every output open. The A1 ECO puts the
+       inputs and the output of one AND2 in use.
      - low
      - The sentence now speaks of the spares that no change uses.
      -
 
 These cases were worked with no fault found:
 
-- The ECO's split of the old grant net. Of its 11 pins in the tile of
+- The ECO's split of the old grant net. Of its ten loads in the tile of
   86d1932, the stage moved the phase toggle (``_47125_/A``) and the next
   scan input (``u_sequencer.uncopied_count[1]_reg/SI``) to the phase
   register's own output. One remaining load (``_34785_``) also reads
