@@ -2,34 +2,34 @@ name,figure,value
 tsa_tile,bench_fill_strips_per_cycle,0.5
 tsa_tile,bench_macs_per_cycle,96
 tsa_tile,bench_scatter_beats_per_cycle,1
-tsa_tile,cell_area_um2,3741.59
-tsa_tile,core_area_um2,14840.3
-tsa_tile,die_area_um2,15370.4
+tsa_tile,cell_area_um2,3743.72
+tsa_tile,core_area_um2,14657.4
+tsa_tile,die_area_um2,15180.9
 tsa_tile,excepted_endpoints,0
 tsa_tile,exceptions,2
-tsa_tile,hold_slack_ns,0.009917
+tsa_tile,hold_slack_ns,0.006295
 tsa_tile,period_ns,1
-tsa_tile,power_mw,65.4785
-tsa_tile,setup_slack_ns,0.034152
-tsa_tile,synth_cells,25935
-tsa_tile,timed_endpoints,13302
-tsa_tile,wire_length_um,151740
+tsa_tile,power_mw,65.6245
+tsa_tile,setup_slack_ns,0.032954
+tsa_tile,synth_cells,25366
+tsa_tile,timed_endpoints,12724
+tsa_tile,wire_length_um,152649
 tsa_tile_a1,bench_fill_strips_per_cycle,1
 tsa_tile_a1,bench_macs_per_cycle,96
 tsa_tile_a1,bench_scatter_beats_per_cycle,1
-tsa_tile_a1,cell_area_um2,3741.68
-tsa_tile_a1,core_area_um2,14840.3
-tsa_tile_a1,die_area_um2,15370.4
-tsa_tile_a1,eco_cells_added_moved,2
+tsa_tile_a1,cell_area_um2,3743.72
+tsa_tile_a1,core_area_um2,14657.4
+tsa_tile_a1,die_area_um2,15180.9
+tsa_tile_a1,eco_cells_added_moved,0
 tsa_tile_a1,excepted_endpoints,0
 tsa_tile_a1,exceptions,2
-tsa_tile_a1,hold_slack_ns,0.009917
+tsa_tile_a1,hold_slack_ns,0.004498
 tsa_tile_a1,period_ns,1
-tsa_tile_a1,power_mw,65.4788
-tsa_tile_a1,setup_slack_ns,0.034152
-tsa_tile_a1,synth_cells,25691
-tsa_tile_a1,timed_endpoints,13302
-tsa_tile_a1,wire_length_um,151749
+tsa_tile_a1,power_mw,65.6254
+tsa_tile_a1,setup_slack_ns,0.032954
+tsa_tile_a1,synth_cells,25309
+tsa_tile_a1,timed_endpoints,12724
+tsa_tile_a1,wire_length_um,152660
 tsa_top,bench_fill_strips_per_cycle,0.5
 tsa_top,bench_macs_per_cycle,96
 tsa_top,bench_scatter_beats_per_cycle,1
