@@ -324,3 +324,23 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      -
      - 300 spares in the tile, 340 at the top; floorplan check passes at every stage
      - ``spares.rst``
+   * - tile-1.4
+     - tile, A0 and A1
+     - respun tile with spares to sign-off; A1 in metal only; built twice
+     - +33.0
+     - 0
+     - +6.3 (FF); A1 +4.5
+     - 0
+     - none judged
+     - 25,366 cells after synthesis, 28,349 placed with 327 spare and tie cells; A1 0 cells changed, 4 nets
+     - ``tile-1.4.rst``
+   * - tile-mutants-1.4
+     - tile, RTL
+     - sign-off mutants of the 1.4 tile; bench probe case fill_wait
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30, 17 of 20 in control; the probe catches survivors 11, 24, 92, 95, 106
+     - ``tile-mutants-1.4.rst``
