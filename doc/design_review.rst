@@ -502,7 +502,9 @@ ECO stage stopped in that build (Q9), so no A1 sign-off was there to read,
 and no scan shift or four-state run had been made on a 1.4 netlist (Q4).
 The bench is frozen for
 this release, so a case that needs a bench run is covered by a proof or a
-probe, or is listed.
+probe, or is listed. The faults found (Q4, Q5 and Q9) were fixed after the
+review, and their rows name the runs of run record ``tile-1.4`` that show
+the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -577,10 +579,11 @@ probe, or is listed.
        Verilator reject the same form, so the scan shift and four-state runs
        would not compile a 1.4 netlist either.
      - high
-     - Open. The spare step must give each tie net a name of its own, and
-       the integration notes then name it.
-     - sign-off of ``tsa_tile`` on 86d1932 (SIGNOFF FAIL, 19 passed); a
-       six-line probe with Icarus, Yosys and Verilator
+     - Fixed in c89b561: tie nets are named ``spare_low_cNN`` and the
+       integration notes name them.
+     - sign-off of ``tsa_tile`` on 86d1932 (SIGNOFF FAIL, 19 passed); after
+       the fix, run ``tile-1.4``: ``tsa_tile`` SIGNOFF PASS (27 passed), the
+       tile's scan shift run and four-state run pass
    * - Q5
      - The scan shift run takes every flop named ``spare_*`` as a spare,
        while the floorplan and scan check takes a flop as a spare only when
@@ -589,11 +592,12 @@ probe, or is listed.
        the run would still count it apart and fail a correct netlist by one
        flop on the measured chains.
      - low
-     - Open. The run should find spares by their tie, as the floorplan check
-       does, before a change uses a spare flop.
+     - Fixed in 9c4684c: the run counts a flop apart only while its ``SI``
+       is on a spare tie net, so a used spare flop counts as chained.
      - floorplan and scan check (run ``spares``: 30 spare flops out of every
-       chain, a chained spare rejected); no scan shift run on a 1.4 netlist
-       (Q4)
+       chain, a chained spare rejected); the tile's scan shift run in run
+       ``tile-1.4`` (2,889 scan flops on the four chains, 30 spare flops
+       apart) and its three spoiled netlists
    * - Q6
      - The interface note said that every flop but the reset synchronizers
        shifts in a chain. The spare flops are in no chain, so a scan test
@@ -612,8 +616,9 @@ probe, or is listed.
      - low
      - Spare cells (Connections) now says that such a change resets the flop
        through a spare gate on its ``D``.
-     - four-state on the routed netlists (``make four-state-final``), not
-       run on 1.4 (Q4); the A1 change uses no flop
+     - four-state on the 1.4 tile's routed netlist under the 1.3 top's
+       routed netlist (run ``tile-1.4``, RTL and netlist pass); the A1
+       change uses no flop
    * - Q8
      - Revision A1 said that the slack of the phase register's paths in the
        A0 sign-off timing covers the added gate, and cited the figures above
@@ -630,7 +635,9 @@ probe, or is listed.
        run ``tile-a1-eco``.
      - our timing session on the A0 tile of 86d1932 (SS, the tile's SDC and
        SPEF, worst setup +30.8 ps where the flow reports +33.0 ps); the A1
-       ECO report and sign-off not run (Q9)
+       ECO report of run ``tile-1.4`` (worst setup through the spare gate
+       +276.8 ps at SS, hold +39.9 ps at FF) and ``tsa_tile_a1``'s
+       sign-off there
    * - Q9
      - The A1 ECO on the 1.4 tile stops. Its first route left three corner
        spacing markers on the grant and hold nets. The second route, with
@@ -640,10 +647,12 @@ probe, or is listed.
        route, and the stage ended with ``A1 ECO: 1 router markers after the
        route``. The block most likely closed that pin's access.
      - medium
-     - Open. The stage needs a way past a marker beside a pin of the routed
-       net itself, for example a block that leaves that pin's access clear.
-     - ``make tile-a1`` on 86d1932; its sign-off, scan shift and
-       four-state not run
+     - Fixed in e228c40: each marker of the fresh check is blocked at its
+       own size, not a pitch larger, so the pin keeps its access.
+     - ``make tile-a1`` on 86d1932 (stopped); after the fix, run
+       ``tile-1.4``: two routes, the second clean, four nets rerouted, no
+       cell added, moved or resized, and ``tsa_tile_a1``'s sign-off with
+       ``base_layers`` in its frozen table
    * - Q10
      - The integration notes gave a grid cluster to every window that is
        mostly rows, and Spare cells left windows that are mostly macro to
@@ -669,8 +678,9 @@ These cases were worked with no fault found:
   register's own output. One remaining load (``_34785_``) also reads
   ``array_hold_reg``, so it gives the same output on either net. We did not
   trace the other seven. Sign-off's equivalence check of ``tsa_tile_a1``
-  covers them and was not run (Q9).
-- The tie net of the chosen spare's cluster (``spare_tie_c24``) is among the
+  covers them; it passed in run ``tile-1.4`` after the fix of Q9.
+- The tie net of the chosen spare's cluster (``spare_tie_c24``, now
+  ``spare_low_c24``) is among the
   four nets that the ECO routes, so no old tie wire stays on the gate's
   inputs.
 - The A1 tile keeps A0's chain lengths and polarities, because the scan

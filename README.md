@@ -66,9 +66,20 @@ figure unless the cell gives both.
 
 ## Open
 
-- Release 1.4 is under way: the tile is respun with a three-entry fill
-  queue and spare cells at both levels, and revision A1 becomes a change to
-  metal and vias only. Its items stand in `signoff/pending`.
+- Release 1.4 is under way. The tile is respun with a three-entry fill
+  queue, two-bit wait counts and 300 spare cells, and A1 is a change to
+  metal and vias only (one spare AND2, four nets, no cell added, moved or
+  resized). `tsa_tile` and `tsa_tile_a1` give SIGNOFF PASS on that build,
+  which a second build repeats file for file (run `tile-1.4`). The top with
+  its own spares is not yet routed or signed off, and the release run is
+  not made.
+- `power:tile_workload`: the 1.4 tile draws 65.62 mW on the workload
+  against 65.40 mW in 1.3; the 30 spare flops on the ungated clock tree add
+  0.14 mW of clock power (run `tile-1.4`).
+- `mutants:tile_control`: the 1.4 tile's mutation run catches 17 of 20 in
+  control logic against 20 of 20; the locked bench has no waiting MATMUL
+  that reads a strip still in the fill queue, and `make bench-probe`'s run
+  `fill_wait` catches the survivors (runs record `tile-mutants-1.4`).
 - `mutants:top_survivors`: the top's mutation run leaves 2 of 30 alive
   against 1 of 30 in 1.2; the new one is proven equivalent by `make
   queue-proofs` (runs record `top-control`).
@@ -89,6 +100,10 @@ figure unless the cell gives both.
   lets a register group stand 15 ps past the 90th percentile.
 - A tile mutant that takes the next command a cycle later survives; the
   specification (Timing points) leaves that cycle free.
+- The 1.4 tile's clock skew rose from 34.2 to 50.7 ps, since the spare
+  flops arrive late on their leaves (run `tile-1.4`).
+- The fill queue proof leaves the tile command queue out,
+  so the two-bit wait counts rest on the derivation and the bench.
 - The A1 held-fill run puts no bound on how long the first waiting beat may
   come after `m_axis_tready` falls, and the A0 figure rests on the results'
   phase (0.493 to 0.507 over 64 phases).
