@@ -242,6 +242,10 @@ reset register of the top. Chain 16 holds the ``pclk`` domain alone.
      - 20,585 scan flops (3,033 in each tile, 8,453 at the top)
      - ``top-eco``
 
+The table gives the chains of release 1.0. The tile of release 1.4 has
+2,889 scan flops on four chains of 722 to 723 flops and 30 spare flops in no
+chain (run ``tile-1.4``), and the top's 1.4 chains are not yet built.
+
 Every chain shifted in simulation with the kit's own cell models (run
 ``top-eco``, ``make scan-shift-kit``). ASAP7 scan flops have only an inverted output, so a chain
 may invert its data. The scan stitch of each level writes the order and
