@@ -344,3 +344,13 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      -
      - 27 of 30, 17 of 20 in control; the probe catches survivors 11, 24, 92, 95, 106
      - ``tile-mutants-1.4.rst``
+   * - ci-1.4
+     - both, A0 and A1
+     - make ci from a fresh clone of a8b9248, beside the top's global route
+     -
+     -
+     -
+     -
+     -
+     - 13 passed, 0 failed in 1,070 s (aim 1,200 s)
+     - ``ci-1.4.rst``

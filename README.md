@@ -157,18 +157,19 @@ the proofs, and then the checks on the placed tile. A lane of 3 cores runs
 the two A1 configurations and the bench probe. `build/ci/steps.txt` lists
 each step's verdict and time, and `build/ci/logs` keeps each step's output.
 
-From a fresh clone of commit 3c7f263, with an empty HOME and the machine to
-itself, CI ended `13 passed, 0 failed` in 915 s, within the aim of 20
-minutes (run `ci-1.3`):
+From a fresh clone of commit a8b9248, with an empty HOME and the top's
+global route running beside it (a single thread for most of the time), CI
+ended `13 passed, 0 failed` in 1,070 s, within the aim of 20 minutes (run
+`ci-1.4`). The A1 lane sets the time, since the bench probe now runs
+`fill_wait` in both revisions:
 
 | lane | steps (s) | sum (s) |
 |---|---|---|
-| tile, 8 threads | tile-flow 441, top-early 245 | 686 |
-| main, 4 cores | top-function 439, tile-function 185, requant-proofs 83, tile-early 64, tile-floorplan 4, bad-cases 69 | 844 |
-| A1, 3 cores | a1-top-function 579, a1-tile-function 198, bench-probe 129 | 906 |
+| tile, 8 threads | tile-flow 430, top-early 233 | 663 |
+| main, 4 cores | top-function 410, tile-function 228, requant-proofs (with fill-proofs) 62, tile-early 76, tile-floorplan 5, bad-cases 141 | 922 |
+| A1, 3 cores | a1-top-function 522, a1-tile-function 277, bench-probe 265 | 1,064 |
 
-Run in series, 1.2's steps took 1,656 s from a fresh clone of 1ba3c60
-(runs record `release-1.2`).
+With the machine to itself, 1.3's CI took 915 s (run `ci-1.3`).
 
 Outside CI, `make bound-proofs` proves the result buffer bound on one lane
 of each form and rejects a copy with the watermark at 30 (about 4 minutes,
