@@ -150,3 +150,13 @@ Own checks
 - Four-state on the 1.3 top's routed netlist with the 1.4 tile's routed
   netlist under it: RTL and netlist pass. The 1.4 top was not routed.
 - ``make fill-proofs``: 8 of 8 in 5 s.
+
+Picture
+-------
+
+.. image:: pictures/tsa_tile_1.4.png
+
+The routed A0 tile of this run (``6_final.png``, layers M1 to M6, signal and
+clock nets), drawn by ``flow/common/picture.tcl``: the W banks on the west
+edge and the A and G banks along the north edge, the logic below them, and
+every pin on the south edge.
