@@ -161,9 +161,21 @@ set_io_pin_constraint -region bottom:[expr {$channel_west + 1}]-[expr {$channel_
 
 # clk enters under the keep-out and pclk beside it to the east.
 set clock_x [expr {$channel_west + $south_channel / 2}]
+set pclk_x [expr {$clock_x + $keepout / 2}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.4} -force_to_die_boundary
-place_pin -pin_name pclk -layer M5 -location [list [expr {$clock_x + $keepout / 2}] 0] -pin_size {0.024 0.4} -force_to_die_boundary
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+place_pin -pin_name pclk -layer M5 -location [list $pclk_x 0] -pin_size {0.024 0.4} -force_to_die_boundary
+
+# The clock tree gives the pclk net a non-default rule with twice the M5
+# spacing, and the router holds the pin to it too. The other pins are kept
+# 0.5 um from both clock pins, because cmd_data[20] and [21], one track either
+# side of pclk, held a spacing marker through the last 18 passes of detailed
+# route (run top-route-marker).
+set clock_clearance 0.5
+set clock_exclusions {}
+foreach x [list $clock_x $pclk_x] {
+  lappend clock_exclusions -exclude bottom:[expr {$x - $clock_clearance}]-[expr {$x + $clock_clearance}]
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks {*}$clock_exclusions
 
 # SCAN FLOPS
 scan_swap $reports/scan_swap.txt
