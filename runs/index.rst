@@ -354,3 +354,23 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      -
      - 13 passed, 0 failed in 1,070 s (aim 1,200 s)
      - ``ci-1.4.rst``
+   * - top-1.4-early
+     - top
+     - 1.3 top with its spares on the 1.4 tile, through global route
+     - -18.2 (global route)
+     - -28.5
+     - +13.4 (FF)
+     - 0
+     -
+     - 3,871 hold buffers at global route against 3,343
+     - ``top-1.4-early.rst``
+   * - top-route-marker
+     - top
+     - scratch detailed route of the south channel on 1.3's global route
+     -
+     -
+     -
+     -
+     - 0 at the end
+     - pclk's M5 marker gone; 6 passes against 22 in the channel
+     - ``top-route-marker.rst``

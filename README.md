@@ -71,8 +71,12 @@ figure unless the cell gives both.
   metal and vias only (one spare AND2, four nets, no cell added, moved or
   resized). `tsa_tile` and `tsa_tile_a1` give SIGNOFF PASS on that build,
   which a second build repeats file for file (run `tile-1.4`). The top with
-  its own spares is not yet routed or signed off, and the release run is
-  not made.
+  its own spares is not yet routed or signed off: an early build through
+  global route has 3,871 hold buffers against 3,343 and -18.2 ps of setup
+  in the flow's view (run `top-1.4-early`). The release run is not made.
+- The top's pins now keep 0.5 um clear of `clk` and `pclk`, which removes
+  the M5 marker that stood through 18 passes of 1.3's detailed route (runs
+  record `top-route-marker`); a full top route with it is not yet made.
 - `power:tile_workload`: the 1.4 tile draws 65.62 mW on the workload
   against 65.40 mW in 1.3; the 30 spare flops on the ungated clock tree add
   0.14 mW of clock power (run `tile-1.4`).
