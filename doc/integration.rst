@@ -518,23 +518,20 @@ the customer's approval, so both are delivered.
 Status at hand-off
 ------------------
 
-Release 1.1 changes only the top's own logic; the tile is that of release
-1.0. The README names each release by its commit and gives each level's and
-revision's figures with the run that made them. Release 1.0 (commit 43279a4,
-run ``release-1.0b``) stays buildable from a clean checkout of that commit.
+The released views are those of release 1.3 (commit 3c7f263, run
+``release-1.3``): ``tsa_tile``, ``tsa_tile_a1``, ``tsa_top`` and
+``tsa_top_a1`` gave SIGNOFF PASS with ``--release``. The README names each
+release by its commit and gives the figures with the run that made them, and
+every release stays buildable from its commit.
 
-- In run ``top-1.1``, ``tsa_tile``, ``tsa_tile_a1`` and ``tsa_top_a1`` gave
-  SIGNOFF PASS, and ``tsa_top`` gave SIGNOFF OPEN with 28 checks passed and
-  one item open: the top's own logic is 29,923 cells after synthesis against
-  a goal of 28,000 (``signoff/pending``). The top is therefore not signed
-  off at 1.1's goal, and its sign-off runs without ``--release``.
-- Top: setup +19.2 ps at SS, hold +4.8 ps at FF, static drop 1.39% on VDD
-  and 1.24% on VSS, port skew 26.4 ps on ``clk`` (at most 50), 300.6 mW on
-  the workload at TT with four tiles. Tile: setup +34.2 ps, hold +9.9 ps,
-  static drop 0.51%.
-- The ports, pins, outline, supply bumps and views of both levels are those
-  of release 1.0; the top's timing views change with its logic.
-- The A1 tile's ECO added one AND2 and moved no cell, and the held fill
-  reaches 1.0 strip per cycle; the A1 tile's abstract is identical to A0's.
-- The top is built without the placer's mirroring step, so that one input
-  gives one layout.
+- Top of 1.3: setup +7.8 ps at SS, hold +6.2 ps at FF, static drop 1.39% on
+  VDD and 1.24% on VSS, port skew 22.3 ps on ``clk`` (at most 50), 300.3 mW
+  on the workload at TT with four tiles. Tile of 1.3: setup +34.2 ps, hold
+  +9.9 ps, static drop 0.51%.
+- Release 1.4 is not yet delivered. Its tile (three-entry fill queue, spare
+  cells, A1 in metal only) is signed off at tile level in both revisions
+  (run ``tile-1.4``). It is 1.5 um narrower (121.176 x 125.28 um) with the
+  pins in the same order on the same edge, so the top's floorplan and views
+  change with it.
+- Both levels are built without the placer's mirroring step, so that one
+  input gives one layout.
