@@ -3,7 +3,7 @@ Run top-1.4-early: the top on the 1.4 tile, through global route
 
 The 1.3 top's RTL and flow, with its own spare cells (340 in 30 clusters)
 and the 1.4 tile's views, were built from synthesis through global route
-(``make build/tsa_top/6_1_grt.odb`` at the pinned 12 threads, beside the
+(``make build/tsa_top/6_1_grt.odb`` on commit a8b9248 at the pinned 12 threads, beside the
 tile's sign-off runs and CI). This is an early look, and the top was not
 routed or signed off. The floorplan did not yet have the pin clearance of
 run record ``top-route-marker``.
@@ -45,3 +45,13 @@ were not traced: the 1.4 tile's clock arrival at its pins (233 ps against
 230, port skew 9.3 ps against 17.6) and the narrower tile, which moves the
 tiles in the floorplan, are the first things to read, and the spares'
 clusters beside the result buffers the second.
+
+Picture
+-------
+
+.. image:: pictures/tsa_top_1.4_early_place.png
+
+The placed top of this run (``reports/4_place.png`` of the placement stage,
+drawn by ``flow/common/picture.tcl``): the four tiles, the result buffers at
+the east end, the keep-out between ``u_tile0`` and ``u_tile1``, and the top's
+own cells, spares among them, in the spine and channels.

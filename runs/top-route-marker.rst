@@ -154,3 +154,15 @@ The fix does remove a marker that the router cleared only in its last pass.
 precaution. The keep-out's obstruction edge (x 148.228 um) also cuts the
 ``pclk`` track, 56 um north of the pin. That is harmless because the net
 leaves the pin on M4 within 0.6 um.
+
+Pictures
+--------
+
+.. image:: pictures/top_route_marker_before.png
+
+.. image:: pictures/top_route_marker_after.png
+
+The south edge at ``pclk`` in the scratch routes of the channel, drawn in an
+offscreen OpenROAD session: before, with run top-1.3's pins (the marker box
+at the top of the ``pclk`` pin, M5 wires of ``cmd_data[20]`` and ``[21]`` one
+track either side), and after, with the floorplan's 0.5 um clearance.

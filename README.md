@@ -39,7 +39,7 @@ run `top-1.3` (commit 486ddcc), whose 44 stage files run `release-1.3`
 with 5% OCV and 30 ps of setup uncertainty; hold is at FF. A0 and A1 share a
 figure unless the cell gives both.
 
-| target | specification | 1.0 | 1.3 |
+| target | specification | 1.0 (run `release-1.0b`, 43279a4) | 1.3 (run `top-1.3`, 486ddcc; equal in `release-1.3`, 3c7f263) |
 |---|---|---|---|
 | tile setup SS, hold FF | slack >= 0 at 1.0 GHz | +34.2 ps, +9.9 ps | the same tile |
 | top setup SS, hold FF | slack >= 0 at 1.0 GHz | +31.7 ps, +8.0 ps | +7.8 ps, +6.2 ps |
@@ -70,10 +70,10 @@ figure unless the cell gives both.
   queue, two-bit wait counts and 300 spare cells, and A1 is a change to
   metal and vias only (one spare AND2, four nets, no cell added, moved or
   resized). `tsa_tile` and `tsa_tile_a1` give SIGNOFF PASS on that build,
-  which a second build repeats file for file (run `tile-1.4`). The top with
+  which a second build repeats file for file (run `tile-1.4`, commit 9905df5). The top with
   its own spares is not yet routed or signed off: an early build through
   global route has 3,871 hold buffers against 3,343 and -18.2 ps of setup
-  in the flow's view (run `top-1.4-early`). The release run is not made.
+  in the flow's view (run `top-1.4-early`, commit a8b9248). The release run is not made.
 - The top's pins now keep 0.5 um clear of `clk` and `pclk`, which removes
   the M5 marker that stood through 18 passes of 1.3's detailed route (runs
   record `top-route-marker`); a full top route with it is not yet made.
