@@ -480,23 +480,46 @@ allows. Four slots are the least for a loss-free loop, and the queue raises
 ``drain_ready`` only when it is empty, or holds one beat that leaves in this
 cycle. A plain beat leaves the queue in the cycle after it arrives. The queue
 fills only while split-K lanes wait for one another, or while a lane waits for
-the shift of its next row.
+a shift after a write to the table.
 
 Lane 0 adds the four queue heads of a split-K beat in one cycle into its sum
 register, and lane 2 passes a phase register, so that tiles that run in step
-write their buffers in alternate cycles. A lane reads the shift of each row
-from the table a row ahead, while the row before it drains, and a beat leaves
-its queue only when its row's shift stands in the lane's shift register. The
-requantizers then take the beat from the queue head, the sum register or the
-phase register, and write it into the packing slots of the lane's buffer in
-the same cycle. A shift taken from the table in the cycle that it is read
-would reach the packing slots through the table's 64-way select, which missed
-timing by 223 ps at the clock tree stage. A beat whose shift is still on its
-way from the table leaves a cycle after it arrives. A write to the table
-and a core reset clear both shift registers of every lane, so a beat after
-a write waits for a lookup made after it, and no beat uses a shift from
-before a reset. The
-packing slots hold a word until it is written, and each buffer holds the
+write their buffers in alternate cycles. A beat leaves its queue only when its
+row's shift stands in the lane's shift register. The requantizers then take
+the beat from the queue head, the sum register or the phase register, and
+write it into the packing slots of the lane's buffer in the same cycle. A
+shift taken from the table in the cycle that it is read would reach the
+packing slots through the table's 64-way select, which missed timing by 223 ps
+at the clock tree stage.
+
+The four lanes share one lookup port on the table. It is granted in turn, and
+the granted index is registered, so the table is read in the cycle after the
+grant and the value stands in a shift register a cycle later. Each lane holds
+two shifts: the current one, for the row of its next beat, and the ahead one,
+for the row after it (after a command's last row, row 0 of the next command
+in the lane). A lane asks for a shift whenever one of the two is missing and
+not on its way, with a plain command at its head as well. In the last cycle
+of a row whose ahead shift is held or arriving, it already asks for the shift
+two rows on, which goes into the ahead register as that register frees. We
+need this because four lanes can start a row in the same cycle, and a row is
+four beats. Asked only from the row's first cycle, the last of four lookups
+is granted in the row's last cycle and misses the next row's first beat by
+one cycle. Asked a cycle earlier, every lane is granted within three cycles
+of asking (four lanes in turn) and its shift stands in the register before
+the next row's first beat, for any set of lanes that drain in the same
+cycles, with plain, requantized or split-K commands at their heads. A
+command reaches its lane as its MATMUL issues, and a lane that is idle then
+holds the command's first shift at most six cycles later. The shortest time
+from a push to the command's first beat in the bench runs is 10 cycles.
+
+A write to the table and a core reset clear both shift registers of every
+lane, so a beat after a write waits for a lookup made after it, and no beat
+uses a shift from before a reset. After a write, a requantized beat waits up
+to five cycles at the next row that starts (three for the grant, one for the
+read and one for the register) and up to three at the row after it, while
+the lanes fetch both shifts again. Plain beats never wait for a shift.
+
+The packing slots hold a word until it is written, and each buffer holds the
 first word of its next egress beat, so that the egress can send a beat from
 any buffer in the cycle after its grant.
 

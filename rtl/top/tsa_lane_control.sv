@@ -108,10 +108,9 @@ module tsa_lane_control #(
   end
 
   // ROW SHIFTS
-  // The current shift serves the row of the next beat. The ahead shift serves
-  // the row after it, which after the last row is row 0 of the second command,
-  // and is fetched while the current row drains. A table write drops both, so
-  // no value read before the write is used after it.
+  // The current shift serves the row of the next beat and the ahead shift the
+  // row after it, which after the last row is row 0 of the second command. A
+  // table write drops both, so no value read before the write is used after it.
   logic [1:0] row;
   logic       row_end;
   logic       current_valid;
@@ -120,6 +119,7 @@ module tsa_lane_control #(
   logic [4:0] ahead_shift;
   logic       current_request;
   logic       ahead_request;
+  logic       early;
   logic       grant_current;
   logic       grant_ahead;
 
@@ -128,37 +128,43 @@ module tsa_lane_control #(
 
   // LOOKUP REQUEST
   // A granted lookup reads the table in the next cycle, where its value
-  // arrives. A lane does not ask again for a shift that is arriving.
+  // arrives. A lane does not ask again for a shift that is arriving. In the
+  // last cycle of a row whose successor's shift is held or arriving, the lane
+  // already asks for the shift two rows on, which the ahead register takes as
+  // it frees. Four lanes that start a row together then have four cycles for
+  // their four lookups before the next row begins, where the row itself gives
+  // only three.
   logic arriving_current;
   logic arriving_ahead;
+  logic [2:0] target_row;
 
+  assign early = row_end && (ahead_valid || arriving_ahead);
+  assign target_row = {1'b0, row} + (current_request ? 3'd0 : early ? 3'd2 : 3'd1);
   assign current_request = !current_valid && !arriving_current && head_valid;
-  assign ahead_request = (current_valid || arriving_current) && !ahead_valid && !arriving_ahead
-                         && (row != LAST_ROW || second_valid);
+  assign ahead_request = (current_valid || arriving_current) && (early || (!ahead_valid && !arriving_ahead))
+                         && (target_row <= 3'(LAST_ROW) || second_valid);
   assign lookup_request = current_request || ahead_request;
 
   always_comb begin
-    if (current_request) begin
-      lookup_index = head_entry[5:0] + {4'd0, row};
-    end else if (row != LAST_ROW) begin
-      lookup_index = head_entry[5:0] + {4'd0, row} + 6'd1;
+    if (target_row <= 3'(LAST_ROW)) begin
+      lookup_index = head_entry[5:0] + {3'd0, target_row};
     end else begin
-      lookup_index = second_entry[5:0];
+      lookup_index = second_entry[5:0] + {3'd0, target_row - 3'(ROWS)};
     end
   end
 
   assign grant_current = lookup_grant && current_request;
   assign grant_ahead = lookup_grant && !current_request;
 
-  // A row that ends in the grant cycle turns an ahead lookup into the current
-  // one and makes a current lookup useless.
+  // A row that ends in the grant cycle of a late ahead lookup turns it into the
+  // current one, and makes a current lookup useless.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arriving_current <= 1'b0;
       arriving_ahead <= 1'b0;
     end else begin
-      arriving_current <= row_end ? grant_ahead : grant_current;
-      arriving_ahead <= grant_ahead && !row_end;
+      arriving_current <= row_end ? grant_ahead && !early : grant_current;
+      arriving_ahead <= grant_ahead && (!row_end || early);
     end
   end
 
