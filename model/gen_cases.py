@@ -16,6 +16,7 @@ ALL = 0xF
 # Phase knobs, read by the bench
 ALWAYS, RANDOM, PERIODIC, HOLD = 0, 1, 2, 3
 MEASURE_SCATTER, MEASURE_STALL, MEASURE_MACS, MEASURE_INFLIGHT, MEASURE_HELD_FILL = 1, 2, 3, 4, 5
+MEASURE_SPACING = 6  # completion spacing, read by the bench probe alone
 ACTION_RESET_COMMAND, ACTION_RESET_INGRESS, ACTION_RESET_RESPONSE, ACTION_RESET_IDLE = 1, 2, 3, 4
 
 # APB operations
@@ -727,6 +728,33 @@ def fill_wait():
     return case
 
 
+def requant_stream():
+    case = Case("requant_stream", 116)
+    case.phase()
+    fill_everything(case, words=128, buffers=(W, A))
+    # The measured MATMULs carry no wait bit, so this one orders them behind the fills
+    case.matmul(ALL, 0, 0, 0, 0, 1)
+
+    # Six MATMULs of K = 128 on every tile, the second one requantized, with the shift table at reset
+    case.phase(measure=(MEASURE_SPACING, 0))
+    for n in range(6):
+        case.matmul(ALL, 0, 0, 0, 0, 128, requant=n == 1, wait=False)
+
+    # Plain and requantized outputs side by side. The first MATMUL starts all four tiles in the same
+    # cycle, and the pairs behind it keep them in step.
+    case.phase(measure=(MEASURE_SPACING, 0))
+    case.matmul(ALL, 0, 0, 0, 0, 128, wait=False)
+    for low, high in ((True, False), (False, True), (False, False), (True, True), (True, False)):
+        case.matmul(0b0011, 0, 0, 0, 0, 128, requant=low, wait=False)
+        case.matmul(0b1100, 0, 0, 0, 0, 128, requant=high, wait=False)
+
+    # split-K
+    case.phase(measure=(MEASURE_SPACING, 0))
+    for n in range(6):
+        case.matmul(ALL, 0, 0, 0, 0, 128, split=True, requant=n == 1, wait=False)
+    return case
+
+
 # REVISION A1 RUNS
 PERIODIC_ON_BEAT = 4  # egress mode of the A1 bench
 
@@ -764,7 +792,7 @@ def stall_a1():
 
 
 RUNS = [products, requant, fills, backpressure, queues, burst, malformed, core_reset, apb_reset, stall, workload,
-        fill_order, watermark, fill_wait]
+        fill_order, watermark, fill_wait, requant_stream]
 RUNS_A1 = [stall_a1]
 
 

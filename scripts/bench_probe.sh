@@ -16,10 +16,13 @@ done
 
 runs=$(python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-# The watermark and fill wait runs are the probe's own and stay out of the sign-off bench
+# The watermark, fill wait and requantized stream runs are the probe's own and stay out of the sign-off
+# bench
 acting=watermark
 waiting=fill_wait
-runs="$runs $acting $waiting"
+spaced=requant_stream
+spaced_groups="1:1111:6 2:0011:5 2:1100:5 2:1111:1 3:split-K:6"
+runs="$runs $acting $waiting $spaced"
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # BUILD
@@ -168,6 +171,50 @@ writes() {
   fi
 }
 
+# COMPLETION LINES
+# One line per tile mask, or split-K, in each phase that measures: phase, mask or split-K, MATMULs, first
+# completion, cycles between completions
+completions() {
+  sed -n 's/^PROBE completions: phase \([0-9]*\), \(mask [01]\{4\}\|split-K\), \([0-9]*\) MATMULs, first in cycle \([0-9]*\) of the phase, gaps \(none\|[0-9][0-9/]*\)$/\1 \2 \3 \4 \5/p' $1 \
+    | sed 's/^\([0-9]*\) mask /\1 /'
+}
+
+# Back-to-back MATMULs of K = 128 keep every tile reading, so MATMULs of one tile mask complete exactly
+# 256 cycles apart, and the engine makes 96 MACs per cycle. $2 is the run, $3 its measured groups as
+# phase:mask:MATMULs, sorted.
+spacing() {
+  local log=$1/$2.log run=$2 expected=$3 lines figures parsed groups summary
+  lines=$(grep -c '^PROBE completions' $log)
+  figures=$(completions $log)
+  parsed=$(echo "$figures" | grep -c .)
+  groups=$(echo "$figures" | awk 'NF {print $1 ":" $2 ":" $3}' | LC_ALL=C sort | tr '\n' ' ' | sed 's/ $//')
+  summary=$(echo "$figures" | awk '
+    NF && $3 > 1 {
+      tiles = $2 == "split-K" ? 4 : gsub(/1/, "1", $2)
+      span = 0
+      count = split($5, gaps, "/")
+      for (n = 1; n <= count; n++) span += gaps[n]
+      macs[$1] += tiles * 24 * 256 * ($3 - 1) / span
+      text[$1] = text[$1] (text[$1] == "" ? "" : ", ") ($2 == "split-K" ? "" : "mask ") $2 " " $5
+      if (!($1 in seen)) order[++phases] = $1
+      seen[$1] = 1
+    }
+    END {
+      for (n = 1; n <= phases; n++)
+        printf "%sphase %s: %s, %.2f MACs per cycle", (n > 1 ? "; " : ""), order[n], text[order[n]], macs[order[n]]
+    }')
+  if ! grep -q '^BENCH PASS' $log; then
+    echo "FAIL $run: the run did not pass (see $log)"
+  elif [ $lines -ne $parsed ] || [ "$groups" != "$expected" ]; then
+    echo "FAIL $run: $lines completion lines, $parsed of them read, groups $groups against $expected"
+  elif echo "$figures" | awk '$5 != "none" {count = split($5, gaps, "/"); for (n = 1; n <= count; n++) if (gaps[n] != 256) found = 1}
+                              END {exit !found}'; then
+    echo "FAIL $run: MATMUL completions not 256 cycles apart in $summary"
+  else
+    echo "PASS $run: MATMUL completions 256 cycles apart in $summary"
+  fi
+}
+
 # Every run passes
 passes() {
   local folder=$1 run
@@ -204,7 +251,8 @@ spoil() {
 # a fill queue that leaves its reset holding two strips must fail the strip
 # write check in core_reset, and a run in which no MATMUL from a command
 # queue is held at a queued strip (fills, from the good runs) must fail the
-# fill wait check.
+# fill wait check. A lane that drops an ahead shift arriving in the last
+# cycle of a row must fail the completion spacing of the requantized stream.
 if [ "${1:-}" = --bad ]; then
   # Each spoiled copy runs one short run, so its bench is compiled without optimization, which takes
   # about a third less compile time.
@@ -275,8 +323,14 @@ if [ "${1:-}" = --bad ]; then
   echo "bench probe bad, fill waits in fills: $verdict"
   [[ $verdict == FAIL* ]] || failed=1
 
+  spoil ahead_shift_dropped_at_row_end rtl/top/tsa_lane_control.sv
+  runs=$spaced simulate $out/ahead_shift_dropped_at_row_end
+  verdict=$(spacing $out/ahead_shift_dropped_at_row_end $spaced "$spaced_groups")
+  echo "bench probe bad, ahead shift dropped at a row end: $verdict"
+  [[ $verdict == FAIL* ]] || failed=1
+
   if [ $failed -eq 0 ]; then
-    echo "bench probe bad: PASS (all ten spoiled inputs rejected)"
+    echo "bench probe bad: PASS (all eleven spoiled inputs rejected)"
   else
     echo "bench probe bad: FAIL (a spoiled input was accepted)"
   fi
@@ -286,7 +340,8 @@ fi
 # GOOD RUNS
 build $out/good $rtl_files
 simulate $out/good
-results=$(watermark $out/good; pairs $out/good/$pair_run.log; waits $out/good/$waiting.log; writes $out/good $runs)
+results=$(watermark $out/good; pairs $out/good/$pair_run.log; waits $out/good/$waiting.log; writes $out/good $runs
+  spacing $out/good workload "1:1111:6"; spacing $out/good $spaced "$spaced_groups")
 
 # REVISION A1
 # The A0 bench runs on a copy of the RTL with the A1 patch applied, as make a1-bench does when given that

@@ -175,6 +175,81 @@ module tsa_probe_fill_writes (
 
 endmodule
 
+// MATMUL COMPLETION SPACING
+// Cycles between the completions of MATMULs of one tile mask, and of split-K MATMULs, in each phase that
+// measures MACs or spacing. A completion finds its MATMUL by tag, which is unique among the commands in
+// flight.
+module tsa_probe_spacing #(
+  parameter int MEASURE_MACS = 3,
+  parameter int MEASURE_SPACING = 6
+) (
+  input logic        clk,
+  input logic        rst_n,
+  input bit          phase_live,
+  input int          phase_now,
+  input int          measure,
+  input logic        cmd_valid,
+  input logic        cmd_ready,
+  input logic [63:0] cmd_data,
+  input logic        cmd_rsp_valid,
+  input logic        cmd_rsp_ready,
+  input logic [15:0] cmd_rsp_data
+);
+
+  longint cycle = 0;
+  longint phase_start = 0;
+  bit measuring = 1'b0;
+  int measured_phase = 0;
+  logic [4:0] kind_of_tag [256];         // split-K bit and tile mask
+  longint completions [logic [4:0]][$];
+  logic [4:0] kinds [$];                 // in the order of their first completion
+
+  function automatic string label(logic [4:0] kind);
+    if (kind[4]) return "split-K";
+    return $sformatf("mask %b", kind[3:0]);
+  endfunction
+
+  function automatic string gap_list(logic [4:0] kind);
+    string text;
+    if (completions[kind].size() < 2) return "none";
+    text = "";
+    for (int n = 1; n < completions[kind].size(); n++) begin
+      if (n > 1) text = {text, "/"};
+      text = {text, $sformatf("%0d", completions[kind][n] - completions[kind][n - 1])};
+    end
+    return text;
+  endfunction
+
+  always @(negedge clk) begin
+    cycle++;
+
+    // phase end
+    if (measuring && !(phase_live && phase_now == measured_phase)) begin
+      foreach (kinds[n])
+        $display("PROBE completions: phase %0d, %s, %0d MATMULs, first in cycle %0d of the phase, gaps %s",
+                 measured_phase, label(kinds[n]), completions[kinds[n]].size(), completions[kinds[n]][0] - phase_start,
+                 gap_list(kinds[n]));
+      measuring = 1'b0;
+    end
+    if (!measuring && phase_live && (measure == MEASURE_MACS || measure == MEASURE_SPACING)) begin
+      measuring = 1'b1;
+      measured_phase = phase_now;
+      phase_start = cycle;
+      completions.delete();
+      kinds.delete();
+    end
+
+    // commands and completions
+    if (rst_n && cmd_valid && cmd_ready && cmd_data[1:0] == 2'd1)
+      kind_of_tag[cmd_data[9:2]] = {cmd_data[43], cmd_data[13:10]};
+    if (rst_n && measuring && cmd_rsp_valid && cmd_rsp_ready && cmd_rsp_data[10:8] == 3'b001) begin
+      if (!completions.exists(kind_of_tag[cmd_rsp_data[7:0]])) kinds.push_back(kind_of_tag[cmd_rsp_data[7:0]]);
+      completions[kind_of_tag[cmd_rsp_data[7:0]]].push_back(cycle);
+    end
+  end
+
+endmodule
+
 bind tsa_result_fifo tsa_probe_buffer u_probe_buffer (
   .clk          (clk),
   .rst_n        (rst_n),
@@ -221,4 +296,18 @@ bind tsa_tile tsa_probe_fill_writes u_probe_fill_writes (
   .reset_n    (reset_n),
   .fill_valid (fill_valid),
   .bank_write (bank_write)
+);
+
+bind tsa_tb tsa_probe_spacing u_probe_spacing (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .phase_live    (phase_live),
+  .phase_now     (phase_now),
+  .measure       (measure),
+  .cmd_valid     (cmd_valid),
+  .cmd_ready     (cmd_ready),
+  .cmd_data      (cmd_data),
+  .cmd_rsp_valid (cmd_rsp_valid),
+  .cmd_rsp_ready (cmd_rsp_ready),
+  .cmd_rsp_data  (cmd_rsp_data)
 );
