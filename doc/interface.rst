@@ -292,16 +292,28 @@ addresses, and sends its output to its own result buffer (``m_axis_tid`` = tile
 index). With split-K the mask must be 4'b1111: the four outputs are added
 element by element (INT32, wrapping) and the sum goes to result buffer 0.
 
+Accepted commands pass through two command input registers in order. From
+there a FILL enters the FILL queue, which holds four FILLs until they complete,
+and a MATMUL enters the MATMUL queue, which holds four MATMULs until they issue
+to the tiles. A command that finds its queue full waits at the head of the
+input registers and holds every command behind it. A FILL can wait there
+without bound while ingress beats are withheld.
+
 With the wait bit set, a MATMUL starts reading in a tile only after every fill
 strip of every FILL accepted before it, to that tile, has been written. FILLs
-to other tiles do not delay it. Without the wait bit, a MATMUL that reads words
+to other tiles do not delay it. A MATMUL without the wait bit is not held for
+FILLs. MATMULs issue in command order, though, so it can still wait behind an
+earlier MATMUL that is held. Without the wait bit, a MATMUL that reads words
 that an earlier or later FILL writes may read old or new data in any word: the
 order is free.
 
 A command is malformed if its opcode is 2 or 3, its mask is zero, a FILL names
 buffer 3, a MATMUL names op 3, K of 0 or above 128, or a P or Q address that
-is not a multiple of 4, or a split-K MATMUL has a mask other than 4'b1111. A malformed command is not executed, takes no ingress
-beat, and is completed at once with the malformed flag.
+is not a multiple of 4, or a split-K MATMUL has a mask other than 4'b1111. A
+malformed command is not executed and takes no ingress beat. It completes with
+the malformed flag as soon as it reaches the head of the command input
+registers, so a command ahead of it that waits for room in its queue delays
+it.
 
 Completion
 ----------
@@ -331,9 +343,10 @@ result buffer. MATMULs complete in the order in which they were accepted, and
 FILLs complete in their own order. The order between a FILL and a MATMUL
 completion is free, and a malformed command's completion may come before
 those of commands accepted earlier. A command is in flight from the cycle in
-which it is accepted until its completion word has been transferred. At most 16 commands are in flight (accepted and not yet
-completed); ``cmd_ready`` is low while 16 are, so a stalled ``cmd_rsp_ready``
-stops command acceptance and loses nothing.
+which it is accepted through the cycle in which its completion word is
+transferred. At most 16 commands are in flight, and ``cmd_ready`` is low in
+every cycle in which 16 are, so a stalled ``cmd_rsp_ready`` stops command
+acceptance and loses nothing.
 
 A FILL counts its beats. ``s_axis_tlast`` must be high on its last beat and
 low on the others; if not, the beats are still written as counted and the
@@ -363,14 +376,16 @@ uses it is draining may reach part of that output. Software must not change
 entries in use.
 
 Each result buffer is a FIFO of 256 words of 128 bits and holds the outputs of
-its lane in command order. A beat is two consecutive words of one buffer, and
-the egress may send it as soon as both are in the buffer. The egress takes the
-buffers in turn, beat by beat: after a beat from buffer b it takes the first of
-buffers b + 1, b + 2, b + 3 and b (modulo 4) that holds a whole beat. Beats of
-one ``m_axis_tid`` come in command order, and ``m_axis_tlast`` marks the last
-beat of each output tile within its ``m_axis_tid``. Beats of different
-``m_axis_tid`` values interleave, and their order is free. A buffer is single
-ported, so one buffer alone gives at most one beat every two cycles.
+its lane in command order. A beat is two consecutive words of one buffer. A
+buffer offers its next beat once both words are stored and the first has been
+read out, except in a cycle in which it writes. The egress takes the buffers in
+turn, beat by beat: after a beat from buffer b it takes the first of buffers
+b + 1, b + 2, b + 3 and b (modulo 4) that offers a beat. Beats of one
+``m_axis_tid`` come in command order, and ``m_axis_tlast`` marks the last beat
+of each output tile within its ``m_axis_tid``. Beats of different
+``m_axis_tid`` values interleave in the order that this rule gives. A buffer
+is single ported, so one buffer alone gives at most one beat every two
+cycles.
 
 Hold
 ----
@@ -386,7 +401,17 @@ result path takes them. Hold onset and release each take at most 8 cycles from
 the egress cycle that starts or ends the stall to the first cycle in which the
 tiles' read issue has stopped or may resume.
 
-In revision A0 a tile writes fill strips only in odd cycles.
+In revision A0 a tile writes fill strips only in odd cycles. While its
+``drain_ready`` is high, a tile writes a strip every other cycle in both
+revisions, so a broadcast FILL takes one beat in four cycles on average, and a
+scatter to m tiles m beats in four cycles.
+
+A MATMUL's completion can wait for the egress to take the beats of other
+MATMULs, because a stalled egress holds every tile and MATMULs complete in
+order. For example, a MATMUL on tile 0 with K = 128 followed by one on tile 1
+with K = 1 never completes if the receiver holds the second one's beats until
+its completion word arrives. ``m_axis_tready`` must therefore never wait for a
+completion.
 
 A stall window is a run of cycles in which ``m_axis_tvalid`` is high and
 ``m_axis_tready`` low. In both revisions, a window whose first cycle is s and
@@ -409,7 +434,10 @@ Each tile performs ``8 * ROWS`` multiply-accumulates per cycle while it reads
 sustains ``32 * ROWS`` MACs per cycle (96), with no idle cycle between
 commands. A MATMUL accepted while its
 tiles are idle has its first strip at the array edge within 8 cycles, and a
-tile output leaves the tile within 24 cycles of its last k step.
+tile output leaves the tile within 24 cycles of its last k step. With
+``m_axis_tready`` high, a MATMUL accepted while the engine is idle presents
+its completion word within 2K + 30 cycles of its acceptance, and within 9
+cycles of its tiles' last drain beat.
 
 APB registers
 -------------
@@ -444,7 +472,9 @@ are 32 bits wide.
      - bits 4:0: requantization shift of channel i; other bits read 0
 
 An access to any other address completes at once with ``apb_pslverr`` high,
-writes nothing and reads 0. A write to STATUS has no effect and no error.
+writes nothing and reads 0. A STATUS read returns the state of one ``clk``
+cycle between the start and the end of the access. A write to STATUS has no
+effect and no error.
 On a read that ends with ``apb_pslverr`` because of a core reset,
 ``apb_prdata`` carries no data.
 
@@ -459,14 +489,26 @@ Resets
   contents are kept but must be taken as unknown.
 - From the cycle in which ``rst_n`` falls, ``cmd_ready``, ``s_axis_tready``,
   ``cmd_rsp_valid`` and ``m_axis_tvalid`` are low, until the reset has ended.
-  The first transfer after release may come in the first cycle in which ready
-  is seen high.
+  ``cmd_ready`` rises within 4 ``clk`` cycles after ``rst_n`` rises. The first
+  transfer after release may come in the first cycle in which ready is seen
+  high.
 - An APB access to a core register that is waiting for, or starts during, the
-  core reset completes with ``apb_pslverr`` high; a write then may or may not
-  have taken effect before the reset, which clears it anyway. The APB side
-  learns of the reset through a synchronizer, so an access that starts within
-  4 ``pclk`` cycles after ``rst_n`` rises may also end with ``apb_pslverr``.
-  This needs ``clk`` at least three times as fast as ``pclk``.
+  core reset completes with ``apb_pslverr`` high, unless the core had already
+  answered it. Such an access may complete normally up to 4 ``pclk`` cycles
+  after ``rst_n`` falls, because an answer that the ``pclk`` synchronizer
+  catches at the first ``clk`` edge of the reset ends the access three ``pclk``
+  cycles later. A write that ends with ``apb_pslverr`` may or may not have
+  taken effect before the reset, which clears it anyway.
+- An access that starts within 4 ``pclk`` cycles after ``rst_n`` rises, or
+  within 5 ``pclk`` cycles and 5 ``clk`` cycles after it falls, whichever ends
+  later, may also end with ``apb_pslverr``, and is then not performed. The
+  APB side learns of the reset from a notice that the core raises at the first
+  ``clk`` edge of the reset. The notice falls only after it has passed the
+  ``pclk`` synchronizer and the echo register and the echo has come back
+  through the ``clk`` synchronizer. Its fall must then pass the ``pclk``
+  synchronizer and the echo register again, so even a reset shorter than a
+  ``clk`` cycle lasts that long on the APB side. The figures in these bullets
+  hold with ``clk`` at least three times as fast as ``pclk``.
 
 These outcomes are the same in revision A1, also for a reset that arrives
 during a hold with fill strips in flight.
@@ -482,12 +524,22 @@ during a hold with fill strips in flight.
 - The first access after release completes normally once the crossing is
   idle.
 
+``pclk`` may stop while ``presetn`` is held low, also from power-up. The core
+runs normally meanwhile, and after a core reset the shift table holds 0 until
+``presetn`` has been released. After a core reset that came while ``presetn``
+was low, an access that starts within 6 ``pclk`` cycles and 4 ``clk`` cycles
+after ``presetn`` rises may end with ``apb_pslverr``, because the APB side
+echoes the core's reset notice only once it has left its own reset.
+
 Tile ports
 ----------
 
 ``tsa_tile`` has every pin on its spine edge. Every input is captured by a flop
-and every output leaves a flop. ``rst_n`` is synchronous here; the top
-registers it before it reaches the tile.
+and every output leaves a flop. ``rst_n`` is synchronous here, and the top
+registers it before it reaches the tile. The tile registers it once more, so
+``rst_n`` must stay low for at least two cycles, and the valid and ready
+outputs take their reset values only from the third. ``drain_valid`` may be
+high in the first two of them.
 
 .. list-table::
    :header-rows: 1
@@ -531,7 +583,7 @@ registers it before it reaches the tile.
    * - ``seq_wait``
      - in
      - 1
-     - wait for fill strips accepted earlier
+     - wait for fill strips accepted earlier or in the same cycle
    * - ``fill_valid``, ``fill_ready``
      - in, out
      - 1
