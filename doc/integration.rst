@@ -140,7 +140,8 @@ in and 0 out, so an input may change no earlier than that clock edge.
      -
 
 That is 725 signal pins. The functions and the transfer rules of every port
-are in the Mackenzie-TSA interface, Top ports. The same budgets hold in scan
+are in the Mackenzie-TSA interface, Top ports, and its section Hold gives a
+rule that the SoC's egress receiver must keep. The same budgets hold in scan
 shift, where the core clock runs at 10 ns.
 
 The tile's own 251 pins lie on its spine edge and are budgeted at 450 ps in
@@ -191,7 +192,8 @@ latency with the macros' own trees.
 asynchronously and released through a synchronizer on its own clock, so the
 SoC needs no release timing at the port. The constraints bound every path
 from them to 1.0 ns with no hold check. What a reset of either domain alone
-does is given in the Mackenzie-TSA interface, Resets.
+does, and when ``pclk`` may stop, is given in the Mackenzie-TSA interface,
+Resets.
 
 .. list-table::
    :header-rows: 1
