@@ -436,7 +436,7 @@ commands. A MATMUL accepted while its
 tiles are idle has its first strip at the array edge within 8 cycles, and a
 tile output leaves the tile within 24 cycles of its last k step. With
 ``m_axis_tready`` high, a MATMUL accepted while the engine is idle presents
-its completion word within 2K + 30 cycles of its acceptance, and within 9
+its completion word within 2K + 29 cycles of its acceptance, and within 8
 cycles of its tiles' last drain beat.
 
 APB registers
@@ -517,9 +517,16 @@ during a hold with fill strips in flight.
 
 - The APB side returns to idle and drops any access in progress, with
   ``apb_pready`` low from the cycle in which ``presetn`` falls.
-- A write that the core side had already taken stays done; one that it had not
-  taken is lost. The core side never performs a write twice, and never performs
-  one that was not requested.
+- A write to a core register is performed if ``presetn`` was high at the
+  ``pclk`` edge that passed it to the core side. That is the edge that ends the
+  setup cycle, or a later one if the crossing was still busy with an earlier
+  access. The request register clears only at a ``pclk`` edge, so the core
+  performs the write within 6 ``clk`` cycles of the passing edge even if
+  ``presetn`` falls in between. The APB side sees the access complete only if
+  ``presetn`` is still high at the edge that samples ``apb_pready`` high, so
+  after a reset that cut a write short the register must be read back to learn
+  whether it was written. The core side never performs a write twice, and never
+  performs one that was not requested.
 - Core registers, commands and data in flight are unaffected.
 - The first access after release completes normally once the crossing is
   idle.
