@@ -41,13 +41,13 @@ select -assert-none {t:$dff} {t:$dffe} %u w:clk {%co1:+[CLK]} %d
 # stands for the sequencer's tracker, which issues a MATMUL only while fewer
 # than eight are outstanding, and a lane's command leaves its queue before
 # the MATMUL's lane_done, so a lane queue never holds more than eight.
-select -assert-count 1 {t:$check} a:src=*tsa_lane_control.sv:204.* %i
-chformal -assert2assume {t:$check} a:src=*tsa_lane_control.sv:204.* %i
+select -assert-count 1 {t:$check} a:src=*tsa_lane_control.sv:207.* %i
+chformal -assert2assume {t:$check} a:src=*tsa_lane_control.sv:207.* %i
 
 # The shift handshake of the lane control is not part of the bound, and the
 # free table grant does not keep it, so its check is dropped.
-select -assert-count 1 {t:$check} a:src=*tsa_lane_control.sv:206.* %i
-chformal -remove {t:$check} a:src=*tsa_lane_control.sv:206.* %i
+select -assert-count 1 {t:$check} a:src=*tsa_lane_control.sv:209.* %i
+chformal -remove {t:$check} a:src=*tsa_lane_control.sv:209.* %i
 
 async2sync
 chformal -lower

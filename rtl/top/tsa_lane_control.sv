@@ -133,15 +133,18 @@ module tsa_lane_control #(
   // already asks for the shift two rows on, which the ahead register takes as
   // it frees. Four lanes that start a row together then have four cycles for
   // their four lookups before the next row begins, where the row itself gives
-  // only three.
+  // only three. A plain head needs no shift, so its lane asks only for the
+  // shifts ahead, and after a table write one lookup a row brings it back ahead
+  // while the other lanes keep the port busy.
   logic arriving_current;
   logic arriving_ahead;
   logic [2:0] target_row;
 
   assign early = row_end && (ahead_valid || arriving_ahead);
   assign target_row = {1'b0, row} + (current_request ? 3'd0 : early ? 3'd2 : 3'd1);
-  assign current_request = !current_valid && !arriving_current && head_valid;
-  assign ahead_request = (current_valid || arriving_current) && (early || (!ahead_valid && !arriving_ahead))
+  assign current_request = !current_valid && !arriving_current && head_valid && head_requant;
+  assign ahead_request = (current_valid || arriving_current || (head_valid && !head_requant))
+                         && (early || (!ahead_valid && !arriving_ahead))
                          && (target_row <= 3'(LAST_ROW) || second_valid);
   assign lookup_request = current_request || ahead_request;
 
