@@ -458,8 +458,8 @@ are 32 bits wide.
      - STATUS
      - RO
      - 0
-     - bit 0 busy (a command is in flight), bit 1 malformed seen, bit 2
-       framing seen (both sticky)
+     - bit 0 busy (a command accepted before the sampled cycle is in
+       flight in it), bit 1 malformed seen, bit 2 framing seen (both sticky)
    * - 0x004
      - CONTROL
      - WO, reads 0
@@ -481,7 +481,9 @@ On a read that ends with ``apb_pslverr`` because of a core reset,
 Resets
 ------
 
-``rst_n`` alone (``presetn`` high):
+``rst_n`` alone (``presetn`` high). ``rst_n`` must stay low across at least
+one rising edge of ``clk``. A shorter pulse can leave a drain beat from before
+the reset in a result lane, where the next MATMUL takes it as its own.
 
 - All core state returns to reset: command, fill and response queues, every
   tile's state, the result buffers (emptied), STATUS and the shift table.
