@@ -696,3 +696,52 @@ These cases were worked with no fault found:
 - A spare flop in scan shift has ``SE`` tied low, takes ``D`` (low) and
   disturbs no chain.
 - The rows of Tile size other than the fill queue and its counts.
+
+Release 1.4, result path
+------------------------
+
+A stream of back-to-back K = 128 MATMULs on all four tiles lost three cycles
+at its requantized output (row R1), and the result lanes' shift lookup was
+changed. The change was then reviewed apart from it, against the
+specification (Result path), the interface note (Throughput, Hold) and the
+RTL of the result path, with a scratch bench and a bounded SBY check of its
+own (runs record ``result-lookup``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Six MATMULs of K = 128 on all four tiles, only the second
+       requantized. The four lanes start their rows together and share one
+       lookup port, and each asks for its next row's shift only in the
+       row's first cycle. The fourth lookup is granted in the row's last
+       cycle, lane 3's next beat waits a cycle, its queue fills and tile 3
+       is held for two read slots. Completions come 256, 259, 256, 256 and
+       256 cycles apart.
+     - medium
+     - In the last cycle of a row whose ahead shift is held or arriving, a
+       lane asks for the shift two rows on.
+     - ``make bench-probe``, run ``requant_stream``, and its spoiled copy
+   * - R2
+     - Twenty plain K = 1 MATMULs on all four tiles, then four requantized
+       ones, with a shift table write while the plain outputs drain. Each
+       lane spends its one grant a row on its current shift, which plain
+       beats do not use, and never gets ahead again while the port stays
+       busy. The first requantized output waits 1 and 2 cycles on lanes 0
+       and 1, 24 and 25 cycles after the write, at the sixth row after it.
+     - low
+     - A lane with a plain head asks only for the shifts ahead.
+     - the review's scratch runs on the fix; no bench run
+   * - R3
+     - A write in the middle of a requantized row. The specification put
+       the five-cycle wait at the next row that starts, but it mostly falls
+       in the row in progress, and the next row can wait three more.
+     - low
+     - The specification gives the waits by beat, as the runs show them.
+     - the review's scratch runs

@@ -496,28 +496,37 @@ The four lanes share one lookup port on the table. It is granted in turn, and
 the granted index is registered, so the table is read in the cycle after the
 grant and the value stands in a shift register a cycle later. Each lane holds
 two shifts: the current one, for the row of its next beat, and the ahead one,
-for the row after it (after a command's last row, row 0 of the next command
-in the lane). A lane asks for a shift whenever one of the two is missing and
-not on its way, with a plain command at its head as well. In the last cycle
-of a row whose ahead shift is held or arriving, it already asks for the shift
-two rows on, which goes into the ahead register as that register frees. We
-need this because four lanes can start a row in the same cycle, and a row is
-four beats. Asked only from the row's first cycle, the last of four lookups
-is granted in the row's last cycle and misses the next row's first beat by
-one cycle. Asked a cycle earlier, every lane is granted within three cycles
-of asking (four lanes in turn) and its shift stands in the register before
-the next row's first beat, for any set of lanes that drain in the same
-cycles, with plain, requantized or split-K commands at their heads. A
-command reaches its lane as its MATMUL issues, and a lane that is idle then
-holds the command's first shift at most six cycles later. The shortest time
-from a push to the command's first beat in the bench runs is 10 cycles.
+for the row after it (after a command's last row, row 0 of the next command in
+the lane). A lane asks for a shift whenever one of the two is missing and not
+on its way. A plain command needs no shift, so a lane with a plain head asks
+only for the shifts ahead, and a requantized command behind it finds its
+shifts held. In the last cycle of a row whose ahead shift is held or arriving,
+it already asks for the shift two rows on, which goes into the ahead register
+as that register frees. We need this because four lanes can start a row in the
+same cycle, and a row is four beats. Asked only from the row's first cycle,
+the last of four lookups is granted in the row's last cycle and misses the
+next row's first beat by one cycle. Asked a cycle earlier, every lane is
+granted within three cycles of asking (four lanes in turn) and its shift
+stands in the register before the next row's first beat, for any set of lanes
+that drain in the same cycles, with plain, requantized or split-K commands at
+their heads. A command reaches its lane as its MATMUL issues, and a lane that
+is idle then holds the command's first shift at most six cycles later. The
+shortest time from a push to the command's first beat in the bench runs is 10
+cycles.
 
 A write to the table and a core reset clear both shift registers of every
 lane, so a beat after a write waits for a lookup made after it, and no beat
-uses a shift from before a reset. After a write, a requantized beat waits up
-to five cycles at the next row that starts (three for the grant, one for the
-read and one for the register) and up to three at the row after it, while
-the lanes fetch both shifts again. Plain beats never wait for a shift.
+uses a shift from before a reset. After a write, each lane's first requantized
+beat waits up to five cycles (three for the grant, one for the read and one
+for the register), often inside the row in progress, and the first beat of the
+row after it up to three more. No other beat waits for a shift, and plain
+beats never do. The first waiting beat comes within ten cycles of the write,
+except while split-K rows drain back to back: lanes 1 to 3 then still ask for
+their own shifts, which their beats do not use, so every lane gets one lookup
+a row and none gets ahead, and a lane's first requantized beat after the
+split-K rows can wait up to two cycles, up to 30 cycles after the write. These
+bounds come from random runs of the result path (runs record
+``result-lookup``), not from a proof.
 
 The packing slots hold a word until it is written, and each buffer holds the
 first word of its next egress beat, so that the egress can send a beat from
@@ -769,6 +778,11 @@ The egress keeps its second spare entry (Result path). What remains is
 mostly data path whose width the ports set: the fill ports' 512 bits with
 their five-way select, the eight requantizers, the packing slots and first
 words of the four result buffers, and the egress queue.
+
+Release 1.4 gives the lanes their early shift lookup (Result path), which adds
+56 cells to the four lane controls. The flat synthesis gives 28,589 cells,
+589 over the ceiling, because ABC maps the whole top a few hundred cells
+differently after any change (runs record ``result-lookup``).
 
 Queue depths
 ~~~~~~~~~~~~

@@ -374,3 +374,13 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      - 0 at the end
      - pclk's M5 marker gone; 6 passes against 22 in the channel
      - ``top-route-marker.rst``
+   * - result-lookup
+     - top
+     - RTL: bench probe, scratch result-path runs, synthesis
+     -
+     -
+     -
+     -
+     -
+     - 28,589 own cells after synthesis against 27,946
+     - ``result-lookup.rst``
