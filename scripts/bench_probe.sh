@@ -254,6 +254,13 @@ spoil() {
 # fill wait check. A lane that drops an ahead shift arriving in the last
 # cycle of a row must fail the completion spacing of the requantized stream.
 if [ "${1:-}" = --bad ]; then
+  # Two of the checks below read the good run of fills, which must be there and have passed, or their
+  # failure would pass for a rejection.
+  if ! grep -q '^BENCH PASS' $out/good/fills.log 2> /dev/null; then
+    echo "bench probe bad: FAIL: $out/good/fills.log is missing or did not pass (run without --bad first)"
+    exit 1
+  fi
+
   # Each spoiled copy runs one short run, so its bench is compiled without optimization, which takes
   # about a third less compile time.
   optimize="OPT_FAST=-O0 OPT_SLOW=-O0"
