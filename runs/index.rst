@@ -384,3 +384,13 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      -
      - 28,589 own cells after synthesis against 27,946
      - ``result-lookup.rst``
+   * - ci-1.4b
+     - both
+     - CI from a fresh clone of 41e9e9a
+     -
+     -
+     -
+     -
+     -
+     - 13 passed in 549 s
+     - ``ci-1.4b.rst``

@@ -1,0 +1,30 @@
+Run ci-1.4b: CI from a fresh clone with the result path's lookup fix
+====================================================================
+
+``.ci/run`` ran from a fresh clone of commit 41e9e9a with an empty HOME and
+only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set. The top's global route and
+repair (mostly one thread) and the A1 tile's sign-off (2 jobs) ran beside
+it. The clone had no lock beside it, so the lock steps compared nothing. It
+ended ``13 passed, 0 failed`` in 549 s, within the aim of 1,200 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - steps (s)
+     - sum (s)
+   * - tile, 8 threads
+     - tile-flow 203, top-early 104
+     - 307
+   * - main, 4 cores
+     - top-function 195, tile-function 131, requant-proofs 20, tile-early
+       32, tile-floorplan 3, bad-cases 64
+     - 445
+   * - A1, 3 cores
+     - a1-top-function 250, a1-tile-function 151, bench-probe 145
+     - 546
+
+Every step took about half its time in run ``ci-1.4`` (1,070 s), which ran
+on the machine of that session beside a busier global route, so the two
+totals do not compare the commits. The bench probe now also runs
+``requant_stream`` and an eleventh spoiled copy.

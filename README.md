@@ -69,14 +69,18 @@ figure unless the cell gives both.
 - Release 1.4 is under way. The tile is respun with a three-entry fill
   queue, two-bit wait counts and 300 spare cells, and A1 is a change to
   metal and vias only (one spare AND2, four nets, no cell added, moved or
-  resized). `tsa_tile` and `tsa_tile_a1` give SIGNOFF PASS on that build,
-  which a second build repeats file for file (run `tile-1.4`, commit 9905df5). The top with
-  its own spares is not yet routed or signed off: an early build through
-  global route has 3,871 hold buffers against 3,343 and -18.2 ps of setup
-  in the flow's view (run `top-1.4-early`, commit a8b9248). The release run is not made.
-- The top's pins now keep 0.5 um clear of `clk` and `pclk`, which removes
-  the M5 marker that stood through 18 passes of 1.3's detailed route (runs
-  record `top-route-marker`); a full top route with it is not yet made.
+  resized). `tsa_tile` and `tsa_tile_a1` give SIGNOFF PASS on that build
+  (run `tile-1.4`, commit 9905df5, and again on commit 41e9e9a). The release
+  run is not made.
+- The result lanes now ask for a row's shift in the last cycle of the row
+  two before it, and a lane with a plain head asks only for the shifts
+  ahead, so back-to-back requantized MATMULs on all four tiles complete 256
+  cycles apart (`make bench-probe`, run `requant_stream`; runs record
+  `result-lookup`). The top is laid out again on this RTL (see below).
+- `tsa_top:goals:synth_cells`: the top's own logic synthesizes to 28,589
+  cells against the goal of 28,000. The lookup fix adds 56 cells, and ABC
+  maps the whole top a few hundred cells differently after any change
+  (runs record `result-lookup`).
 - `power:tile_workload`: the 1.4 tile draws 65.62 mW on the workload
   against 65.40 mW in 1.3; the 30 spare flops on the ungated clock tree add
   0.14 mW of clock power (run `tile-1.4`).
@@ -119,6 +123,15 @@ figure unless the cell gives both.
 - The SRAM views are typical only, with a 10% derate, so every SRAM figure is
   an estimate.
 - CI runs no scan shift simulation; `make signoff` does.
+- The shift waits after a table write (specification, Result path) are the
+  largest seen in random runs of the result path, not a proof, and split-K
+  lanes 1 to 3 still ask for shifts that their beats do not use.
+- A core reset pulse that spans no rising edge of `clk` can leave a drain
+  beat from before the reset in a result lane; the interface note forbids
+  such a pulse rather than the design tolerating it.
+- The sign-off bench expects `apb_pslverr` only within 4 `pclk` cycles after
+  `rst_n` rises, while the interface note now also allows it shortly after
+  `rst_n` falls and after `presetn` rises; the bench tests neither window.
 
 ## Repository
 
@@ -161,19 +174,15 @@ the proofs, and then the checks on the placed tile. A lane of 3 cores runs
 the two A1 configurations and the bench probe. `build/ci/steps.txt` lists
 each step's verdict and time, and `build/ci/logs` keeps each step's output.
 
-From a fresh clone of commit a8b9248, with an empty HOME and the top's
-global route running beside it (a single thread for most of the time), CI
-ended `13 passed, 0 failed` in 1,070 s, within the aim of 20 minutes (run
-`ci-1.4`). The A1 lane sets the time, since the bench probe now runs
-`fill_wait` in both revisions:
+From a fresh clone of commit 41e9e9a, with an empty HOME and the top's
+global route and the A1 tile's sign-off running beside it, CI ended `13
+passed, 0 failed` in 549 s, within the aim of 20 minutes (run `ci-1.4b`):
 
 | lane | steps (s) | sum (s) |
 |---|---|---|
-| tile, 8 threads | tile-flow 430, top-early 233 | 663 |
-| main, 4 cores | top-function 410, tile-function 228, requant-proofs (with fill-proofs) 62, tile-early 76, tile-floorplan 5, bad-cases 141 | 922 |
-| A1, 3 cores | a1-top-function 522, a1-tile-function 277, bench-probe 265 | 1,064 |
-
-With the machine to itself, 1.3's CI took 915 s (run `ci-1.3`).
+| tile, 8 threads | tile-flow 203, top-early 104 | 307 |
+| main, 4 cores | top-function 195, tile-function 131, requant-proofs (with fill-proofs) 20, tile-early 32, tile-floorplan 3, bad-cases 64 | 445 |
+| A1, 3 cores | a1-top-function 250, a1-tile-function 151, bench-probe 145 | 546 |
 
 Outside CI, `make bound-proofs` proves the result buffer bound on one lane
 of each form and rejects a copy with the watermark at 30 (about 4 minutes,
