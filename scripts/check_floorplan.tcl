@@ -926,7 +926,8 @@ item "spare dont_touch" [expr {[llength $touchable] + [llength $held_flops]}] \
   "[expr {[llength $touchable] ? "not dont_touch: [first_few $touchable]" : "every spare gate and tie cell dont_touch"}][expr {[llength $held_flops] ? ", flops held: [first_few $held_flops]" : ", flops free"}]"
 
 # Flops on the ungated core clock, through clock buffers and inverters only,
-# and out of every chain
+# and out of every chain. The top's padded tree puts 16 buffers between the
+# port and a leaf, so the walk allows 64.
 set off_clock {}
 set in_chain {}
 set flops_checked 0
@@ -945,7 +946,7 @@ foreach id $clusters {
     }
     set net [[$inst findITerm CLK] getNet]
     set root ""
-    for {set depth 0} {$depth < 16 && $net ne "NULL" && $root eq ""} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL" && $root eq ""} {incr depth} {
       foreach bterm [$net getBTerms] {
         set root [$bterm getName]
       }

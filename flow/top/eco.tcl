@@ -64,14 +64,21 @@ puts "ECO: [llength $added] cells added, [llength $moved] resized or moved, [lle
 # access of a new buffer (run top-eco). Global route keeps the ECO's nets
 # off M2 and M3 where it can, where the held wires are densest: with 0.25 on
 # every layer, the first route left eleven markers on them, with 0.9 seven.
+# A repair that changed nothing leaves no net to route, and the router stops
+# on an empty guide file, so the route is skipped.
 set route_start [clock seconds]
-lassign [route_and_check $block $changed $scratch {
-  signal_layers M2-M7
-  clock_layers M4-M7
-  layer_adjustments {M2 0.9 M3 0.9 M4-M7 0.25}
-} $reports/7_eco_check 0] markers routed unrouted checked sessions
+if {[llength $changed]} {
+  lassign [route_and_check $block $changed $scratch {
+    signal_layers M2-M7
+    clock_layers M4-M7
+    layer_adjustments {M2 0.9 M3 0.9 M4-M7 0.25}
+  } $reports/7_eco_check 0] markers routed unrouted checked sessions
+  file copy -force $scratch/drc.rpt $reports/7_eco_drc.rpt
+} else {
+  lassign {0 {} {} 0 0} markers routed unrouted checked sessions
+  close [open $scratch/routed.txt w]
+}
 set route_time [expr {[clock seconds] - $route_start}]
-file copy -force $scratch/drc.rpt $reports/7_eco_drc.rpt
 
 # RECORD
 # Written now for a run that stops here, and appended again to the stage's
