@@ -531,9 +531,14 @@ every release stays buildable from its commit.
   on the workload at TT with four tiles. Tile of 1.3: setup +34.2 ps, hold
   +9.9 ps, static drop 0.51%.
 - Release 1.4 is not yet delivered. Its tile (three-entry fill queue, spare
-  cells, A1 in metal only) is signed off at tile level in both revisions
-  (run ``tile-1.4``). It is 1.5 um narrower (121.176 x 125.28 um) with the
-  pins in the same order on the same edge, so the top's floorplan and views
-  change with it.
+  cells, A1 in metal only) gives SIGNOFF PASS in both revisions (run
+  ``tile-1.4``). It is 1.5 um narrower (121.176 x 125.28 um) with the pins
+  in the same order on the same edge, so the top's floorplan and views
+  change with it. The top on that tile, with the result lanes' early shift
+  lookup, gives SIGNOFF OPEN: every check passes but the goal on the top's
+  own cells (28,589 against 28,000). Its setup is +21.2 ps at SS, hold
+  +4.9 ps at FF, static drop 1.38%, port skew 37.2 ps on ``clk``, and the
+  engine draws 301.3 mW on the workload at TT (run ``top-1.4``). No release
+  run of 1.4 is made.
 - Both levels are built without the placer's mirroring step, so that one
   input gives one layout.

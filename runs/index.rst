@@ -394,3 +394,13 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      -
      - 13 passed in 549 s
      - ``ci-1.4b.rst``
+   * - top-1.4
+     - top
+     - GDS, sign-off
+     - +21.2
+     - 0
+     - +4.9 (FF)
+     - 0
+     - clean
+     - 95,417 um2 die; 3,996 hold buffers
+     - ``top-1.4.rst``
