@@ -28,3 +28,9 @@ Every step took about half its time in run ``ci-1.4`` (1,070 s), which ran
 on the machine of that session beside a busier global route, so the two
 totals do not compare the commits. The bench probe now also runs
 ``requant_stream`` and an eleventh spoiled copy.
+
+A second run from a fresh clone of commit ad739ba, with the A1 top's flat
+timing, scan shift and four-state runs beside it, ended ``13 passed, 0
+failed`` in 574 s: tile-flow 165, top-early 101; top-function 177,
+tile-function 130, requant-proofs 27, tile-early 33, tile-floorplan 3,
+bad-cases 62; a1-top-function 233, a1-tile-function 161, bench-probe 177.

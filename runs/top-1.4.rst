@@ -154,6 +154,13 @@ scan-shift-kit`` passed, with the three spoiled tile netlists rejected; the
 floorplan and scan check of the routed top passed 24 of 24 once its walk
 from a spare flop to ``clk`` allowed more than 16 buffers (commit 8c285c6).
 
+Own checks on A1 (``make top-a1-checks``, the A1 tile in every place):
+flat timing gave +21.2 ps at SS and +4.5 ps of hold at FF in func (+734.2
+and +4.5 ps in shift), scan shift with the kit's models passed at both
+levels, and four-state passed on the A1 RTL and netlists and rejected its
+bad input. ``make views`` wrote the views of both levels and revisions and
+rejected the five spoiled Liberty files.
+
 Picture
 -------
 

@@ -44,8 +44,8 @@ share a figure unless the cell gives both.
 | target | specification | 1.0 | 1.3 | 1.4 |
 |---|---|---|---|---|
 | tile setup SS, hold FF | slack >= 0 at 1.0 GHz | +34.2 ps, +9.9 ps | the same tile | +33.0 ps, +6.3 ps (A1 +4.5 ps) |
-| top setup SS, hold FF | slack >= 0 at 1.0 GHz | +31.7 ps, +8.0 ps | +7.8 ps, +6.2 ps | +21.2 ps, +4.9 ps |
-| flat timing, both levels | slack >= 0, func and shift | +31.3 ps, +8.0 ps | +10.0 ps, +6.2 ps | +21.2 ps, +4.9 ps |
+| top setup SS, hold FF | slack >= 0 at 1.0 GHz | +31.7 ps, +8.0 ps | +7.8 ps, +6.2 ps | +21.2 ps, +4.9 ps (A1 +4.5 ps) |
+| flat timing, both levels | slack >= 0, func and shift | +31.3 ps, +8.0 ps | +10.0 ps, +6.2 ps | +21.2 ps, +4.9 ps (A1 +4.5 ps) |
 | top clock | slew 60 ps (TT), port skew 50 ps | port skew 36.6 ps | port skew 22.3 ps | slew 25.3 ps, port skew 37.2 ps |
 | throughput | 96 MACs per cycle | 96 | 96 | 96, also with requantized outputs in the stream (bench probe) |
 | fill rate in stalls | A0 0.5, A1 1.0 strip per cycle | 0.50, 1.0 | 0.50, 1.0 | 0.50, 1.0 |
@@ -54,7 +54,7 @@ share a figure unless the cell gives both.
 | power on the workload (TT) | no higher than 1.3 | tile 65.5 mW, all 302.1 mW | tile 65.4 mW, all 300.3 mW (top's own 38.7) | missed: tile 65.62 mW, all 301.31 mW (top's own 38.8) |
 | A1 tile change | at most 400 cells added or moved; metal only in 1.4 | 2 cells, 3 nets | 2 cells, 3 nets | 0 cells, 4 nets, base layers equal |
 | DRC, LVS | clean | clean | clean | clean |
-| four-state, scan shift | no unknown control output; every chain shifts | met, A0 and A1 | met, A0 and A1 | met on A0 |
+| four-state, scan shift | no unknown control output; every chain shifts | met, A0 and A1 | met, A0 and A1 | met, A0 and A1 |
 | tile outline, utilization | at most 15,371 um2, 52%, aspect at most 1.3 | 15,370.4 um2, 51.9%, 1.01 | the same | 15,181 um2, 51.9%, 1.03 |
 | top outline | no larger than 1.0 | 96,299.6 um2 | 96,299.6 um2 | 95,417.0 um2 |
 | routing layers, channels | tile M1 to M6; top to M7; channels at most 12 um | met; 9.936 um | the same | met; 10.008 um |
@@ -64,7 +64,7 @@ share a figure unless the cell gives both.
 | top placed cells, hold buffers | fewer than 1.0 | 40,263, 3,601 | 33,432, 3,343 | 35,411; missed: 3,996 |
 | mutants, tile and top | sign-off's bars | 27 of 30 and 29 of 30 | 27 of 30 and 28 of 30 | 27 of 30 and 29 of 30 |
 | coverage, tile and top | sign-off's bars | 100% lines and branches; 100% and 99.7% | the same | the same |
-| CI from a fresh clone | within 20 minutes | | 915 s (run `ci-1.3`) | 549 s (run `ci-1.4b`) |
+| CI from a fresh clone | within 20 minutes | | 915 s (run `ci-1.3`) | 549 s and 574 s (run `ci-1.4b`) |
 
 ## Open
 
@@ -183,7 +183,8 @@ each step's verdict and time, and `build/ci/logs` keeps each step's output.
 
 From a fresh clone of commit 41e9e9a, with an empty HOME and the top's
 global route and the A1 tile's sign-off running beside it, CI ended `13
-passed, 0 failed` in 549 s, within the aim of 20 minutes (run `ci-1.4b`):
+passed, 0 failed` in 549 s, within the aim of 20 minutes, and from one of
+commit ad739ba, beside the A1 top's own checks, in 574 s (run `ci-1.4b`):
 
 | lane | steps (s) | sum (s) |
 |---|---|---|
