@@ -36,18 +36,19 @@ runs record `history` and the release records in `runs/`.
 Figures of 1.0 are from run `release-1.0b` (commit 43279a4), of 1.3 from
 run `top-1.3` (commit 486ddcc), whose 44 stage files run `release-1.3`
 (commit 3c7f263) built again byte for byte, and of 1.4 from runs `tile-1.4`
-and `top-1.4` (the top on commit 53aabf9, its ECO stage on 8c285c6) with
-their sign-off runs; no release run of 1.4 is made. Slacks are at SS (0.63 V,
+(commit 9905df5, rebuilt with equal figures and signed off again on commit
+41e9e9a) and `top-1.4` (the top on commit 53aabf9, its ECO stage on
+8c285c6) with their sign-off runs; no release run of 1.4 is made. Slacks are at SS (0.63 V,
 100 C) with 5% OCV and 30 ps of setup uncertainty; hold is at FF. A0 and A1
 share a figure unless the cell gives both.
 
-| target | specification | 1.0 | 1.3 | 1.4 |
+| target | specification | 1.0 (run `release-1.0b`, 43279a4) | 1.3 (run `top-1.3`, 486ddcc; equal in `release-1.3`, 3c7f263) | 1.4 (runs `tile-1.4`, 9905df5, and `top-1.4`, 53aabf9 with ECO stage on 8c285c6) |
 |---|---|---|---|---|
 | tile setup SS, hold FF | slack >= 0 at 1.0 GHz | +34.2 ps, +9.9 ps | the same tile | +33.0 ps, +6.3 ps (A1 +4.5 ps) |
 | top setup SS, hold FF | slack >= 0 at 1.0 GHz | +31.7 ps, +8.0 ps | +7.8 ps, +6.2 ps | +21.2 ps, +4.9 ps (A1 +4.5 ps) |
 | flat timing, both levels | slack >= 0, func and shift | +31.3 ps, +8.0 ps | +10.0 ps, +6.2 ps | +21.2 ps, +4.9 ps (A1 +4.5 ps) |
 | top clock | slew 60 ps (TT), port skew 50 ps | port skew 36.6 ps | port skew 22.3 ps | slew 25.3 ps, port skew 37.2 ps |
-| throughput | 96 MACs per cycle | 96 | 96 | 96, also with requantized outputs in the stream (bench probe) |
+| throughput | 96 MACs per cycle | 96 | 96 | 96, also with requantized outputs in the stream (run `result-lookup`, 53aabf9) |
 | fill rate in stalls | A0 0.5, A1 1.0 strip per cycle | 0.50, 1.0 | 0.50, 1.0 | 0.50, 1.0 |
 | scatter fill | ingress at full rate | 1.00 beat per cycle | 1.00 beat per cycle | 1.00 beat per cycle |
 | static IR drop | tile 1%, top 2% | 0.51%; VDD 1.39%, VSS 1.24% | 0.51%; VDD 1.39%, VSS 1.24% | 0.51%; 1.38% |
