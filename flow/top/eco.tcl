@@ -65,14 +65,17 @@ puts "ECO: [llength $added] cells added, [llength $moved] resized or moved, [lle
 # off M2 and M3 where it can, where the held wires are densest: with 0.25 on
 # every layer, the first route left eleven markers on them, with 0.9 seven.
 # A repair that changed nothing leaves no net to route, and the router stops
-# on an empty guide file, so the route is skipped.
+# on an empty guide file, so the route is skipped. A marker over a cell of a
+# routed net releases its held net instead of blocking the pin, and five
+# routes are allowed, since the released nets can meet new held wires (run
+# egress-select: 15, 3 and 1 markers in three routes).
 set route_start [clock seconds]
 if {[llength $changed]} {
   lassign [route_and_check $block $changed $scratch {
     signal_layers M2-M7
     clock_layers M4-M7
     layer_adjustments {M2 0.9 M3 0.9 M4-M7 0.25}
-  } $reports/7_eco_check 0] markers routed unrouted checked sessions
+  } $reports/7_eco_check 0 1 5] markers routed unrouted checked sessions
   file copy -force $scratch/drc.rpt $reports/7_eco_drc.rpt
 } else {
   lassign {0 {} {} 0 0} markers routed unrouted checked sessions

@@ -107,13 +107,15 @@ proc route_changed_nets {block names scratch layers} {
 # counts. Each marker that the check finds becomes a routing blockage on its
 # layer, GROW pitches larger all round, for every later route: the router
 # keeps its spacing to a blockage, so the routed wire's corner moves away
-# from the held one. Blockages are taken out before each check, and three
+# from the held one. Blockages are taken out before each check, and ROUTES
 # routes are made at most. Routing the named held nets as well was tried on
 # the top and found new corner-spacing markers at each route (run top-eco).
-# Each check's report is copied to PREFIX_N.rpt. Returns the router's
-# markers, the nets routed, those without wires, the check's markers and the
-# number of routes.
-proc route_and_check {block names scratch layers prefix {grow 1}} {
+# A blockage on a marker over a cell of a routed net can take that pin's
+# only access, so with RELEASE set such a marker's held net is routed too
+# instead. Each check's report is copied to PREFIX_N.rpt. Returns the
+# router's markers, the nets routed, those without wires, the check's markers
+# and the number of routes.
+proc route_and_check {block names scratch layers prefix {grow 1} {release 0} {routes 3}} {
   set tech [[ord::get_db] getTech]
   set boxes {}
   set checked ""
@@ -124,6 +126,8 @@ proc route_and_check {block names scratch layers prefix {grow 1}} {
       lappend blockages [odb::dbObstruction_create $block $layer $x_low $y_low $x_high $y_high]
     }
     lassign [route_changed_nets $block $names $scratch $layers] markers routed unrouted
+    # Held nets that the router asked for have new wires and stay routed
+    set names $routed
     foreach obstruction $blockages {
       odb::dbObstruction_destroy $obstruction
     }
@@ -138,22 +142,49 @@ proc route_and_check {block names scratch layers prefix {grow 1}} {
     file delete $scratch/routed.odb
     file copy -force $scratch/final_check.rpt ${prefix}_$session.rpt
     set file [open $scratch/final_check.rpt]
-    set found [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} [read $file]]
+    set found [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} [read $file]]
     close $file
-    set checked [expr {[llength $found] / 6}]
+    set checked [expr {[llength $found] / 7}]
     puts "ECO: route $session, $checked markers on the routed nets"
-    if {$checked == 0 || $session == 3} {
+    if {$checked == 0 || $session == $routes} {
       break
     }
-    foreach {- x_low y_low x_high y_high layer_name} $found {
+    foreach {- sources x_low y_low x_high y_high layer_name} $found {
+      set box [lmap value [list $x_low $y_low $x_high $y_high] {ord::microns_to_dbu $value}]
+      set held [lmap source [regexp -all -inline {net:\S+} $sources] {
+        set name [string range $source 4 end]
+        if {$name in $routed} continue
+        set name
+      }]
+      if {$release && [llength $held] && [pin_under $block $routed $sources $box]} {
+        puts "ECO: marker at a pin of a routed net on $layer_name, routed with its held net: $held"
+        lappend names {*}$held
+        continue
+      }
       set layer [$tech findLayer $layer_name]
       set margin [expr {$grow * [$layer getPitch]}]
-      lappend boxes [list $layer \
-        [expr {[ord::microns_to_dbu $x_low] - $margin}] [expr {[ord::microns_to_dbu $y_low] - $margin}] \
-        [expr {[ord::microns_to_dbu $x_high] + $margin}] [expr {[ord::microns_to_dbu $y_high] + $margin}]]
+      lassign $box x_low y_low x_high y_high
+      lappend boxes [list $layer [expr {$x_low - $margin}] [expr {$y_low - $margin}] \
+        [expr {$x_high + $margin}] [expr {$y_high + $margin}]]
     }
   }
   return [list $markers $routed $unrouted $checked $session]
+}
+
+# Whether a marker box touches a cell of a routed net that the marker names
+proc pin_under {block routed sources box} {
+  lassign $box x_low y_low x_high y_high
+  foreach source [regexp -all -inline {net:\S+} $sources] {
+    set name [string range $source 4 end]
+    if {$name ni $routed} continue
+    foreach iterm [[$block findNet $name] getITerms] {
+      set cell [[$iterm getInst] getBBox]
+      if {[$cell xMin] <= $x_high && [$cell xMax] >= $x_low && [$cell yMin] <= $y_high && [$cell yMax] >= $y_low} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 # Nets that a marker report names, other than the routed ones and supplies
