@@ -404,3 +404,13 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      - clean
      - 95,417 um2 die; 3,996 hold buffers
      - ``top-1.4.rst``
+   * - egress-select
+     - top
+     - ECO stage, not closed; RTL reverted
+     - -70.3
+     - -828.7
+     - +1.8 (FF)
+     - 0
+     - 0 router markers, no deck run
+     - 26,525 own cells after synthesis
+     - ``egress-select.rst``

@@ -85,7 +85,10 @@ share a figure unless the cell gives both.
 - `tsa_top:goals:synth_cells`: the top's own logic synthesizes to 28,589
   cells against the goal of 28,000. The lookup fix adds 56 cells, and ABC
   maps the whole top a few hundred cells differently after any change
-  (runs record `result-lookup`).
+  (runs record `result-lookup`). One-hot selects in the egress brought it
+  to 26,525, but that top missed setup by 70.3 ps after its ECO stage on a
+  path that they do not touch, and the change was reverted (runs record
+  `egress-select`).
 - `power:tile_workload`: the 1.4 tile draws 65.62 mW on the workload
   against 65.40 mW in 1.3; the 30 spare flops on the ungated clock tree add
   0.14 mW of clock power (run `tile-1.4`).
@@ -103,6 +106,9 @@ share a figure unless the cell gives both.
 
 - The top's own logic is about twice the plan's 14,000 cells, mostly data
   path that the ports size (runs record `top-cells`).
+- Lane 1's queue read pointer drives 152 pins through one BUFx24 into the
+  split-K sum. That path came out of detailed route 29 ps better than global
+  route in run `top-1.4` and 38 ps worse in run `egress-select`.
 - The top has 3,996 hold buffers, most on input paths and at the result
   buffers' inputs, where launch and capture count from different registers
   with no common path (runs records `top-1.3` and `top-1.4`).
