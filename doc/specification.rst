@@ -681,9 +681,13 @@ module apart, and the flow's flat synthesis (runs record ``top-cells``):
      - 1.1 flops
      - 1.3 cells
      - 1.3 flops
+     - 1.4 cells
+     - 1.4 flops
    * - fill router
      - 7,036
      - 2,716
+     - 5,247
+     - 1,111
      - 5,247
      - 1,111
      - 5,247
@@ -695,12 +699,16 @@ module apart, and the flow's flat synthesis (runs record ``top-cells``):
      - 195
      - 924
      - 195
+     - 942
+     - 195
    * - command and sequencer
      - 4,155
      - 767
      - 3,930
      - 764
      - 3,189
+     - 764
+     - 3,182
      - 764
    * - lane control and queues
      - 5,732
@@ -709,6 +717,8 @@ module apart, and the flow's flat synthesis (runs record ``top-cells``):
      - 1,468
      - 4,828
      - 1,468
+     - 4,976
+     - 1,468
    * - reduction and requantizer
      - 8,395
      - 1,126
@@ -716,11 +726,15 @@ module apart, and the flow's flat synthesis (runs record ``top-cells``):
      - 782
      - 6,946
      - 482
+     - 6,842
+     - 482
    * - result path and FIFOs
      - 5,056
      - 1,344
      - 4,628
      - 1,344
+     - 4,140
+     - 1,268
      - 4,140
      - 1,268
    * - egress
@@ -730,7 +744,11 @@ module apart, and the flow's flat synthesis (runs record ``top-cells``):
      - 789
      - 3,996
      - 789
+     - 2,384
+     - 796
    * - APB
+     - 217
+     - 66
      - 217
      - 66
      - 217
@@ -744,6 +762,8 @@ module apart, and the flow's flat synthesis (runs record ``top-cells``):
      - 8
      - 18
      - 8
+     - 18
+     - 8
    * - total, modules apart
      - 35,962
      - 8,473
@@ -751,6 +771,8 @@ module apart, and the flow's flat synthesis (runs record ``top-cells``):
      - 6,527
      - 29,505
      - 6,151
+     - 27,948
+     - 6,158
    * - flat synthesis (``synth_cells``)
      - 34,607
      - 8,457
@@ -758,6 +780,8 @@ module apart, and the flow's flat synthesis (runs record ``top-cells``):
      - 6,511
      - 27,946
      - 6,135
+     - 26,525
+     - 6,142
 
 Release 1.3 brings the top's own logic to 27,946 cells, under the ceiling,
 with three changes:
@@ -780,9 +804,14 @@ their five-way select, the eight requantizers, the packing slots and first
 words of the four result buffers, and the egress queue.
 
 Release 1.4 gives the lanes their early shift lookup (Result path), which adds
-56 cells to the four lane controls. The flat synthesis gives 28,589 cells,
-589 over the ceiling, because ABC maps the whole top a few hundred cells
-differently after any change (runs record ``result-lookup``).
+56 cells to the four lane controls, and picks the egress words with one-hot
+selects. The buffer number of the arriving beat and the output register's
+source (spare 0, spare 1 or the arriving beat) were binary, so every one of
+the 259 bits decoded them again, in about ten cells a bit as ABC maps it.
+Each now has a one-hot register beside it, loaded from the grant and from the
+queue counters' next values, and every bit is an AND-OR of its sources. The
+egress falls from 3,996 to 2,384 cells for 7 more flops, and the flat
+synthesis gives 26,525 cells (runs record ``egress-select``).
 
 Queue depths
 ~~~~~~~~~~~~

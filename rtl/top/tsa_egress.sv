@@ -59,9 +59,13 @@ module tsa_egress (
   end
 
   // ARRIVING BEAT
-  // The second word leaves the macro in the cycle after the grant.
+  // The second word leaves the macro in the cycle after the grant. The words
+  // are picked by a one-hot copy of the buffer number, so that each bit is an
+  // AND-OR of four words with no decoding of its own.
   logic [1:0]   arrive_buffer;
+  logic [3:0]   arrive_select;
   logic         arrive_last;
+  logic [255:0] arrive_words;
   logic [258:0] arrive_beat;
 
   always_ff @(posedge clk) begin
@@ -78,10 +82,18 @@ module tsa_egress (
 
   always_ff @(posedge clk) begin
     arrive_buffer <= chosen;
+    arrive_select <= 4'b0001 << chosen;
     arrive_last <= read_last[chosen];
   end
 
-  assign arrive_beat = {arrive_last, arrive_buffer, read_word[arrive_buffer], held_word[arrive_buffer]};
+  always_comb begin
+    arrive_words = '0;
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      arrive_words |= {256{arrive_select[buffer]}} & {read_word[buffer], held_word[buffer]};
+    end
+  end
+
+  assign arrive_beat = {arrive_last, arrive_buffer, arrive_words};
 
   // SPARE ENTRIES
   logic         main_load;
@@ -89,6 +101,8 @@ module tsa_egress (
   logic         arrive_to_spare;
   logic         spare_write;
   logic         spare_read;
+  logic [1:0]   spare_count_next;
+  logic         spare_read_next;
   logic [258:0] spare [2];
 
   assign main_load = !main_valid || m_axis_tready;
@@ -122,17 +136,32 @@ module tsa_egress (
       spare_count <= 2'd0;
     end else begin
       spare_write <= spare_write ^ arrive_to_spare;
-      spare_read <= spare_read ^ take_spare;
-      spare_count <= spare_count + 2'(arrive_to_spare) - 2'(take_spare);
+      spare_read <= spare_read_next;
+      spare_count <= spare_count_next;
     end
   end
 
+  assign spare_read_next = spare_read ^ take_spare;
+  assign spare_count_next = spare_count + 2'(arrive_to_spare) - 2'(take_spare);
+
   // OUTPUT REGISTER
+  // The source of the next beat is registered one-hot beside the counters, in
+  // the order spare 0, spare 1, arriving beat. It needs no reset, because the
+  // counters' next values are already clear in the last cycle of a reset.
+  logic [2:0]   main_source;
   logic [258:0] main_next;
   logic         main_fill;
   logic         main_clock;
 
-  assign main_next = (spare_count != 2'd0) ? spare[spare_read] : arrive_beat;
+  always_ff @(posedge clk) begin
+    main_source <= {spare_count_next == 2'd0,
+                    spare_count_next != 2'd0 && spare_read_next,
+                    spare_count_next != 2'd0 && !spare_read_next};
+  end
+
+  assign main_next = ({259{main_source[0]}} & spare[0])
+                   | ({259{main_source[1]}} & spare[1])
+                   | ({259{main_source[2]}} & arrive_beat);
   assign main_fill = main_load && (spare_count != 2'd0 || arrive_valid);
 
   tsa_clock_gate u_main_gate (
@@ -181,5 +210,8 @@ module tsa_egress (
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) !arrive_to_spare || spare_count != 2'd2);
+  assert property (@(posedge clk) disable iff (!rst_n) arrive_select == 4'b0001 << arrive_buffer);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    main_source == {spare_count == 2'd0, spare_count != 2'd0 && spare_read, spare_count != 2'd0 && !spare_read});
 
 endmodule
