@@ -708,7 +708,7 @@ module apart, and the flow's flat synthesis (runs record ``top-cells``):
      - 764
      - 3,189
      - 764
-     - 3,182
+     - 3,169
      - 764
    * - lane control and queues
      - 5,732
@@ -717,8 +717,8 @@ module apart, and the flow's flat synthesis (runs record ``top-cells``):
      - 1,468
      - 4,828
      - 1,468
-     - 4,976
-     - 1,468
+     - 4,448
+     - 1,476
    * - reduction and requantizer
      - 8,395
      - 1,126
@@ -771,8 +771,8 @@ module apart, and the flow's flat synthesis (runs record ``top-cells``):
      - 6,527
      - 29,505
      - 6,151
-     - 27,948
-     - 6,158
+     - 27,407
+     - 6,166
    * - flat synthesis (``synth_cells``)
      - 34,607
      - 8,457
@@ -780,8 +780,8 @@ module apart, and the flow's flat synthesis (runs record ``top-cells``):
      - 6,511
      - 27,946
      - 6,135
-     - 26,525
-     - 6,142
+     - 25,635
+     - 6,150
 
 Release 1.3 brings the top's own logic to 27,946 cells, under the ceiling,
 with three changes:
@@ -804,14 +804,17 @@ their five-way select, the eight requantizers, the packing slots and first
 words of the four result buffers, and the egress queue.
 
 Release 1.4 gives the lanes their early shift lookup (Result path), which adds
-56 cells to the four lane controls, and picks the egress words with one-hot
-selects. The buffer number of the arriving beat and the output register's
-source (spare 0, spare 1 or the arriving beat) were binary, so every one of
-the 259 bits decoded them again, in about ten cells a bit as ABC maps it.
-Each now has a one-hot register beside it, loaded from the grant and from the
-queue counters' next values, and every bit is an AND-OR of its sources. The
-egress falls from 3,996 to 2,384 cells for 7 more flops, and the flat
-synthesis gives 26,525 cells (runs record ``egress-select``).
+56 cells to the four lane controls, and reads the egress words and the lane
+queue heads through one-hot selects. The buffer number of the arriving beat,
+the output register's source (spare 0, spare 1 or the arriving beat) and the
+lane queues' read pointers were binary, so every data bit decoded them
+again, in about ten cells a bit in the egress as ABC maps it, and a lane's
+read pointer bit reached 152 pins through one buffer. The egress keeps a
+one-hot register beside each binary one, loaded from the grant and from the
+queue counters' next values, and the lane queues' read pointers are one-hot.
+Every data bit is then an AND-OR of its sources. The egress falls from 3,996
+to 2,384 cells and the lane queues from 2,976 to 2,448, for 15 more flops,
+and the flat synthesis gives 25,635 cells (runs record ``egress-select``).
 
 Queue depths
 ~~~~~~~~~~~~

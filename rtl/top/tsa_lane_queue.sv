@@ -26,11 +26,14 @@ module tsa_lane_queue #(
 
   // SLOTS
   // A beat lands in the slot at the write pointer, so no slot has an input
-  // mux. The head is read through a DEPTH-way mux ahead of the split-K adders.
+  // mux. The head is read ahead of the split-K adders through an AND-OR of
+  // the slots, picked by a one-hot read pointer, so that no pointer bit
+  // fans out to every bit of both mux levels.
   logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [DEPTH-1:0]         read_slot;
   logic [COUNT_WIDTH-1:0]   count;
   logic [64:0]              slot_beat [DEPTH];
+  logic [64:0]              head_beat;
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
     logic        slot_clock;
@@ -53,22 +56,29 @@ module tsa_lane_queue #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_slot <= DEPTH'(1);
       count <= '0;
     end else begin
       if (drain_valid) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
       end
       count <= count + COUNT_WIDTH'(drain_valid) - COUNT_WIDTH'(pop);
     end
   end
 
+  always_comb begin
+    head_beat = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      head_beat |= {65{read_slot[slot]}} & slot_beat[slot];
+    end
+  end
+
   assign head_valid = count != '0;
-  assign head_data = slot_beat[read_pointer][63:0];
-  assign head_last = slot_beat[read_pointer][64];
+  assign head_data = head_beat[63:0];
+  assign head_last = head_beat[64];
 
   // FREE SLOTS
   // drain_ready is registered here and again in the tile, so three beats
@@ -78,5 +88,6 @@ module tsa_lane_queue #(
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) !drain_valid || count != COUNT_WIDTH'(DEPTH) || pop);
   assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) read_slot != '0 && (read_slot & (read_slot - 1'b1)) == '0);
 
 endmodule
