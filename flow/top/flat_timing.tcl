@@ -31,6 +31,13 @@ foreach instance [get_cells -filter "ref_name == tsa_tile" *] {
   read_spef -path [get_full_name $instance] $tile/6_final.spef
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks from the timing as it is read. Read again here, it picks
+# it from the routed arrivals, as sign-off does. With the first read alone
+# the A0 top of run egress-select read -10.2 ps of hold at FF from cmd_data,
+# against +3.9 ps with this one.
+read_sdc $::env(SDC_FILE)
+
 # REPORT
 set file $::env(REPORT_DIR)/flat_${mode}_$corner.txt
 sta::redirect_file_begin $file
