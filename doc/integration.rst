@@ -535,10 +535,10 @@ every release stays buildable from its commit.
   ``tile-1.4``). It is 1.5 um narrower (121.176 x 125.28 um) with the pins
   in the same order on the same edge, so the top's floorplan and views
   change with it. The top on that tile, with the result lanes' early shift
-  lookup, gives SIGNOFF OPEN: every check passes but the goal on the top's
-  own cells (28,589 against 28,000). Its setup is +21.2 ps at SS, hold
-  +4.9 ps at FF, static drop 1.38%, port skew 37.2 ps on ``clk``, and the
-  engine draws 301.3 mW on the workload at TT (run ``top-1.4``). No release
-  run of 1.4 is made.
+  lookup and one-hot selects in the egress and the lane queues, gives
+  SIGNOFF PASS in both revisions. Its setup is +16.0 ps at SS, hold +5.6 ps
+  at FF, static drop 1.21% on VDD and 1.07% on VSS, port skew 20.4 ps on
+  ``clk``, and the engine draws 301.3 mW on the workload at TT (run
+  ``egress-select``). No release run of 1.4 is made.
 - Both levels are built without the placer's mirroring step, so that one
   input gives one layout.

@@ -34,3 +34,11 @@ timing, scan shift and four-state runs beside it, ended ``13 passed, 0
 failed`` in 574 s: tile-flow 165, top-early 101; top-function 177,
 tile-function 130, requant-proofs 27, tile-early 33, tile-floorplan 3,
 bad-cases 62; a1-top-function 233, a1-tile-function 161, bench-probe 177.
+
+A third run from a fresh clone of commit e35cedf, with the one-hot selects
+of the egress and the lane queues (runs record ``egress-select``), ran
+beside the sign-off of the tile and the A1 tile (5 and 4 jobs) and ended
+``13 passed, 0 failed`` in 640 s: tile-flow 274, top-early 126;
+top-function 270, tile-function 148, requant-proofs 22, tile-early 29,
+tile-floorplan 2, bad-cases 62; a1-top-function 322, a1-tile-function 166,
+bench-probe 148.

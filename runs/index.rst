@@ -392,7 +392,7 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      -
      -
      -
-     - 13 passed in 549 s
+     - 13 passed in 549 s, 574 s and 640 s
      - ``ci-1.4b.rst``
    * - top-1.4
      - top
@@ -406,11 +406,12 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      - ``top-1.4.rst``
    * - egress-select
      - top
-     - ECO stage, not closed; RTL reverted
-     - -70.3
-     - -828.7
-     - +1.8 (FF)
+     - first build: ECO stage, -70.3 ps, not closed; second build: GDS,
+       sign-off
+     - +16.0
      - 0
-     - 0 router markers, no deck run
-     - 26,525 own cells after synthesis
+     - +5.6 (FF)
+     - 0
+     - clean
+     - 25,635 own cells after synthesis; 4,021 hold buffers
      - ``egress-select.rst``

@@ -12,9 +12,9 @@ all. Revision A1 lets the operand buffers take a fill in every cycle while
 egress backpressure holds the arrays; it is made on the routed A0 tile, and
 both revisions are delivered.
 
-<img src="runs/pictures/tsa_top_1.4.png" width="450" alt="routed top of the 1.4 build">
+<img src="runs/pictures/tsa_top_1.4_egress.png" width="450" alt="routed top of the 1.4 build">
 
-The routed top of the 1.4 build (run `top-1.4`): the lower tiles are flipped so
+The routed top of the 1.4 build (run `egress-select`): the lower tiles are flipped so
 that all four face the spine, the result buffers stand at the east end, and
 the monitor keep-out sits between `u_tile0` and `u_tile1`.
 
@@ -37,22 +37,22 @@ Figures of 1.0 are from run `release-1.0b` (commit 43279a4), of 1.3 from
 run `top-1.3` (commit 486ddcc), whose 44 stage files run `release-1.3`
 (commit 3c7f263) built again byte for byte, and of 1.4 from runs `tile-1.4`
 (commit 9905df5, rebuilt with equal figures and signed off again on commit
-41e9e9a) and `top-1.4` (the top on commit 53aabf9, its ECO stage on
-8c285c6) with their sign-off runs; no release run of 1.4 is made. Slacks are at SS (0.63 V,
+41e9e9a) and `egress-select` (the top on commit f0de96f, its ECO stage on
+2c33f38, flat timing on 32ae54e) with their sign-off runs; no release run of 1.4 is made. Slacks are at SS (0.63 V,
 100 C) with 5% OCV and 30 ps of setup uncertainty; hold is at FF. A0 and A1
 share a figure unless the cell gives both.
 
-| target | specification | 1.0 (run `release-1.0b`, 43279a4) | 1.3 (run `top-1.3`, 486ddcc; equal in `release-1.3`, 3c7f263) | 1.4 (runs `tile-1.4`, 9905df5, and `top-1.4`, 53aabf9 with ECO stage on 8c285c6) |
+| target | specification | 1.0 (run `release-1.0b`, 43279a4) | 1.3 (run `top-1.3`, 486ddcc; equal in `release-1.3`, 3c7f263) | 1.4 (runs `tile-1.4`, 9905df5, and `egress-select`, f0de96f with ECO stage on 2c33f38) |
 |---|---|---|---|---|
 | tile setup SS, hold FF | slack >= 0 at 1.0 GHz | +34.2 ps, +9.9 ps | the same tile | +33.0 ps, +6.3 ps (A1 +4.5 ps) |
-| top setup SS, hold FF | slack >= 0 at 1.0 GHz | +31.7 ps, +8.0 ps | +7.8 ps, +6.2 ps | +21.2 ps, +4.9 ps (A1 +4.5 ps) |
-| flat timing, both levels | slack >= 0, func and shift | +31.3 ps, +8.0 ps | +10.0 ps, +6.2 ps | +21.2 ps, +4.9 ps (A1 +4.5 ps) |
-| top clock | slew 60 ps (TT), port skew 50 ps | port skew 36.6 ps | port skew 22.3 ps | slew 25.3 ps, port skew 37.2 ps |
+| top setup SS, hold FF | slack >= 0 at 1.0 GHz | +31.7 ps, +8.0 ps | +7.8 ps, +6.2 ps | +16.0 ps, +5.6 ps, A0 and A1 |
+| flat timing, both levels | slack >= 0, func and shift | +31.3 ps, +8.0 ps | +10.0 ps, +6.2 ps | +16.0 ps, +3.9 ps (A1 +4.0 ps) |
+| top clock | slew 60 ps (TT), port skew 50 ps | port skew 36.6 ps | port skew 22.3 ps | slew 25.9 ps, port skew 20.4 ps |
 | throughput | 96 MACs per cycle | 96 | 96 | 96, also with requantized outputs in the stream (run `result-lookup`, 53aabf9) |
 | fill rate in stalls | A0 0.5, A1 1.0 strip per cycle | 0.50, 1.0 | 0.50, 1.0 | 0.50, 1.0 |
 | scatter fill | ingress at full rate | 1.00 beat per cycle | 1.00 beat per cycle | 1.00 beat per cycle |
-| static IR drop | tile 1%, top 2% | 0.51%; VDD 1.39%, VSS 1.24% | 0.51%; VDD 1.39%, VSS 1.24% | 0.51%; 1.38% |
-| power on the workload (TT) | no higher than 1.3 | tile 65.5 mW, all 302.1 mW | tile 65.4 mW, all 300.3 mW (top's own 38.7) | missed: tile 65.62 mW, all 301.31 mW (top's own 38.8) |
+| static IR drop | tile 1%, top 2% | 0.51%; VDD 1.39%, VSS 1.24% | 0.51%; VDD 1.39%, VSS 1.24% | 0.51%; VDD 1.21%, VSS 1.07% |
+| power on the workload (TT) | no higher than 1.3 | tile 65.5 mW, all 302.1 mW | tile 65.4 mW, all 300.3 mW (top's own 38.7) | missed: tile 65.62 mW, all 301.33 mW |
 | A1 tile change | at most 400 cells added or moved; metal only in 1.4 | 2 cells, 3 nets | 2 cells, 3 nets | 0 cells, 4 nets, base layers equal |
 | DRC, LVS | clean | clean | clean | clean |
 | four-state, scan shift | no unknown control output; every chain shifts | met, A0 and A1 | met, A0 and A1 | met, A0 and A1 |
@@ -61,11 +61,11 @@ share a figure unless the cell gives both.
 | routing layers, channels | tile M1 to M6; top to M7; channels at most 12 um | met; 9.936 um | the same | met; 10.008 um |
 | SLVT share | at most 25% | 0% | 0% | 0% |
 | tile's own cells after synthesis | about 27,000 | 25,935 (A1 25,691) | the same | 25,366 (A1 25,309) |
-| top's own cells after synthesis | at most 28,000 (goal) | 34,607 | 27,946 | missed: 28,589 |
-| top placed cells, hold buffers | fewer than 1.0 | 40,263, 3,601 | 33,432, 3,343 | 35,411; missed: 3,996 |
+| top's own cells after synthesis | at most 28,000 (goal) | 34,607 | 27,946 | 25,635 |
+| top placed cells, hold buffers | fewer than 1.0 | 40,263, 3,601 | 33,432, 3,343 | 32,182; missed: 4,021 (counted in the database) |
 | mutants, tile and top | sign-off's bars | 27 of 30 and 29 of 30 | 27 of 30 and 28 of 30 | 27 of 30 and 29 of 30 |
 | coverage, tile and top | sign-off's bars | 100% lines and branches; 100% and 99.7% | the same | the same |
-| CI from a fresh clone | within 20 minutes | | 915 s (run `ci-1.3`) | 549 s and 574 s (run `ci-1.4b`) |
+| CI from a fresh clone | within 20 minutes | | 915 s (run `ci-1.3`) | 549 s to 640 s (run `ci-1.4b`) |
 
 ## Open
 
@@ -73,21 +73,7 @@ share a figure unless the cell gives both.
   (`release:1.4_run`). The tile is respun with a three-entry fill queue,
   two-bit wait counts and 300 spare cells, and A1 is a change to metal and
   vias only (one spare AND2, four nets, no cell added, moved or resized).
-  On this build `tsa_tile`, `tsa_tile_a1` and `tsa_top_a1` give SIGNOFF PASS,
-  and `tsa_top` gives SIGNOFF OPEN with every check passed but its cells goal
-  (runs `tile-1.4` and `top-1.4`).
-- The result lanes now ask for a row's shift in the last cycle of the row
-  two before it, and a lane with a plain head asks only for the shifts
-  ahead, so back-to-back requantized MATMULs on all four tiles complete 256
-  cycles apart (`make bench-probe`, run `requant_stream`; runs record
-  `result-lookup`). Both tops are laid out again on this RTL and run through
-  sign-off (run `top-1.4`).
-- `tsa_top:goals:synth_cells`: the top's own logic synthesizes to 28,589
-  cells against the goal of 28,000. The lookup fix adds 56 cells, and ABC
-  maps the whole top a few hundred cells differently after any change
-  (runs record `result-lookup`). One-hot selects in the egress brought it
-  to 26,525, but that top missed setup by 70.3 ps after its ECO stage on a
-  path that they do not touch, and the change was reverted (runs record
+  On this build all four levels give SIGNOFF PASS (runs `tile-1.4` and
   `egress-select`).
 - `power:tile_workload`: the 1.4 tile draws 65.62 mW on the workload
   against 65.40 mW in 1.3; the 30 spare flops on the ungated clock tree add
@@ -96,29 +82,30 @@ share a figure unless the cell gives both.
   control logic against 20 of 20; the locked bench has no waiting MATMUL
   that reads a strip still in the fill queue, and `make bench-probe`'s run
   `fill_wait` catches the survivors (runs record `tile-mutants-1.4`).
-- `hold:top_buffers`: the 1.4 top's stages insert 3,996 hold buffers
-  against 3,601 in 1.0; the top's spare flops stretch the free-running
-  clock tree and cost about 300 of them (run `top-1.4`).
-- `power:top_workload`: all levels draw 301.31 mW on the workload against
+- `hold:top_buffers`: the 1.4 top holds 4,021 hold buffers against 3,601
+  in 1.0; the top's spare flops stretch the free-running clock tree and
+  cost about 300 of them (runs `top-1.4` and `egress-select`).
+- `power:top_workload`: all levels draw 301.33 mW on the workload against
   300.3 mW in 1.3, mostly the tiles' rise.
 
 ## Known weaknesses
 
 - The top's own logic is about twice the plan's 14,000 cells, mostly data
   path that the ports size (runs record `top-cells`).
-- Lane 1's queue read pointer drives 152 pins through one BUFx24 into the
-  split-K sum. That path came out of detailed route 29 ps better than global
-  route in run `top-1.4` and 38 ps worse in run `egress-select`.
-- The top has 3,996 hold buffers, most on input paths and at the result
+- The top's worst setup paths run from the lane queues' read pointers
+  through the split-K sum and the requantizer, about 890 ps of logic, and
+  their slack has moved by up to 38 ps between global and detailed route
+  (runs `top-1.4` and `egress-select`).
+- The top has 4,021 hold buffers, most on input paths and at the result
   buffers' inputs, where launch and capture count from different registers
-  with no common path (runs records `top-1.3` and `top-1.4`).
+  with no common path (runs records `top-1.3` and `egress-select`).
 - No run of the sign-off bench reaches the result buffer watermark; the bench
   probe's run `watermark` does (review row P1).
 - The result buffer bound is proven on one lane, not the whole top, and the
   copy with the watermark at 30 fails only by an undecided induction, not by
   a trace (`make bound-proofs`, about 4 minutes, not in CI).
-- Port skew on `clk` (37.2 ps against 22.3 ps in 1.3, at most 50) can come
-  back, since the tree's alignment lets a register group stand 15 ps past
+- Port skew on `clk` (20.4 ps, 37.2 ps in run `top-1.4`, at most 50) can
+  grow again, since the tree's alignment lets a register group stand 15 ps past
   the 90th percentile.
 - A tile mutant that takes the next command a cycle later survives; the
   specification (Timing points) leaves that cycle free.
@@ -190,8 +177,10 @@ each step's verdict and time, and `build/ci/logs` keeps each step's output.
 
 From a fresh clone of commit 41e9e9a, with an empty HOME and the top's
 global route and the A1 tile's sign-off running beside it, CI ended `13
-passed, 0 failed` in 549 s, within the aim of 20 minutes, and from one of
-commit ad739ba, beside the A1 top's own checks, in 574 s (run `ci-1.4b`):
+passed, 0 failed` in 549 s, within the aim of 20 minutes, from one of
+commit ad739ba, beside the A1 top's own checks, in 574 s, and from one of
+commit e35cedf, beside the sign-off of both tiles, in 640 s (run `ci-1.4b`,
+whose first run the table gives):
 
 | lane | steps (s) | sum (s) |
 |---|---|---|
