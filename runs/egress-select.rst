@@ -261,8 +261,9 @@ Own checks on A1 (``make top-a1-checks``, the A1 tile in every place):
 flat timing gave +16.0 ps of setup at SS and +4.0 ps of hold at FF in func
 (+747.2 and +4.0 ps in shift), scan shift with the kit's models passed at
 both levels with its three spoiled netlists rejected, and four-state passed
-on the A1 RTL and netlists and rejected its bad input. ``make views`` was
-not run again on this build.
+on the A1 RTL and netlists and rejected its bad input. ``make views`` wrote
+the views of both levels and revisions again, and every one passed its
+checks, with the spoiled Liberty files rejected.
 
 Outcome
 -------
