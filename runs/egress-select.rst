@@ -111,7 +111,7 @@ the same group went from -8.0 ps at global route to +21.2 ps after detailed
 route, and here from +1.6 ps to -36.6 ps.
 
 The ECO stage's electrical repair put a second BUFx24 after the first on
-that net, which a session of our own showed at +12.6 ps with the new nets
+that net, which an OpenROAD run of our own showed at +12.6 ps with the new nets
 unextracted, and the routed result was -70.3 ps. Its route first failed
 twice, which led to commit 2c33f38:
 
