@@ -392,14 +392,20 @@ Hold
 
 While the egress has a beat that it cannot send (``m_axis_tvalid`` high and
 ``m_axis_tready`` low), the top tells every tile to hold, and a result buffer
-that holds more than 15 output tiles holds its own tile. The second rule
-acts only when the egress falls behind the drains with ``m_axis_tready``
-high, as when tiles 0 and 2 run an odd number of cycles apart from tiles 1
-and 3 on short commands. A held tile issues no new strip read; strips already read
-finish into the accumulators, and results already made drain as far as the
-result path takes them. Hold onset and release each take at most 8 cycles from
-the egress cycle that starts or ends the stall to the first cycle in which the
-tiles' read issue has stopped or may resume.
+that holds more than 15 output tiles holds its own tile. The second rule acts
+only when the egress falls behind the drains with ``m_axis_tready`` high, as
+when tiles 0 and 2 run an odd number of cycles apart from tiles 1 and 3 on
+short commands. Each write to the shift table also holds each tile whose lane
+is draining, or about to drain, requantized outputs, for up to 11 cycles, and
+where split-K rows drain across the write, the tiles of lanes 1 to 3 once
+more, for up to 8 cycles, as their lanes start a requantized output of their
+own. A split-K beat leaves only with the beats of all four lanes, so tiles
+that reach a split-K output out of step, as after a write that held them for
+different times, wait there for the last one. A held tile issues no new strip
+read; strips already read finish into the accumulators, and results already
+made drain as far as the result path takes them. Hold onset and release each
+take at most 8 cycles from the egress cycle that starts or ends the stall to
+the first cycle in which the tiles' read issue has stopped or may resume.
 
 In revision A0 a tile writes fill strips only in odd cycles. While its
 ``drain_ready`` is high, a tile writes a strip every other cycle in both
@@ -432,12 +438,13 @@ Throughput
 Each tile performs ``8 * ROWS`` multiply-accumulates per cycle while it reads
 (24). With back-to-back MATMULs of K = 128 on all four tiles the engine
 sustains ``32 * ROWS`` MACs per cycle (96), with no idle cycle between
-commands. A MATMUL accepted while its
-tiles are idle has its first strip at the array edge within 8 cycles, and a
-tile output leaves the tile within 24 cycles of its last k step. With
-``m_axis_tready`` high, a MATMUL accepted while the engine is idle presents
-its completion word within 2K + 29 cycles of its acceptance, and within 8
-cycles of its tiles' last drain beat.
+commands while the shift table is not written. Each write can cost the stream
+up to 12 cycles, and 8 more where split-K rows drain across it. A MATMUL
+accepted while its tiles are idle has its first strip at the array edge within
+8 cycles, and a tile output leaves the tile within 24 cycles of its last k
+step. With ``m_axis_tready`` high, a MATMUL accepted while the engine is idle
+presents its completion word within 2K + 29 cycles of its acceptance, and
+within 8 cycles of its tiles' last drain beat.
 
 APB registers
 -------------

@@ -516,17 +516,40 @@ cycles.
 
 A write to the table and a core reset clear both shift registers of every
 lane, so a beat after a write waits for a lookup made after it, and no beat
-uses a shift from before a reset. After a write, each lane's first requantized
-beat waits up to five cycles (three for the grant, one for the read and one
-for the register), often inside the row in progress, and the first beat of the
-row after it up to three more. No other beat waits for a shift, and plain
-beats never do. The first waiting beat comes within ten cycles of the write,
-except while split-K rows drain back to back: lanes 1 to 3 then still ask for
-their own shifts, which their beats do not use, so every lane gets one lookup
-a row and none gets ahead, and a lane's first requantized beat after the
-split-K rows can wait up to two cycles, up to 30 cycles after the write. These
-bounds come from random runs of the result path (runs record
-``result-lookup``), not from a proof.
+uses a shift from before a reset. The waits that a write causes follow from
+the lookup rule, whatever the spacing of the writes and so for any ``pclk``:
+
+- A lane that lacks the shift of a beat that is due asks in every cycle until
+  it is granted. The port goes in turn, so at most three other lanes come
+  first, and the beat waits at most five cycles (three for the grant, one for
+  the read and one for the register).
+- From the cycle in which that value arrives the lane asks for the next row's
+  shift, again granted within three cycles. The first beat of the next row
+  therefore waits at most j more cycles, where j (0 to 3) is the waiting
+  beat's place in its row: at most eight cycles in all. The lane is then
+  ahead again. Plain beats never wait.
+- A split-K beat takes lane 0's shift, so there lane 0's wait holds all four
+  lanes, and lanes 1 to 3 do not wait for shifts of their own.
+- While split-K rows drain back to back, lanes 1 to 3 still ask for their own
+  shifts, which their beats do not use, and the port gives every lane one
+  lookup a row, so a lane that lost its shifts to a write can stay one behind
+  until it starts a requantized output of its own. That output's first beat
+  then waits at most five cycles (j = 0), or, where the lane holds that row's
+  shift but not the next, the first beat of its second row waits at most one.
+
+A waiting beat holds its tile through the lane queue. When the beat starts to
+wait the queue holds that one beat, and at most three more arrive. The queue
+raises ``drain_ready`` again when it is down to one beat that leaves, so the
+ready is low for the waiting cycles and the three cycles in which those
+beats leave: at most 11 consecutive cycles (8 + 3) after a write, and 8
+(5 + 3) at a lane's first requantized output after split-K rows. The tile's
+hold flop follows the ready a cycle later. A tile reads a strip in every other
+cycle, so a hold of 11 cycles costs it at most six strips, 12 cycles, and a
+hold of 8 cycles four strips. When the drain has run from its copy with no
+other hold, an 11-cycle hold begins in a cycle without a read and costs five
+strips. A write clears the same state whatever came before it, so each write
+adds at most these waits, and holds of writes that come close together merge
+into a window no longer than the sum of theirs.
 
 The packing slots hold a word until it is written, and each buffer holds the
 first word of its next egress beat, so that the egress can send a beat from

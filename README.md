@@ -124,9 +124,10 @@ share a figure unless the cell gives both.
 - The SRAM views are typical only, with a 10% derate, so every SRAM figure is
   an estimate.
 - CI runs no scan shift simulation; `make signoff` does.
-- The shift waits after a table write (specification, Result path) are the
-  largest seen in random runs of the result path, not a proof, and split-K
-  lanes 1 to 3 still ask for shifts that their beats do not use.
+- The shift waits and tile holds after a table write (specification, Result
+  path; interface note, Hold and Throughput) rest on a derivation from the
+  lookup rule and the lane queue, not on a formal proof or a bench run, and
+  split-K lanes 1 to 3 still ask for shifts that their beats do not use.
 - A core reset pulse that spans no rising edge of `clk` can leave a drain
   beat from before the reset in a result lane; the interface note forbids
   such a pulse rather than the design tolerating it.
