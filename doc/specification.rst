@@ -526,8 +526,8 @@ the lookup rule, whatever the spacing of the writes and so for any ``pclk``:
 - From the cycle in which that value arrives the lane asks for the next row's
   shift, again granted within three cycles. The first beat of the next row
   therefore waits at most j more cycles, where j (0 to 3) is the waiting
-  beat's place in its row: at most eight cycles in all. The lane is then
-  ahead again. Plain beats never wait.
+  beat's place in its row, and the two waits together come to at most eight
+  cycles. The lane is then ahead again. Plain beats never wait.
 - A split-K beat takes lane 0's shift, so there lane 0's wait holds all four
   lanes, and lanes 1 to 3 do not wait for shifts of their own.
 - While split-K rows drain back to back, lanes 1 to 3 still ask for their own
@@ -539,17 +539,17 @@ the lookup rule, whatever the spacing of the writes and so for any ``pclk``:
 
 A waiting beat holds its tile through the lane queue. When the beat starts to
 wait the queue holds that one beat, and at most three more arrive. The queue
-raises ``drain_ready`` again when it is down to one beat that leaves, so the
-ready is low for the waiting cycles and the three cycles in which those
-beats leave: at most 11 consecutive cycles (8 + 3) after a write, and 8
-(5 + 3) at a lane's first requantized output after split-K rows. The tile's
-hold flop follows the ready a cycle later. A tile reads a strip in every other
-cycle, so a hold of 11 cycles costs it at most six strips, 12 cycles, and a
-hold of 8 cycles four strips. When the drain has run from its copy with no
-other hold, an 11-cycle hold begins in a cycle without a read and costs five
-strips. A write clears the same state whatever came before it, so each write
-adds at most these waits, and holds of writes that come close together merge
-into a window no longer than the sum of theirs.
+raises ``drain_ready`` again when it is down to one beat that leaves. The
+ready is therefore low for the waiting cycles and the three cycles in which
+those beats leave, which is at most 11 consecutive cycles (8 + 3) after a
+write and 8 (5 + 3) at a lane's first requantized output after split-K rows.
+The tile's hold flop follows the ready a cycle later. A tile reads a strip in
+every other cycle, so a hold of 11 cycles costs it at most six strips (12
+cycles), and a hold of 8 cycles at most four (8 cycles). When the drain has
+run from its copy with no other hold, an 11-cycle hold begins in a cycle
+without a read and costs five strips (10 cycles). A write clears the same state whatever came before it, so
+each write adds at most these waits, and holds of writes that come close
+together merge into a window no longer than the sum of theirs.
 
 The packing slots hold a word until it is written, and each buffer holds the
 first word of its next egress beat, so that the egress can send a beat from

@@ -127,7 +127,7 @@ share a figure unless the cell gives both.
 - The shift waits and tile holds after a table write (specification, Result
   path; interface note, Hold and Throughput) rest on a derivation from the
   lookup rule and the lane queue, not on a formal proof, and no committed test
-  exercises them; split-K lanes 1 to 3 still ask for shifts that their beats
+  exercises them. Split-K lanes 1 to 3 still ask for shifts that their beats
   do not use.
 - A core reset pulse that spans no rising edge of `clk` can leave a drain
   beat from before the reset in a result lane; the interface note forbids
