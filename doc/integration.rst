@@ -520,25 +520,27 @@ the customer's approval, so both are delivered.
 Status at hand-off
 ------------------
 
-The released views are those of release 1.3 (commit 3c7f263, run
-``release-1.3``): ``tsa_tile``, ``tsa_tile_a1``, ``tsa_top`` and
+The released views are those of release 1.4 (commit d9e9bf5, run
+``release-1.4``): ``tsa_tile``, ``tsa_tile_a1``, ``tsa_top`` and
 ``tsa_top_a1`` gave SIGNOFF PASS with ``--release``. The README names each
 release by its commit and gives the figures with the run that made them, and
 every release stays buildable from its commit.
 
-- Top of 1.3: setup +7.8 ps at SS, hold +6.2 ps at FF, static drop 1.39% on
-  VDD and 1.24% on VSS, port skew 22.3 ps on ``clk`` (at most 50), 300.3 mW
-  on the workload at TT with four tiles. Tile of 1.3: setup +34.2 ps, hold
-  +9.9 ps, static drop 0.51%.
-- Release 1.4 is not yet delivered. Its tile (three-entry fill queue, spare
-  cells, A1 in metal only) gives SIGNOFF PASS in both revisions (run
-  ``tile-1.4``). It is 1.5 um narrower (121.176 x 125.28 um) with the pins
-  in the same order on the same edge, so the top's floorplan and views
-  change with it. The top on that tile, with the result lanes' early shift
-  lookup and one-hot selects in the egress and the lane queues, gives
-  SIGNOFF PASS in both revisions. Its setup is +16.0 ps at SS, hold +5.6 ps
-  at FF, static drop 1.21% on VDD and 1.07% on VSS, port skew 20.4 ps on
-  ``clk``, and the engine draws 301.3 mW on the workload at TT (run
-  ``egress-select``). No release run of 1.4 is made.
+- Top of 1.4: setup +16.0 ps at SS, hold +5.6 ps at FF, static drop 1.21% on
+  VDD and 1.07% on VSS, port skew 20.4 ps on ``clk`` (at most 50), 301.3 mW
+  on the workload at TT with four tiles (runs ``egress-select`` and
+  ``release-1.4``). Tile of 1.4: setup +33.0 ps, hold +6.3 ps (A1 +4.5 ps),
+  static drop 0.51%.
+- The 1.4 tile (three-entry fill queue, spare cells, A1 in metal only) is
+  1.5 um narrower than that of 1.3 (121.176 x 125.28 um), with the pins in
+  the same order on the same edge, so the top's floorplan and views changed
+  with it. The top carries the result lanes' early shift lookup and one-hot
+  selects in the egress and the lane queues.
+- Release 1.4 misses four of the project's own targets: the workload power
+  of the tile (65.62 mW) and of the engine (301.33 mW) against 1.3, the top's
+  hold buffers (4,021 against 3,601) and the tile's mutants in control logic
+  (17 of 20). The README lists them.
+- Release 1.3 (commit 3c7f263, run ``release-1.3``) had setup +7.8 ps and
+  hold +6.2 ps at the top and drew 300.3 mW.
 - Both levels are built without the placer's mirroring step, so that one
   input gives one layout.

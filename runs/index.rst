@@ -415,3 +415,13 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      - clean
      - 25,635 own cells after synthesis; 4,021 hold buffers
      - ``egress-select.rst``
+   * - release-1.4
+     - both, A0 and A1
+     - make signoff from a clean checkout of d9e9bf5, every step
+     - +16.0 (sign-off)
+     - 0
+     - +5.6 (FF); +3.9 (FF) flat
+     - 0
+     - SIGNOFF PASS at all four levels with ``--release``
+     - 44 stage files the same as run egress-select's build
+     - ``release-1.4.rst``

@@ -26,6 +26,7 @@ the monitor keep-out sits between `u_tile0` and `u_tile1`.
 | 1.1 | b5a3eab | `release-1.1` | SIGNOFF PASS with `--release` at `tsa_tile`, `tsa_tile_a1`, `tsa_top_a1`; `tsa_top` OPEN on its cells goal |
 | 1.2 | 1ba3c60 | `release-1.2` | as 1.1 (the bench changed, not the design) |
 | 1.3 | 3c7f263 | `release-1.3` | SIGNOFF PASS at `tsa_tile`, `tsa_tile_a1`, `tsa_top` and `tsa_top_a1`, all with `--release` |
+| 1.4 | d9e9bf5 | `release-1.4` | SIGNOFF PASS at all four levels with `--release`; four of the project's own targets missed (Open) |
 
 Each release stays buildable from its commit with the lock beside it and
 `make signoff`. What each release changed, and the earlier figures, are in
@@ -38,11 +39,12 @@ run `top-1.3` (commit 486ddcc), whose 44 stage files run `release-1.3`
 (commit 3c7f263) built again byte for byte, and of 1.4 from runs `tile-1.4`
 (commit 9905df5, rebuilt with equal figures and signed off again on commit
 41e9e9a) and `egress-select` (the top on commit f0de96f, its ECO stage on
-2c33f38, flat timing on 32ae54e) with their sign-off runs; no release run of 1.4 is made. Slacks are at SS (0.63 V,
-100 C) with 5% OCV and 30 ps of setup uncertainty; hold is at FF. A0 and A1
-share a figure unless the cell gives both.
+2c33f38, flat timing on 32ae54e) with their sign-off runs, whose 44 stage
+files run `release-1.4` (commit d9e9bf5) built again byte for byte. Slacks
+are at SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty; hold is
+at FF. A0 and A1 share a figure unless the cell gives both.
 
-| target | specification | 1.0 (run `release-1.0b`, 43279a4) | 1.3 (run `top-1.3`, 486ddcc; equal in `release-1.3`, 3c7f263) | 1.4 (runs `tile-1.4`, 9905df5, and `egress-select`, f0de96f with ECO stage on 2c33f38) |
+| target | specification | 1.0 (run `release-1.0b`, 43279a4) | 1.3 (run `top-1.3`, 486ddcc; equal in `release-1.3`, 3c7f263) | 1.4 (runs `tile-1.4`, 9905df5, and `egress-select`, f0de96f with ECO stage on 2c33f38; equal in `release-1.4`, d9e9bf5) |
 |---|---|---|---|---|
 | tile setup SS, hold FF | slack >= 0 at 1.0 GHz | +34.2 ps, +9.9 ps | the same tile | +33.0 ps, +6.3 ps (A1 +4.5 ps) |
 | top setup SS, hold FF | slack >= 0 at 1.0 GHz | +31.7 ps, +8.0 ps | +7.8 ps, +6.2 ps | +16.0 ps, +5.6 ps, A0 and A1 |
@@ -69,12 +71,11 @@ share a figure unless the cell gives both.
 
 ## Open
 
-- Release 1.4 is under way and not delivered: no release run of it is made
-  (`release:1.4_run`). The tile is respun with a three-entry fill queue,
-  two-bit wait counts and 300 spare cells, and A1 is a change to metal and
-  vias only (one spare AND2, four nets, no cell added, moved or resized).
-  On this build all four levels give SIGNOFF PASS (runs `tile-1.4` and
-  `egress-select`).
+- Release 1.4 gives SIGNOFF PASS at all four levels with `--release` (run
+  `release-1.4`), with the four misses below open. The tile is respun with a
+  three-entry fill queue, two-bit wait counts and 300 spare cells, and A1 is
+  a change to metal and vias only (one spare AND2, four nets, no cell added,
+  moved or resized).
 - `power:tile_workload`: the 1.4 tile draws 65.62 mW on the workload
   against 65.40 mW in 1.3; the 30 spare flops on the ungated clock tree add
   0.14 mW of clock power (run `tile-1.4`).
