@@ -340,7 +340,7 @@ bench is frozen for this release, so a run for it belongs to a later one.
        allows. The interface note still counted an input flop in the lane
        queue.
      - low
-     - The interface note now gives the four-slot rule.
+     - The interface note now gives the lane queue's ready rule.
      - ``queues`` (egress held while 90 commands run on all tiles),
        ``burst``
    * - N6

@@ -396,12 +396,15 @@ that holds more than 15 output tiles holds its own tile. The second rule acts
 only when the egress falls behind the drains with ``m_axis_tready`` high, as
 when tiles 0 and 2 run an odd number of cycles apart from tiles 1 and 3 on
 short commands. Each write to the shift table also holds each tile whose lane
-is draining, or about to drain, requantized outputs, for up to 11 cycles, and
-where split-K rows drain across the write, the tiles of lanes 1 to 3 once
-more, for up to 8 cycles, as their lanes start a requantized output of their
-own. A split-K beat leaves only with the beats of all four lanes, so tiles
-that reach a split-K output out of step, as after a write that held them for
-different times, wait there for the last one. A held tile issues no new strip
+is draining, or about to drain, requantized outputs, for up to 8 cycles (11
+at a split-K row, for a tile that ran up to three cycles ahead), and where
+split-K rows drain across the write, the tiles of lanes 1 to 3 once more, for
+up to 5 cycles, as their lanes start a requantized output of their own. A
+split-K beat leaves only with the beats of all four lanes. A tile that
+reaches a split-K output up to three cycles ahead of the last one waits there
+without a hold, and a tile further ahead, as after a write that held the
+tiles for different times, is held until it is within a cycle of the last
+one. A held tile issues no new strip
 read; strips already read finish into the accumulators, and results already
 made drain as far as the result path takes them. Hold onset and release each
 take at most 8 cycles from the egress cycle that starts or ends the stall to
@@ -438,8 +441,10 @@ Throughput
 Each tile performs ``8 * ROWS`` multiply-accumulates per cycle while it reads
 (24). With back-to-back MATMULs of K = 128 on all four tiles the engine
 sustains ``32 * ROWS`` MACs per cycle (96), with no idle cycle between
-commands while the shift table is not written. Each write can cost the stream
-up to 12 cycles, and 8 more where split-K rows drain across it. A MATMUL
+commands while the shift table is not written. Split-K MATMULs whose tiles
+start out of step, as behind a MATMUL on some of the tiles, complete 256
+cycles apart from the second one on. Each write can cost the stream up to 10
+cycles, and 7 more where split-K rows drain across it. A MATMUL
 accepted while its tiles are idle has its first strip at the array edge within
 8 cycles, and a tile output leaves the tile within 24 cycles of its last k
 step. With ``m_axis_tready`` high, a MATMUL accepted while the engine is idle
@@ -642,9 +647,9 @@ high is a transfer, and the receiver must take it.
   ``fill_ready`` always find a slot.
 - Tile to top (``drain_*``): the tile registers ``drain_ready`` before using
   it, so a beat may arrive in cycle n + 2 when ready was high in cycle n. The
-  top keeps ``drain_ready`` high only while all four slots of the lane queue
-  are free at the end of the cycle, that is while the queue is empty or its
-  one beat leaves in this cycle.
+  top keeps ``drain_ready`` high only while at least four of the seven slots
+  of the lane queue are free at the end of the cycle, that is while at most
+  three beats stay in it after this cycle's pop.
 
 The tile holds three commands waiting besides the one that it executes, and
 four fill strips, each count with its input flop.

@@ -472,15 +472,43 @@ The result path has one 64-bit lane per tile. In split-K mode the four tiles
 run the same command on their own K range, and the reduction adds the four
 lanes beat by beat.
 
-Each lane's queue is four slots, written straight from the drain pins.
+Each lane's queue holds seven beats, in a head register and six slots,
+written straight from the drain pins.
 ``drain_ready`` is registered in the top and again in the tile
-(``array_hold``), so the beats that may still arrive after the top sees a full
-queue are the three already launched and the one that this cycle's ready
-allows. Four slots are the least for a loss-free loop, and the queue raises
-``drain_ready`` only when it is empty, or holds one beat that leaves in this
-cycle. A plain beat leaves the queue in the cycle after it arrives. The queue
-fills only while split-K lanes wait for one another, or while a lane waits for
-a shift after a write to the table.
+(``array_hold``), so the beats that may still arrive after the top lowers it
+are the three already launched and the one that this cycle's ready allows.
+The queue keeps ``drain_ready`` high while at most three beats stay in it at
+the end of the cycle. Four slots serve the loop, and three let a lane run
+ahead of the others. A plain beat leaves the queue in the cycle after it
+arrives. The queue fills only while split-K lanes wait for one another, or
+while a lane waits for a shift after a write to the table.
+
+The three extra slots are there for split-K. A split-K beat leaves only with
+the beats of all four lanes, and tiles reach a split-K output out of step
+after a MATMUL on some of them, or after holds of different lengths. A hold
+through the queue lasts at least four cycles, because the ready loop takes
+three cycles to stop the drain and three to restart it, and a held tile reads
+no strips. With four slots, a lane one cycle or more ahead was held for four
+cycles or more and fell behind by the hold less its lead. The other lanes
+then waited at the next row and were held in turn. Every row lost about
+three cycles, ten an output, for as long as split-K outputs followed one
+another, and split-K MATMULs completed 266 cycles apart instead of 256. With
+seven slots:
+
+- A lane up to three cycles ahead keeps its extra beats in the queue and is
+  never held. Its lead stays and costs nothing.
+- A lane whose head beat waits W cycles while q beats stand behind it (q up
+  to three, its lead) and beats keep arriving is held once W + q reaches
+  four. The ready falls when the queue holds four beats, three more arrive,
+  and it rises when the queue is down to four beats that include one leaving
+  in this cycle. It is therefore low for W + q cycles. The last three beats
+  leave while the drain restarts, so the lane comes out of the hold in step
+  with its pops, with no lead.
+- A lane d cycles ahead of the last one at a split-K row (d of four or more)
+  waits d cycles and is held for d cycles. The tile reads a strip in every
+  other cycle, so the hold delays its reads by d - 1 to d + 1 cycles, and the
+  tile ends at most one cycle ahead of or behind the last one, which the
+  queues take without a further hold.
 
 Lane 0 adds the four queue heads of a split-K beat in one cycle into its sum
 register, and lane 2 passes a phase register, so that tiles that run in step
@@ -537,17 +565,22 @@ the lookup rule, whatever the spacing of the writes and so for any ``pclk``:
   then waits at most five cycles (j = 0), or, where the lane holds that row's
   shift but not the next, the first beat of its second row waits at most one.
 
-A waiting beat holds its tile through the lane queue. When the beat starts to
-wait the queue holds that one beat, and at most three more arrive. The queue
-raises ``drain_ready`` again when it is down to one beat that leaves. The
-ready is therefore low for the waiting cycles and the three cycles in which
-those beats leave, which is at most 11 consecutive cycles (8 + 3) after a
-write and 8 (5 + 3) at a lane's first requantized output after split-K rows.
-The tile's hold flop follows the ready a cycle later. A tile reads a strip in
-every other cycle, so a hold of 11 cycles costs it at most six strips (12
-cycles), and a hold of 8 cycles at most four (8 cycles). When the drain has
-run from its copy with no other hold, an 11-cycle hold begins in a cycle
-without a read and costs five strips (10 cycles). A write clears the same state whatever came before it, so
+A waiting beat holds its tile through the lane queue as above. A lane that
+drains a plain or requantized output of its own pops each beat as it
+arrives, so q is zero there, and its tile is held for the wait itself once
+that reaches four cycles: at most 8 cycles after a write, and at most 5 at a
+lane's first requantized output after split-K rows. At a split-K row a lane
+can hold up to three beats of lead when lane 0's wait starts, and its tile is
+then held for up to 11 cycles (8 + 3). The tile's hold flop follows the
+ready a cycle later. A hold of H cycles costs a tile at most H + 1 cycles of
+reads (a strip every other cycle), and a lane with q beats of lead loses
+those q cycles of lead first, so the stream, which runs at the pace of its
+last tile, loses at most the wait plus one: 9 cycles after a write, and 6 at
+the later wait of lanes 1 to 3. Holds of different lengths leave the tiles
+out of step, and at the next split-K row each tile ahead is held as above
+and ends at most one cycle behind the last, one cycle more. Each write
+therefore costs the stream at most 10 cycles, and 7 more where split-K rows
+drain across it. A write clears the same state whatever came before it, so
 each write adds at most these waits, and holds of writes that come close
 together merge into a window no longer than the sum of theirs.
 
@@ -630,11 +663,10 @@ slots to the egress read of its last word, so room falls in the cycle c in
 which the first beat of a 16th tile arrives. ``drain_ready`` is then low from
 c + 2 and the tile's ``array_hold`` from c + 3, so the tile launches at most
 two beats after cycle c. Between the tile's drain output register and the
-packing slots a beat can wait in the drain output register, the four lane
-queue slots and, on lanes 0 and 2, the split-K sum or the phase register, so
-at most eight beats reach the packing slots after the 16th tile's first. An
-output has 12 beats, so the 16th tile is not complete when they have
-arrived, and no 17th tile starts. A buffer therefore holds at most 16 output
+packing slots a beat can wait in the drain output register, the seven places
+of the lane queue and, on lanes 0 and 2, the split-K sum or the phase register, so
+at most eleven beats reach the packing slots after the 16th tile's first. An
+output has 12 beats, so no 17th tile starts. A buffer therefore holds at most 16 output
 tiles, or 96 words of plain outputs, and the output-kind FIFO has 16 entries.
 The same count holds for lane 0 in split-K mode, whose beats are the sums of
 four queue heads.
@@ -660,10 +692,10 @@ tiles and 96 words.
 environment: the tile may send in any cycle that ``array_hold`` allows, the
 egress may grant and stall in any cycle, and pops and table grants are free.
 A lane command queue of at most eight entries is the only assumption. The
-proof closes at length 1 for lanes 1 and 3 and for lanes 0 and 2, and shows
-at most four beats (five on lanes 0 and 2) reaching the packing slots after
-the 16th tile's first, fewer than the eight derived above (runs record
-``result-buffer``).
+proof closes at length 2 for lanes 1 and 3 and for lanes 0 and 2, and shows
+at most seven beats (eight on lanes 0 and 2) reaching the packing slots after
+the 16th tile's first, fewer than the eleven derived above (runs records
+``result-buffer`` and ``split-step``).
 
 Top size
 ~~~~~~~~
@@ -838,6 +870,11 @@ queue counters' next values, and the lane queues' read pointers are one-hot.
 Every data bit is then an AND-OR of its sources. The egress falls from 3,996
 to 2,384 cells and the lane queues from 2,976 to 2,448, for 15 more flops,
 and the flat synthesis gives 25,635 cells (runs record ``egress-select``).
+The lane queues then grow from four beats to seven for split-K (Result
+path). Read through a seven-way select, their heads took the split-K sum
+12 ps past the period at placement, so each head is now a register of its
+own, loaded from the drain pins or the oldest slot, and the sum starts at a
+flop. The flat synthesis gives 27,082 cells (runs record ``split-step``).
 
 Queue depths
 ~~~~~~~~~~~~
@@ -884,8 +921,9 @@ Every queue of the top and what sets its depth:
        last beat of its output from the lane queue, before the MATMUL
        retires.
    * - lane queues
-     - 4
-     - the registered ``drain_ready`` loop (Result path)
+     - 7
+     - the registered ``drain_ready`` loop (four) and a split-K lead of up to
+       three cycles (Result path)
    * - output-kind FIFO
      - 16
      - the watermark (Result buffer bound)

@@ -29,6 +29,7 @@ module tsa_result_bound #(
   localparam logic [3:0] LAST_BEAT = 4'(4 * ROWS - 1);
   localparam int PLAIN_WORDS = 2 * ROWS;
   localparam int REQUANT_WORDS = 2;
+  localparam int QUEUE_DEPTH = 7;    // as in the result path
 
   // RESET
   // A search from the initial state starts with a reset cycle.
@@ -80,7 +81,7 @@ module tsa_result_bound #(
   logic        lookup_grant;
 
   tsa_lane_queue #(
-    .DEPTH (4)
+    .DEPTH (QUEUE_DEPTH)
   ) u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -281,7 +282,7 @@ module tsa_result_bound #(
 
       word_limit: assert (u_fifo.stored_words <= 9'(2 * ROWS * 16));
 
-      queue_loop: assert (coming_beats <= 4'd4);
+      queue_loop: assert (coming_beats <= 4'(QUEUE_DEPTH));
 
       command_held: assert (beat_index <= LAST_BEAT && (beat_index == 4'd0 || command_valid));
 
@@ -297,7 +298,7 @@ module tsa_result_bound #(
       word_account: assert (buffer_words + unwritten_words == owed_words);
 
       held_lane: assert (u_fifo.tile_count != 5'd16
-                         || (tail_open && 5'(next_index) + 5'(coming_beats) + 5'(stage_valid) <= 5'(5 + int'(STAGED))));
+                         || (tail_open && 5'(next_index) + 5'(coming_beats) + 5'(stage_valid) <= 5'(QUEUE_DEPTH + 1 + int'(STAGED))));
     end
   end
 

@@ -755,6 +755,39 @@ def requant_stream():
     return case
 
 
+def split_step():
+    case = Case("split_step", 117)
+    case.phase()
+    fill_everything(case, words=128, buffers=(W, A))
+    shift_table(case, [1 + 5 * n % 23 for n in range(32)])
+    case.matmul(ALL, 0, 0, 0, 0, 1)
+
+    # A short MATMUL on some tiles sends the split-K MATMULs behind it to the tiles at different times
+    for mask, k in ((0b0101, 12), (0b0001, 2), (0b1110, 7), (0b1010, 5)):
+        case.phase(measure=(MEASURE_SPACING, 0))
+        case.matmul(mask, 0, 0, 0, 0, k, wait=False)
+        for _ in range(8):
+            case.matmul(ALL, 0, 0, 0, 0, 128, split=True, wait=False)
+
+    # SHIFT[40], which no MATMUL reads, is written while the second MATMUL's outputs drain, followed by
+    # requantized (r) and split-K (s) MATMULs. The read before each phase starts it a fixed number of
+    # cycles after a pclk edge. The first MATMUL's gap moves the stream against pclk, and the sixth
+    # MATMUL's gap picks the pclk edge after which the write starts. The pairs below land the write on
+    # beats 0, 3, 7, 2, 8, 1, 6 and 3 of that drain. A write in the few cycles before the drain, or in its
+    # last row, lowers no drain_ready, because the lane queues take the waits, so the probe would fail it.
+    for layout, lead, gap in (("rrssss", 0, 492), ("rrssss", 7, 502), ("rrssss", 3, 502),
+                              ("rr" + "s" * 16, 8, 502), ("rr" + "s" * 16, 2, 502),
+                              ("rrsrsrsr", 9, 502), ("rrsrsrsr", 4, 502), ("rrrrrr", 7, 502)):
+        case.phase(measure=(MEASURE_SPACING, 0))
+        case.apb_read(model.SHIFT_BASE + 4 * 40, when=AT_START)
+        for n, kind in enumerate(layout):
+            case.matmul(ALL, 0, 0, 0, 0, 128, split=kind == "s", requant=True, channel=28 * n // (len(layout) - 1),
+                        wait=False, gap={0: lead, 5: gap}.get(n, 0))
+            if n == 5:
+                case.apb_write(model.SHIFT_BASE + 4 * 40, case.current, when=AT_COMMAND)
+    return case
+
+
 # REVISION A1 RUNS
 PERIODIC_ON_BEAT = 4  # egress mode of the A1 bench
 
@@ -792,7 +825,7 @@ def stall_a1():
 
 
 RUNS = [products, requant, fills, backpressure, queues, burst, malformed, core_reset, apb_reset, stall, workload,
-        fill_order, watermark, fill_wait, requant_stream]
+        fill_order, watermark, fill_wait, requant_stream, split_step]
 RUNS_A1 = [stall_a1]
 
 

@@ -16,13 +16,16 @@ done
 
 runs=$(python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-# The watermark, fill wait and requantized stream runs are the probe's own and stay out of the sign-off
-# bench
+# The watermark, fill wait, requantized stream and split-K step runs are the probe's own and stay out of
+# the sign-off bench
 acting=watermark
 waiting=fill_wait
 spaced=requant_stream
 spaced_groups="1:1111:6 2:0011:5 2:1100:5 2:1111:1 3:split-K:6"
-runs="$runs $acting $waiting $spaced"
+stepped=split_step
+stepped_phases="1 2 3 4"
+written_phases="5 6 7 8 9 10 11 12"
+runs="$runs $acting $waiting $spaced $stepped"
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # BUILD
@@ -215,6 +218,86 @@ spacing() {
   fi
 }
 
+# DRAIN HOLD LINES
+# One line per phase that measures: phase, cycles with drain_ready low at the pins of tiles 0 to 3
+drain_holds() {
+  sed -n 's/^PROBE drain holds: phase \([0-9]*\), \([0-9]*\)\/\([0-9]*\)\/\([0-9]*\)\/\([0-9]*\) cycles with drain_ready low on tiles 0 to 3$/\1 \2 \3 \4 \5/p' $1
+}
+
+# Completion and drain hold lines that the two readers above do not parse
+unread() {
+  echo $(( $(grep -c '^PROBE completions\|^PROBE drain holds' $1) - $( (completions $1; drain_holds $1) | grep -c .) ))
+}
+
+# Tiles that reach a split-K output out of step are back in step, or their lead is absorbed, at that
+# output, so split-K MATMULs complete 256 cycles apart from the second completion on. $2 is the run, $3
+# the phases in which a short MATMUL on some tiles leads the split-K ones.
+split_steps() {
+  local log=$1/$2.log run=$2 phases=$3 figures gaps
+  figures=$(completions $log | awk -v phases=" $phases " 'index(phases, " " $1 " ") && $2 == "split-K"')
+  gaps=$(echo "$figures" | awk 'NF {printf "%sphase %s %s", (NR > 1 ? ", " : ""), $1, $5}')
+  if ! grep -q '^BENCH PASS' $log; then
+    echo "FAIL $run: the run did not pass (see $log)"
+  elif [ $(unread $log) -ne 0 ]; then
+    echo "FAIL $run: $(unread $log) completion or drain hold lines not read"
+  elif [ $(echo "$figures" | grep -c .) -ne $(echo $phases | wc -w) ]; then
+    echo "FAIL $run: split-K completions read for ${gaps:-no phase}, phases $phases expected"
+  elif echo "$figures" | awk '{count = split($5, gaps, "/"); if (count < 2) found = 1; for (n = 2; n <= count; n++) if (gaps[n] != 256) found = 1}
+                              END {exit !found}'; then
+    echo "FAIL $run: split-K MATMULs behind a short MATMUL not 256 cycles apart from the second completion, gaps $gaps"
+  else
+    echo "PASS $run: split-K MATMULs behind a short MATMUL 256 cycles apart from the second completion, gaps $gaps"
+  fi
+}
+
+# A write to the shift table costs the stream at most 10 cycles, and 17 where split-K rows drain across it.
+# The cost is the span from the first completion of the phase to the last, less 256 cycles for each
+# MATMUL after the first. Every split-K MATMUL of these phases follows the write, so a phase with any
+# takes the bound of 17. A phase in which no tile's drain_ready fell shows a write that missed the drain.
+# $2 is the run, $3 its phases.
+table_writes() {
+  local log=$1/$2.log run=$2 phases=$3 figures holds summary bad
+  figures=$(completions $log | awk -v phases=" $phases " 'index(phases, " " $1 " ")')
+  holds=$(drain_holds $log | awk -v phases=" $phases " 'index(phases, " " $1 " ")')
+  summary=$( (echo "$holds" | sed 's/^/holds /'; echo "$figures") | awk -v phases="$phases" '
+    $1 == "holds" {held[$2] = $3 + $4 + $5 + $6; next}
+    NF {
+      count = split($5, gaps, "/")
+      last = $4
+      for (n = 1; n <= count; n++) last += gaps[n]
+      if (!($1 in first) || $4 < first[$1]) first[$1] = $4
+      if (last > end[$1]) end[$1] = last
+      matmuls[$1] += $3
+      if ($2 == "split-K") splits[$1] = 1
+    }
+    END {
+      total = split(phases, order, " ")
+      for (n = 1; n <= total; n++) {
+        p = order[n]
+        if (!(p in first) || !(p in held)) {
+          printf "%sphase %s unread", (n > 1 ? ", " : ""), p
+          bad = 1
+          continue
+        }
+        cost = end[p] - first[p] - 256 * (matmuls[p] - 1)
+        bound = splits[p] ? 17 : 10
+        if (cost > bound || held[p] == 0) bad = 1
+        printf "%sphase %s cost %d of %d with %d cycles held", (n > 1 ? ", " : ""), p, cost, bound, held[p]
+      }
+      exit bad
+    }')
+  bad=$?
+  if ! grep -q '^BENCH PASS' $log; then
+    echo "FAIL $run: the run did not pass (see $log)"
+  elif [ $(unread $log) -ne 0 ]; then
+    echo "FAIL $run: $(unread $log) completion or drain hold lines not read"
+  elif [ $bad -ne 0 ]; then
+    echo "FAIL $run: shift table writes, $summary"
+  else
+    echo "PASS $run: shift table writes, $summary"
+  fi
+}
+
 # Every run passes
 passes() {
   local folder=$1 run
@@ -253,6 +336,7 @@ spoil() {
 # queue is held at a queued strip (fills, from the good runs) must fail the
 # fill wait check. A lane that drops an ahead shift arriving in the last
 # cycle of a row must fail the completion spacing of the requantized stream.
+# Lane queues of four slots must fail both split-K step checks.
 if [ "${1:-}" = --bad ]; then
   # Two of the checks below read the good run of fills, which must be there and have passed, or their
   # failure would pass for a rejection.
@@ -336,8 +420,16 @@ if [ "${1:-}" = --bad ]; then
   echo "bench probe bad, ahead shift dropped at a row end: $verdict"
   [[ $verdict == FAIL* ]] || failed=1
 
+  spoil lane_queue_four_slots rtl/top/tsa_result_path.sv
+  runs=$stepped simulate $out/lane_queue_four_slots
+  for check in split_steps:"$stepped_phases" table_writes:"$written_phases"; do
+    verdict=$(${check%%:*} $out/lane_queue_four_slots $stepped "${check#*:}")
+    echo "bench probe bad, lane queues of four slots: $verdict"
+    [[ $verdict == FAIL* ]] || failed=1
+  done
+
   if [ $failed -eq 0 ]; then
-    echo "bench probe bad: PASS (all eleven spoiled inputs rejected)"
+    echo "bench probe bad: PASS (all twelve spoiled inputs rejected)"
   else
     echo "bench probe bad: FAIL (a spoiled input was accepted)"
   fi
@@ -348,13 +440,14 @@ fi
 build $out/good $rtl_files
 simulate $out/good
 results=$(watermark $out/good; pairs $out/good/$pair_run.log; waits $out/good/$waiting.log; writes $out/good $runs
-  spacing $out/good workload "1:1111:6"; spacing $out/good $spaced "$spaced_groups")
+  spacing $out/good workload "1:1111:6"; spacing $out/good $spaced "$spaced_groups"
+  split_steps $out/good $stepped "$stepped_phases"; table_writes $out/good $stepped "$written_phases")
 
 # REVISION A1
 # The A0 bench runs on a copy of the RTL with the A1 patch applied, as make a1-bench does when given that
 # patch alone. In the core reset run the A1 grant opens every cycle of a tile reset to fills, which the
 # strip write check covers.
-a1_runs="$waiting core_reset"
+a1_runs="$waiting core_reset $stepped"
 rm -rf $out/a1/rtl
 mkdir -p $out/a1
 cp -r rtl $out/a1/
@@ -365,7 +458,8 @@ fi
 build $out/a1 $(printf "$out/a1/%s\n" $rtl_files)
 runs=$a1_runs simulate $out/a1
 results="$results
-$( (passes $out/a1 core_reset; waits $out/a1/$waiting.log; writes $out/a1 $a1_runs) | sed 's/^\(PASS\|FAIL\) /\1 A1 /')"
+$( (passes $out/a1 core_reset; waits $out/a1/$waiting.log; writes $out/a1 $a1_runs
+  split_steps $out/a1 $stepped "$stepped_phases"; table_writes $out/a1 $stepped "$written_phases") | sed 's/^\(PASS\|FAIL\) /\1 A1 /')"
 echo "$results" | sed 's/^/bench probe: /'
 if echo "$results" | grep -q '^FAIL'; then
   echo "bench probe: FAIL"

@@ -177,8 +177,8 @@ endmodule
 
 // MATMUL COMPLETION SPACING
 // Cycles between the completions of MATMULs of one tile mask, and of split-K MATMULs, in each phase that
-// measures MACs or spacing. A completion finds its MATMUL by tag, which is unique among the commands in
-// flight.
+// measures MACs or spacing, and the cycles in which each tile's drain_ready pin is low. A completion finds
+// its MATMUL by tag, which is unique among the commands in flight.
 module tsa_probe_spacing #(
   parameter int MEASURE_MACS = 3,
   parameter int MEASURE_SPACING = 6
@@ -193,7 +193,8 @@ module tsa_probe_spacing #(
   input logic [63:0] cmd_data,
   input logic        cmd_rsp_valid,
   input logic        cmd_rsp_ready,
-  input logic [15:0] cmd_rsp_data
+  input logic [15:0] cmd_rsp_data,
+  input logic [3:0]  drain_ready
 );
 
   longint cycle = 0;
@@ -203,6 +204,7 @@ module tsa_probe_spacing #(
   logic [4:0] kind_of_tag [256];         // split-K bit and tile mask
   longint completions [logic [4:0]][$];
   logic [4:0] kinds [$];                 // in the order of their first completion
+  int held [4];
 
   function automatic string label(logic [4:0] kind);
     if (kind[4]) return "split-K";
@@ -229,6 +231,8 @@ module tsa_probe_spacing #(
         $display("PROBE completions: phase %0d, %s, %0d MATMULs, first in cycle %0d of the phase, gaps %s",
                  measured_phase, label(kinds[n]), completions[kinds[n]].size(), completions[kinds[n]][0] - phase_start,
                  gap_list(kinds[n]));
+      $display("PROBE drain holds: phase %0d, %0d/%0d/%0d/%0d cycles with drain_ready low on tiles 0 to 3",
+               measured_phase, held[0], held[1], held[2], held[3]);
       measuring = 1'b0;
     end
     if (!measuring && phase_live && (measure == MEASURE_MACS || measure == MEASURE_SPACING)) begin
@@ -237,6 +241,7 @@ module tsa_probe_spacing #(
       phase_start = cycle;
       completions.delete();
       kinds.delete();
+      held = '{default: 0};
     end
 
     // commands and completions
@@ -246,6 +251,8 @@ module tsa_probe_spacing #(
       if (!completions.exists(kind_of_tag[cmd_rsp_data[7:0]])) kinds.push_back(kind_of_tag[cmd_rsp_data[7:0]]);
       completions[kind_of_tag[cmd_rsp_data[7:0]]].push_back(cycle);
     end
+    for (int tile = 0; tile < 4; tile++)
+      if (rst_n && measuring && !drain_ready[tile]) held[tile]++;
   end
 
 endmodule
@@ -309,5 +316,6 @@ bind tsa_tb tsa_probe_spacing u_probe_spacing (
   .cmd_data      (cmd_data),
   .cmd_rsp_valid (cmd_rsp_valid),
   .cmd_rsp_ready (cmd_rsp_ready),
-  .cmd_rsp_data  (cmd_rsp_data)
+  .cmd_rsp_data  (cmd_rsp_data),
+  .drain_ready   ({dut.u_tile3.drain_ready, dut.u_tile2.drain_ready, dut.u_tile1.drain_ready, dut.u_tile0.drain_ready})
 );

@@ -182,8 +182,8 @@ module tsa_result_fifo #(
 
   // WATERMARK
   // The egress can fall behind four lanes for as long as commands keep coming,
-  // so the lane must be held. At most ten beats reach the packing slots after
-  // room falls, which starts one more tile at most.
+  // so the lane must be held. At most eight beats follow the first beat of the
+  // tile that lowers room, so that tile stays open and no other starts.
   assign room = tile_count <= ($bits(tile_count))'(TILE_LIMIT);
 
   // CHECKS
