@@ -526,6 +526,19 @@ The released views are those of release 1.4 (commit d9e9bf5, run
 release by its commit and gives the figures with the run that made them, and
 every release stays buildable from its commit.
 
+The 1.4 top holds split-K tiles that run out of step in turn, so split-K
+MATMULs after a MATMUL on some of the tiles, or after a shift table write,
+complete 266 cycles apart instead of 256. Commit 66340c4 mends it with lane
+queues of seven beats, and its top, laid out again on the 1.4 tile, gives
+SIGNOFF PASS at both revisions (run ``split-step``). Its views are built by
+``make views`` from that commit. No release is made of it yet, and an
+integration that runs split-K MATMULs should take these views.
+
+- Top after run ``split-step``: setup +13.1 ps at SS, hold +4.3 ps at FF,
+  flat timing +6.9 ps and +1.7 ps, static drop 1.27% on VDD and 1.07% on
+  VSS, port skew 20.2 ps on ``clk``, 301.7 mW on the workload at TT with four
+  tiles. The outline, pins and tiles are those of 1.4.
+
 - Top of 1.4: setup +16.0 ps at SS, hold +5.6 ps at FF, static drop 1.21% on
   VDD and 1.07% on VSS, port skew 20.4 ps on ``clk`` (at most 50), 301.3 mW
   on the workload at TT with four tiles (runs ``egress-select`` and

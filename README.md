@@ -75,7 +75,13 @@ at FF. A0 and A1 share a figure unless the cell gives both.
   `release-1.4`), with the four misses below open. The tile is respun with a
   three-entry fill queue, two-bit wait counts and 300 spare cells, and A1 is
   a change to metal and vias only (one spare AND2, four nets, no cell added,
-  moved or resized).
+  moved or resized). Its top has the split-K fault that commit 66340c4 mends:
+  split-K MATMULs whose tiles start out of step complete 266 cycles apart
+  (92.4 MACs per cycle), and a shift table write can cost the stream 40 to
+  170 cycles.
+- After 1.4, the top with seven-beat lane queues (commit 66340c4) is laid out
+  again and gives SIGNOFF PASS at both revisions (run `split-step`) on the
+  1.4 tile. No release is made of it yet.
 - `power:tile_workload`: the 1.4 tile draws 65.62 mW on the workload
   against 65.40 mW in 1.3; the 30 spare flops on the ungated clock tree add
   0.14 mW of clock power (run `tile-1.4`).
@@ -83,23 +89,28 @@ at FF. A0 and A1 share a figure unless the cell gives both.
   control logic against 20 of 20; the locked bench has no waiting MATMUL
   that reads a strip still in the fill queue, and `make bench-probe`'s run
   `fill_wait` catches the survivors (runs record `tile-mutants-1.4`).
-- `hold:top_buffers`: the 1.4 top holds 4,021 hold buffers against 3,601
-  in 1.0; the top's spare flops stretch the free-running clock tree and
-  cost about 300 of them (runs `top-1.4` and `egress-select`).
-- `power:top_workload`: all levels draw 301.33 mW on the workload against
-  300.3 mW in 1.3, mostly the tiles' rise.
+- `hold:top_buffers`: the top holds 5,541 hold buffers after run
+  `split-step` (4,021 in 1.4) against 3,601 in 1.0. The 1.4 top's spare flops
+  stretched the free-running clock tree and cost about 300 of them (runs
+  `top-1.4` and `egress-select`). The rise since 1.4 came with the lane
+  queues' 780 more flops, which take the tiles' drain pins, and was not
+  traced further.
+- `power:top_workload`: all levels draw 301.71 mW on the workload after run
+  `split-step` (301.33 mW in 1.4) against 300.3 mW in 1.3, mostly the tiles'
+  rise.
 
 ## Known weaknesses
 
 - The top's own logic is about twice the plan's 14,000 cells, mostly data
   path that the ports size (runs record `top-cells`).
-- The top's worst setup paths run from the lane queues' read pointers
-  through the split-K sum and the requantizer, about 890 ps of logic, and
-  their slack has moved by up to 38 ps between global and detailed route
-  (runs `top-1.4` and `egress-select`).
-- The top has 4,021 hold buffers, most on input paths and at the result
-  buffers' inputs, where launch and capture count from different registers
-  with no common path (runs records `top-1.3` and `egress-select`).
+- The top's worst setup paths run through the requantizers into the result
+  buffers' packing slots (+13.1 ps after run `split-step`), and its worst
+  flat hold path is 1.7 ps. Slack on the top has moved by up to 38 ps between
+  global and detailed route (runs `top-1.4` and `egress-select`).
+- The top has 5,541 hold buffers, most on input paths, on the drain pins'
+  fan-out to the lane queues and at the result buffers' inputs, where launch
+  and capture count from different registers with no common path (runs
+  records `top-1.3`, `egress-select` and `split-step`).
 - No run of the sign-off bench reaches the result buffer watermark; the bench
   probe's run `watermark` does (review row P1).
 - The result buffer bound is proven on one lane, not the whole top, and the
@@ -125,11 +136,15 @@ at FF. A0 and A1 share a figure unless the cell gives both.
 - The SRAM views are typical only, with a 10% derate, so every SRAM figure is
   an estimate.
 - CI runs no scan shift simulation; `make signoff` does.
-- The shift waits and tile holds after a table write (specification, Result
-  path; interface note, Hold and Throughput) rest on a derivation from the
-  lookup rule and the lane queue, not on a formal proof, and no committed test
-  exercises them. Split-K lanes 1 to 3 still ask for shifts that their beats
-  do not use.
+- The shift waits, tile holds and stream costs after a table write, and the
+  return to step of split-K tiles (specification, Result path; interface
+  note, Hold and Throughput), rest on a derivation from the lookup rule and
+  the lane queue, not on a formal proof. The bench probe's run `split_step`
+  exercises them at eight write positions and four ways into split-K, and
+  the most a write cost there is 6 cycles against the bound of 10 (17 with
+  split-K), so the split-K allowance and the 11-cycle hold of a tile that ran
+  ahead are never reached. Split-K lanes 1 to 3 still ask for shifts that
+  their beats do not use.
 - A core reset pulse that spans no rising edge of `clk` can leave a drain
   beat from before the reset in a result lane; the interface note forbids
   such a pulse rather than the design tolerating it.
