@@ -473,27 +473,23 @@ run the same command on their own K range, and the reduction adds the four
 lanes beat by beat.
 
 Each lane's queue holds seven beats, in a head register and six slots,
-written straight from the drain pins.
-``drain_ready`` is registered in the top and again in the tile
-(``array_hold``), so the beats that may still arrive after the top lowers it
-are the three already launched and the one that this cycle's ready allows.
-The queue keeps ``drain_ready`` high while at most three beats stay in it at
-the end of the cycle. Four slots serve the loop, and three let a lane run
+written straight from the drain pins. ``drain_ready`` is registered in the
+top and again in the tile (``array_hold``), so the beats that may still
+arrive after the top lowers it are the three already launched and the one
+that this cycle's ready allows. The queue keeps ``drain_ready`` high while
+at most three beats stay in it at the end of the cycle. Four places serve the loop, and three let a lane run
 ahead of the others. A plain beat leaves the queue in the cycle after it
 arrives. The queue fills only while split-K lanes wait for one another, or
 while a lane waits for a shift after a write to the table.
 
-The three extra slots are there for split-K. A split-K beat leaves only with
-the beats of all four lanes, and tiles reach a split-K output out of step
-after a MATMUL on some of them, or after holds of different lengths. A hold
-through the queue lasts at least four cycles, because the ready loop takes
-three cycles to stop the drain and three to restart it, and a held tile reads
-no strips. With four slots, a lane one cycle or more ahead was held for four
-cycles or more and fell behind by the hold less its lead. The other lanes
-then waited at the next row and were held in turn. Every row lost about
-three cycles, ten an output, for as long as split-K outputs followed one
-another, and split-K MATMULs completed 266 cycles apart instead of 256. With
-seven slots:
+The three extra places are there for split-K. A split-K beat leaves only
+with the beats of all four lanes, and tiles reach a split-K output out of
+step after a MATMUL on some of them, or after holds of different lengths. A
+hold through the queue lasts at least four cycles, because the ready loop
+takes three cycles to stop the drain and three to restart it, and a held
+tile reads no strips. A lane held for a lead shorter than its hold would
+fall behind by the difference and hold the other lanes in turn at the next
+row, row after row. The extra places keep such a lead in the queue:
 
 - A lane up to three cycles ahead keeps its extra beats in the queue and is
   never held. Its lead stays and costs nothing.

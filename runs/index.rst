@@ -425,3 +425,13 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      - SIGNOFF PASS at all four levels with ``--release``
      - 44 stage files the same as run egress-select's build
      - ``release-1.4.rst``
+   * - split-step
+     - top, A0 and A1
+     - ECO stage and sign-off, seven-beat lane queues
+     - +13.1 (sign-off)
+     - 0
+     - +4.3 (FF); +1.7 (FF) flat
+     - 0
+     - clean
+     - 27,082 own cells after synthesis; 5,541 hold buffers
+     - ``split-step.rst``

@@ -141,3 +141,15 @@ the cause of the earlier time was not traced. The hold buffers rose by 1,520, wi
 written from the tiles' drain pins, whose launch counts from the tiles'
 clock pins; the split by net was not traced. The picture
 ``runs/pictures/tsa_top_split_step.png`` is this build's 6_final stage.
+
+CI
+--
+
+``.ci/run`` ran from a fresh clone of commit 66340c4 with an empty HOME and
+only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, beside the top's detailed
+route at 12 threads. The clone had no lock beside it, so the lock steps
+compared nothing. It ended ``13 passed, 0 failed`` in 593 s: tile-flow 216,
+top-early 114; top-function 226, tile-function 142, requant-proofs 22,
+tile-early 28, tile-floorplan 3, bad-cases 61; a1-top-function 274,
+a1-tile-function 161, bench-probe 155 (with the run ``split_step`` on A0
+and A1 and the twelfth spoiled copy).

@@ -193,18 +193,16 @@ the proofs, and then the checks on the placed tile. A lane of 3 cores runs
 the two A1 configurations and the bench probe. `build/ci/steps.txt` lists
 each step's verdict and time, and `build/ci/logs` keeps each step's output.
 
-From a fresh clone of commit 41e9e9a, with an empty HOME and the top's
-global route and the A1 tile's sign-off running beside it, CI ended `13
-passed, 0 failed` in 549 s, within the aim of 20 minutes, from one of
-commit ad739ba, beside the A1 top's own checks, in 574 s, and from one of
-commit e35cedf, beside the sign-off of both tiles, in 640 s (run `ci-1.4b`,
-whose first run the table gives):
+From a fresh clone of commit 66340c4, with an empty HOME and the top's
+detailed route (12 threads) running beside it, CI ended `13 passed, 0
+failed` in 593 s, within the aim of 20 minutes (run record `split-step`;
+549 s to 640 s on the commits of run `ci-1.4b`):
 
 | lane | steps (s) | sum (s) |
 |---|---|---|
-| tile, 8 threads | tile-flow 203, top-early 104 | 307 |
-| main, 4 cores | top-function 195, tile-function 131, requant-proofs (with fill-proofs) 20, tile-early 32, tile-floorplan 3, bad-cases 64 | 445 |
-| A1, 3 cores | a1-top-function 250, a1-tile-function 151, bench-probe 145 | 546 |
+| tile, 8 threads | tile-flow 216, top-early 114 | 330 |
+| main, 4 cores | top-function 226, tile-function 142, requant-proofs (with fill-proofs) 22, tile-early 28, tile-floorplan 3, bad-cases 61 | 482 |
+| A1, 3 cores | a1-top-function 274, a1-tile-function 161, bench-probe 155 | 590 |
 
 Outside CI, `make bound-proofs` proves the result buffer bound on one lane
 of each form and rejects a copy with the watermark at 30 (about 4 minutes,
