@@ -520,25 +520,22 @@ the customer's approval, so both are delivered.
 Status at hand-off
 ------------------
 
-The released views are those of release 1.4 (commit d9e9bf5, run
-``release-1.4``): ``tsa_tile``, ``tsa_tile_a1``, ``tsa_top`` and
+The released views are those of release 1.5 (commit 40f61db, run
+``release-1.5``): ``tsa_tile``, ``tsa_tile_a1``, ``tsa_top`` and
 ``tsa_top_a1`` gave SIGNOFF PASS with ``--release``. The README names each
 release by its commit and gives the figures with the run that made them, and
 every release stays buildable from its commit.
 
-The 1.4 top holds split-K tiles that run out of step in turn, so split-K
-MATMULs after a MATMUL on some of the tiles, or after a shift table write,
-complete 266 cycles apart instead of 256. Commit 66340c4 mends it with lane
-queues of seven beats, and its top, laid out again on the 1.4 tile, gives
-SIGNOFF PASS at both revisions (run ``split-step``). Its views are built by
-``make views`` from that commit. No release is made of it yet, and an
-integration that runs split-K MATMULs should take these views.
-
-- Top after run ``split-step``: setup +13.1 ps at SS, hold +4.3 ps at FF,
-  flat timing +6.9 ps and +1.7 ps, static drop 1.27% on VDD and 1.07% on
+- Top of 1.5: setup +13.1 ps at SS, hold +4.3 ps at FF, flat timing +6.9 ps
+  and +1.7 ps (A1 +8.1 ps and +1.6 ps), static drop 1.27% on VDD and 1.07% on
   VSS, port skew 20.2 ps on ``clk``, 301.7 mW on the workload at TT with four
-  tiles. The outline, pins and tiles are those of 1.4.
-
+  tiles (runs ``split-step`` and ``release-1.5``). Its tiles, outline and
+  pins are those of 1.4.
+- The 1.5 top has lane queues of seven beats, so that split-K MATMULs whose
+  tiles start out of step complete 256 cycles apart from the second one on.
+  The 1.4 top completed them 266 cycles apart for as long as they followed
+  one another, and a shift table write could cost its stream 40 to 170
+  cycles, so an integration on 1.4 views should move to 1.5.
 - Top of 1.4: setup +16.0 ps at SS, hold +5.6 ps at FF, static drop 1.21% on
   VDD and 1.07% on VSS, port skew 20.4 ps on ``clk`` (at most 50), 301.3 mW
   on the workload at TT with four tiles (runs ``egress-select`` and
@@ -549,9 +546,9 @@ integration that runs split-K MATMULs should take these views.
   the same order on the same edge, so the top's floorplan and views changed
   with it. The top carries the result lanes' early shift lookup and one-hot
   selects in the egress and the lane queues.
-- Release 1.4 misses four of the project's own targets: the workload power
-  of the tile (65.62 mW) and of the engine (301.33 mW) against 1.3, the top's
-  hold buffers (4,021 against 3,601) and the tile's mutants in control logic
+- Release 1.5 misses four of the project's own targets: the workload power
+  of the tile (65.62 mW) and of the engine (301.71 mW) against 1.3, the top's
+  hold buffers (5,541 against 3,601) and the tile's mutants in control logic
   (17 of 20). The README lists them.
 - Release 1.3 (commit 3c7f263, run ``release-1.3``) had setup +7.8 ps and
   hold +6.2 ps at the top and drew 300.3 mW.

@@ -435,3 +435,13 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      - clean
      - 27,082 own cells after synthesis; 5,541 hold buffers
      - ``split-step.rst``
+   * - release-1.5
+     - both, A0 and A1
+     - make signoff from a clean checkout of 40f61db, every step
+     - +13.1 (sign-off)
+     - 0
+     - +4.3 (FF); +1.6 (FF) flat
+     - 0
+     - SIGNOFF PASS at all four levels with ``--release``
+     - 44 stage files the same as run split-step's build
+     - ``release-1.5.rst``

@@ -153,3 +153,10 @@ top-early 114; top-function 226, tile-function 142, requant-proofs 22,
 tile-early 28, tile-floorplan 3, bad-cases 61; a1-top-function 274,
 a1-tile-function 161, bench-probe 155 (with the run ``split_step`` on A0
 and A1 and the twelfth spoiled copy).
+
+Release
+-------
+
+``make signoff`` from a clean clone of commit 40f61db built the same 44
+stage files byte for byte and gave SIGNOFF PASS at all four levels with
+``--release`` (runs record ``release-1.5``).

@@ -12,11 +12,11 @@ all. Revision A1 lets the operand buffers take a fill in every cycle while
 egress backpressure holds the arrays; it is made on the routed A0 tile, and
 both revisions are delivered.
 
-<img src="runs/pictures/tsa_top_1.4_egress.png" width="450" alt="routed top of the 1.4 build">
+<img src="runs/pictures/tsa_top_split_step.png" width="450" alt="routed top of the 1.5 build">
 
-The routed top of the 1.4 build (run `egress-select`): the lower tiles are flipped so
-that all four face the spine, the result buffers stand at the east end, and
-the monitor keep-out sits between `u_tile0` and `u_tile1`.
+The routed top of the 1.5 build (run `split-step`): the lower tiles are
+flipped so that all four face the spine, the result buffers stand at the
+east end, and the monitor keep-out sits between `u_tile0` and `u_tile1`.
 
 ## Releases
 
@@ -27,6 +27,7 @@ the monitor keep-out sits between `u_tile0` and `u_tile1`.
 | 1.2 | 1ba3c60 | `release-1.2` | as 1.1 (the bench changed, not the design) |
 | 1.3 | 3c7f263 | `release-1.3` | SIGNOFF PASS at `tsa_tile`, `tsa_tile_a1`, `tsa_top` and `tsa_top_a1`, all with `--release` |
 | 1.4 | d9e9bf5 | `release-1.4` | SIGNOFF PASS at all four levels with `--release`; four of the project's own targets missed (Open) |
+| 1.5 | 40f61db | `release-1.5` | SIGNOFF PASS at all four levels with `--release`; split-K tiles out of step no longer hold one another; four own targets missed (Open) |
 
 Each release stays buildable from its commit with the lock beside it and
 `make signoff`. What each release changed, and the earlier figures, are in
@@ -34,54 +35,57 @@ runs record `history` and the release records in `runs/`.
 
 ## Targets
 
-Figures of 1.0 are from run `release-1.0b` (commit 43279a4), of 1.3 from
-run `top-1.3` (commit 486ddcc), whose 44 stage files run `release-1.3`
+Figures of 1.3 are from run `top-1.3` (commit 486ddcc), whose 44 stage files run `release-1.3`
 (commit 3c7f263) built again byte for byte, and of 1.4 from runs `tile-1.4`
 (commit 9905df5, rebuilt with equal figures and signed off again on commit
 41e9e9a) and `egress-select` (the top on commit f0de96f, its ECO stage on
 2c33f38, flat timing on 32ae54e) with their sign-off runs, whose 44 stage
-files run `release-1.4` (commit d9e9bf5) built again byte for byte. Slacks
-are at SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty; hold is
-at FF. A0 and A1 share a figure unless the cell gives both.
+files run `release-1.4` (commit d9e9bf5) built again byte for byte, and of
+1.5 from run `split-step` (the top on commit 66340c4 on the 1.4 tile) with
+its sign-off runs, whose 44 stage files run `release-1.5` (commit 40f61db)
+built again byte for byte. The figures of 1.0 and the releases before 1.3
+are in runs record `history`. Slacks are at SS (0.63 V, 100 C) with 5% OCV
+and 30 ps of setup uncertainty; hold is at FF. A0 and A1 share a figure
+unless the cell gives both.
 
-| target | specification | 1.0 (run `release-1.0b`, 43279a4) | 1.3 (run `top-1.3`, 486ddcc; equal in `release-1.3`, 3c7f263) | 1.4 (runs `tile-1.4`, 9905df5, and `egress-select`, f0de96f with ECO stage on 2c33f38; equal in `release-1.4`, d9e9bf5) |
+| target | specification | 1.3 (run `top-1.3`, 486ddcc; equal in `release-1.3`, 3c7f263) | 1.4 (runs `tile-1.4`, 9905df5, and `egress-select`, f0de96f with ECO stage on 2c33f38; equal in `release-1.4`, d9e9bf5) | 1.5 (run `split-step`, 66340c4; equal in `release-1.5`, 40f61db) |
 |---|---|---|---|---|
-| tile setup SS, hold FF | slack >= 0 at 1.0 GHz | +34.2 ps, +9.9 ps | the same tile | +33.0 ps, +6.3 ps (A1 +4.5 ps) |
-| top setup SS, hold FF | slack >= 0 at 1.0 GHz | +31.7 ps, +8.0 ps | +7.8 ps, +6.2 ps | +16.0 ps, +5.6 ps, A0 and A1 |
-| flat timing, both levels | slack >= 0, func and shift | +31.3 ps, +8.0 ps | +10.0 ps, +6.2 ps | +16.0 ps, +3.9 ps (A1 +4.0 ps) |
-| top clock | slew 60 ps (TT), port skew 50 ps | port skew 36.6 ps | port skew 22.3 ps | slew 25.9 ps, port skew 20.4 ps |
-| throughput | 96 MACs per cycle | 96 | 96 | 96, also with requantized outputs in the stream (run `result-lookup`, 53aabf9) |
+| tile setup SS, hold FF | slack >= 0 at 1.0 GHz | +34.2 ps, +9.9 ps (the 1.0 tile) | +33.0 ps, +6.3 ps (A1 +4.5 ps) | the 1.4 tile, signed off again |
+| top setup SS, hold FF | slack >= 0 at 1.0 GHz | +7.8 ps, +6.2 ps | +16.0 ps, +5.6 ps, A0 and A1 | +13.1 ps, +4.3 ps, A0 and A1 |
+| flat timing, both levels | slack >= 0, func and shift | +10.0 ps, +6.2 ps | +16.0 ps, +3.9 ps (A1 +4.0 ps) | +6.9 ps, +1.7 ps (A1 +8.1 ps, +1.6 ps) |
+| top clock | slew 60 ps (TT), port skew 50 ps | port skew 22.3 ps | slew 25.9 ps, port skew 20.4 ps | slew 23.1 ps, port skew 20.2 ps |
+| throughput | 96 MACs per cycle | 96 | 96 with the stream in step, also with requantized outputs (run `result-lookup`, 53aabf9); split-K after a short MATMUL on some tiles 92.4 (266 cycles apart) | 96; split-K behind a short MATMUL on some tiles 256 cycles apart from the second completion; a table write costs at most 6 cycles in run `split_step` (bound 10, 17 with split-K) |
 | fill rate in stalls | A0 0.5, A1 1.0 strip per cycle | 0.50, 1.0 | 0.50, 1.0 | 0.50, 1.0 |
 | scatter fill | ingress at full rate | 1.00 beat per cycle | 1.00 beat per cycle | 1.00 beat per cycle |
-| static IR drop | tile 1%, top 2% | 0.51%; VDD 1.39%, VSS 1.24% | 0.51%; VDD 1.39%, VSS 1.24% | 0.51%; VDD 1.21%, VSS 1.07% |
-| power on the workload (TT) | no higher than 1.3 | tile 65.5 mW, all 302.1 mW | tile 65.4 mW, all 300.3 mW (top's own 38.7) | missed: tile 65.62 mW, all 301.33 mW |
-| A1 tile change | at most 400 cells added or moved; metal only in 1.4 | 2 cells, 3 nets | 2 cells, 3 nets | 0 cells, 4 nets, base layers equal |
+| static IR drop | tile 1%, top 2% | 0.51%; VDD 1.39%, VSS 1.24% | 0.51%; VDD 1.21%, VSS 1.07% | 0.51%; VDD 1.27%, VSS 1.07% |
+| power on the workload (TT) | no higher than 1.3 | tile 65.4 mW, all 300.3 mW (top's own 38.7) | missed: tile 65.62 mW, all 301.33 mW | missed: tile 65.62 mW, all 301.71 mW |
+| A1 tile change | at most 400 cells added or moved; metal only in 1.4 | 2 cells, 3 nets | 0 cells, 4 nets, base layers equal | the 1.4 tile |
 | DRC, LVS | clean | clean | clean | clean |
 | four-state, scan shift | no unknown control output; every chain shifts | met, A0 and A1 | met, A0 and A1 | met, A0 and A1 |
-| tile outline, utilization | at most 15,371 um2, 52%, aspect at most 1.3 | 15,370.4 um2, 51.9%, 1.01 | the same | 15,181 um2, 51.9%, 1.03 |
-| top outline | no larger than 1.0 | 96,299.6 um2 | 96,299.6 um2 | 95,417.0 um2 |
-| routing layers, channels | tile M1 to M6; top to M7; channels at most 12 um | met; 9.936 um | the same | met; 10.008 um |
+| tile outline, utilization | at most 15,371 um2, 52%, aspect at most 1.3 | 15,370.4 um2, 51.9%, 1.01 | 15,181 um2, 51.9%, 1.03 | the same |
+| top outline | no larger than 1.0 (96,299.6 um2) | 96,299.6 um2 | 95,417.0 um2 | 95,417.0 um2 |
+| routing layers, channels | tile M1 to M6; top to M7; channels at most 12 um | met; 9.936 um | met; 10.008 um | the same |
 | SLVT share | at most 25% | 0% | 0% | 0% |
-| tile's own cells after synthesis | about 27,000 | 25,935 (A1 25,691) | the same | 25,366 (A1 25,309) |
-| top's own cells after synthesis | at most 28,000 (goal) | 34,607 | 27,946 | 25,635 |
-| top placed cells, hold buffers | fewer than 1.0 | 40,263, 3,601 | 33,432, 3,343 | 32,182; missed: 4,021 (counted in the database) |
-| mutants, tile and top | sign-off's bars | 27 of 30 and 29 of 30 | 27 of 30 and 28 of 30 | 27 of 30 and 29 of 30 |
+| tile's own cells after synthesis | about 27,000 | 25,935 (A1 25,691) | 25,366 (A1 25,309) | the same |
+| top's own cells after synthesis | at most 28,000 (goal) | 27,946 | 25,635 | 27,082 |
+| top placed cells, hold buffers | fewer than 1.0 (40,263, 3,601) | 33,432, 3,343 | 32,182; missed: 4,021 (counted in the database) | 35,263; missed: 5,541 (counted in the database) |
+| mutants, tile and top | sign-off's bars | 27 of 30 and 28 of 30 | 27 of 30 and 29 of 30 | 27 of 30 and 29 of 30 |
 | coverage, tile and top | sign-off's bars | 100% lines and branches; 100% and 99.7% | the same | the same |
-| CI from a fresh clone | within 20 minutes | | 915 s (run `ci-1.3`) | 549 s to 640 s (run `ci-1.4b`) |
+| CI from a fresh clone | within 20 minutes | 915 s (run `ci-1.3`) | 549 s to 640 s (run `ci-1.4b`) | 593 s (run record `split-step`) |
 
 ## Open
 
-- Release 1.4 gives SIGNOFF PASS at all four levels with `--release` (run
-  `release-1.4`), with the four misses below open. The tile is respun with a
-  three-entry fill queue, two-bit wait counts and 300 spare cells, and A1 is
-  a change to metal and vias only (one spare AND2, four nets, no cell added,
-  moved or resized). Its top has the split-K fault that commit 66340c4 mends:
-  split-K MATMULs whose tiles start out of step complete 266 cycles apart
-  (92.4 MACs per cycle), and a shift table write can cost the stream 40 to
-  170 cycles.
-- After 1.4, the top with seven-beat lane queues (commit 66340c4) is laid out
-  again and gives SIGNOFF PASS at both revisions (run `split-step`) on the
-  1.4 tile. No release is made of it yet.
+- Release 1.5 gives SIGNOFF PASS at all four levels with `--release` (run
+  `release-1.5`), with the four misses below open. Its top has lane queues
+  of seven beats, so that split-K tiles that run out of step no longer hold
+  one another in turn, and is laid out again on the 1.4 tile (run
+  `split-step`).
+- Release 1.4 (run `release-1.4`) respun the tile with a three-entry fill
+  queue, two-bit wait counts and 300 spare cells, and its A1 is a change to
+  metal and vias only (one spare AND2, four nets, no cell added, moved or
+  resized). Its top completes split-K MATMULs whose tiles start out of step
+  266 cycles apart (92.4 MACs per cycle), and a shift table write can cost
+  its stream 40 to 170 cycles.
 - `power:tile_workload`: the 1.4 tile draws 65.62 mW on the workload
   against 65.40 mW in 1.3; the 30 spare flops on the ungated clock tree add
   0.14 mW of clock power (run `tile-1.4`).
@@ -228,8 +232,8 @@ from synthesis. From a clean checkout of commit b5a3eab the
 whole sequence took 1 h 46 min on the machine of that time (run `release-1.1`;
 4 h 54 min for 1.2 on a slower machine shared with other runs, run
 `release-1.2`; 4 h 9 min for 1.3 on this machine, run `release-1.3`, of
-which the top's build took 2 h 17 min; 2 h 16 min for 1.0 in run
-`release-1.0b`).
+which the top's build took 2 h 17 min; 2 h 0 min for 1.5, run
+`release-1.5`; 2 h 16 min for 1.0 in run `release-1.0b`).
 
 Its steps can also run alone, each from the checkpoint of the one before,
 under `build/`:
