@@ -18,8 +18,8 @@ the ready passes a register in the top and one in the tile, so a hold lasts
 at least four cycles, and a held tile reads no strips. A tile that reached a
 split-K row three or four cycles ahead was held for longer than its lead and
 drained its next row behind the others, which then waited and were held in
-turn. In the issue's first input lanes 0 and 2 led at beat 0, lanes 1 and 3
-at beat 4, lanes 0 and 2 again at beat 8, and every output lost ten cycles.
+turn. Behind a MATMUL of K = 12 on tiles 0 and 2 (run ``split_step``,
+phase 1), every split-K output lost ten cycles in this way.
 Tiles that start a split-K run in step never meet it.
 
 Fix
