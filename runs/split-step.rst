@@ -160,3 +160,9 @@ Release
 ``make signoff`` from a clean clone of commit 40f61db built the same 44
 stage files byte for byte and gave SIGNOFF PASS at all four levels with
 ``--release`` (runs record ``release-1.5``).
+
+A second run from a fresh clone of commit 34fe293, with nothing beside it,
+ended ``13 passed, 0 failed`` in 522 s: tile-flow 145, top-early 94;
+top-function 183, tile-function 124, requant-proofs 19, tile-early 28,
+tile-floorplan 3, bad-cases 57; a1-top-function 231, a1-tile-function 140,
+bench-probe 148.
