@@ -487,19 +487,19 @@ with the beats of all four lanes, and tiles reach a split-K output out of
 step after a MATMUL on some of them, or after holds of different lengths. A
 hold through the queue lasts at least four cycles, because the ready loop
 takes three cycles to stop the drain and three to restart it, and a held
-tile reads no strips. A lane held for a lead shorter than its hold would
+tile reads no strips. A lane held for a head start shorter than its hold would
 fall behind by the difference and hold the other lanes in turn at the next
-row, row after row. The extra places keep such a lead in the queue:
+row, row after row. The extra places keep such a head start in the queue:
 
 - A lane up to three cycles ahead keeps its extra beats in the queue and is
-  never held. Its lead stays and costs nothing.
+  never held. Its head start stays and costs nothing.
 - A lane whose head beat waits W cycles while q beats stand behind it (q up
-  to three, its lead) and beats keep arriving is held once W + q reaches
+  to three, its head start) and beats keep arriving is held once W + q reaches
   four. The ready falls when the queue holds four beats, three more arrive,
   and it rises when the queue is down to four beats that include one leaving
   in this cycle. It is therefore low for W + q cycles. The last three beats
   leave while the drain restarts, so the lane comes out of the hold in step
-  with its pops, with no lead.
+  with its pops, with no head start.
 - A lane d cycles ahead of the last one at a split-K row (d of four or more)
   waits d cycles and is held for d cycles. The tile reads a strip in every
   other cycle, so the hold delays its reads by d - 1 to d + 1 cycles, and the
@@ -566,11 +566,11 @@ drains a plain or requantized output of its own pops each beat as it
 arrives, so q is zero there, and its tile is held for the wait itself once
 that reaches four cycles: at most 8 cycles after a write, and at most 5 at a
 lane's first requantized output after split-K rows. At a split-K row a lane
-can hold up to three beats of lead when lane 0's wait starts, and its tile is
+can hold up to three beats of head start when lane 0's wait starts, and its tile is
 then held for up to 11 cycles (8 + 3). The tile's hold flop follows the
 ready a cycle later. A hold of H cycles costs a tile at most H + 1 cycles of
-reads (a strip every other cycle), and a lane with q beats of lead loses
-those q cycles of lead first, so the stream, which runs at the pace of its
+reads (a strip every other cycle), and a lane with q beats of head start loses
+those q cycles of head start first, so the stream, which runs at the pace of its
 last tile, loses at most the wait plus one: 9 cycles after a write, and 6 at
 the later wait of lanes 1 to 3. Holds of different lengths leave the tiles
 out of step, and at the next split-K row each tile ahead is held as above
@@ -918,7 +918,7 @@ Every queue of the top and what sets its depth:
        retires.
    * - lane queues
      - 7
-     - the registered ``drain_ready`` loop (four) and a split-K lead of up to
+     - the registered ``drain_ready`` loop (four) and a split-K head start of up to
        three cycles (Result path)
    * - output-kind FIFO
      - 16

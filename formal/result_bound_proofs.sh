@@ -23,7 +23,7 @@ for line in 'drain_ready <= queue_room & buffer_room & {4{!egress_stall}};:rtl/t
   'sum_valid <= pop\[0\];:rtl/top/tsa_result_path.sv' 'phase_valid <= pop\[2\] && !split_pop;:rtl/top/tsa_result_path.sv' \
   'array_hold <= !drain_ready;:rtl/tile/tsa_tile_sequencer.sv' 'assign beat_send = shadow_full & !array_hold;:rtl/tile/tsa_tile_drain.sv' \
   'drain_valid <= beat_send;:rtl/tile/tsa_tile_drain.sv' \
-  '\.DEPTH (7)    // four for the ready loop, three for a lead:rtl/top/tsa_result_path.sv'; do
+  '\.DEPTH (7)    // four for the ready loop, three for a head start:rtl/top/tsa_result_path.sv'; do
   if ! grep -q "^ *${line%%:*}\$" ${line#*:}; then
     echo "bound-proofs: FAIL: ${line#*:} no longer has the line '${line%%:*}' that the harness repeats"
     exit 1

@@ -775,14 +775,14 @@ def split_step():
     # MATMUL's gap picks the pclk edge after which the write starts. The pairs below land the write on
     # beats 0, 3, 7, 2, 8, 1, 6 and 3 of that drain. A write in the few cycles before the drain, or in its
     # last row, lowers no drain_ready, because the lane queues take the waits, so the probe would fail it.
-    for layout, lead, gap in (("rrssss", 0, 492), ("rrssss", 7, 502), ("rrssss", 3, 502),
+    for layout, offset, gap in (("rrssss", 0, 492), ("rrssss", 7, 502), ("rrssss", 3, 502),
                               ("rr" + "s" * 16, 8, 502), ("rr" + "s" * 16, 2, 502),
                               ("rrsrsrsr", 9, 502), ("rrsrsrsr", 4, 502), ("rrrrrr", 7, 502)):
         case.phase(measure=(MEASURE_SPACING, 0))
         case.apb_read(model.SHIFT_BASE + 4 * 40, when=AT_START)
         for n, kind in enumerate(layout):
             case.matmul(ALL, 0, 0, 0, 0, 128, split=kind == "s", requant=True, channel=28 * n // (len(layout) - 1),
-                        wait=False, gap={0: lead, 5: gap}.get(n, 0))
+                        wait=False, gap={0: offset, 5: gap}.get(n, 0))
             if n == 5:
                 case.apb_write(model.SHIFT_BASE + 4 * 40, case.current, when=AT_COMMAND)
     return case

@@ -16,7 +16,7 @@ A split-K beat leaves the lane queues only when all four hold it. A
 four-slot lane queue lowered ``drain_ready`` as soon as one beat waited, and
 the ready passes a register in the top and one in the tile, so a hold lasts
 at least four cycles, and a held tile reads no strips. A tile that reached a
-split-K row three or four cycles ahead was held for longer than its lead and
+split-K row three or four cycles ahead was held for longer than its head start and
 drained its next row behind the others, which then waited and were held in
 turn. Behind a MATMUL of K = 12 on tiles 0 and 2 (run ``split_step``,
 phase 1), every split-K output lost ten cycles in this way.
@@ -28,8 +28,8 @@ Fix
 Commit 66340c4 gives each lane queue seven places, a head register and six
 slots. ``drain_ready`` stays high while at most three beats stay in the
 queue after this cycle's pop, so four places serve the ready loop and three
-take a lead. A lane up to three cycles ahead keeps its beats in the queue and
-is never held. A lane further ahead waits for as many cycles as its lead, is
+take a head start. A lane up to three cycles ahead keeps its beats in the queue and
+is never held. A lane further ahead waits for as many cycles as its head start, is
 held for as many, and comes out of the hold within a cycle of the last lane
 (specification, Result path, which also derives the new bounds after a
 write).

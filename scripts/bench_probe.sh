@@ -229,9 +229,9 @@ unread() {
   echo $(( $(grep -c '^PROBE completions\|^PROBE drain holds' $1) - $( (completions $1; drain_holds $1) | grep -c .) ))
 }
 
-# Tiles that reach a split-K output out of step are back in step, or their lead is absorbed, at that
+# Tiles that reach a split-K output out of step are back in step, or their head start is absorbed, at that
 # output, so split-K MATMULs complete 256 cycles apart from the second completion on. $2 is the run, $3
-# the phases in which a short MATMUL on some tiles leads the split-K ones.
+# the phases in which a short MATMUL on some tiles comes before the split-K ones.
 split_steps() {
   local log=$1/$2.log run=$2 phases=$3 figures gaps
   figures=$(completions $log | awk -v phases=" $phases " 'index(phases, " " $1 " ") && $2 == "split-K"')

@@ -112,7 +112,8 @@ module tsa_lane_queue #(
   // drain_ready is registered here and again in the tile, so three beats
   // already launched and one more allowed by this cycle's ready must fit.
   // Slots beyond those four let a lane run ahead of the others at a split-K
-  // row without holding its tile, since a hold outlasts the lead it removes.
+  // row without holding its tile, since a hold outlasts the head start that
+  // it removes.
   assign room = count <= COUNT_WIDTH'(DEPTH - 4) + COUNT_WIDTH'(pop);
 
   // CHECKS

@@ -54,7 +54,7 @@ module tsa_result_path #(
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     tsa_lane_queue #(
-      .DEPTH (7)    // four for the ready loop, three for a lead
+      .DEPTH (7)    // four for the ready loop, three for a head start
     ) u_queue (
       .clk         (clk),
       .rst_n       (rst_n),

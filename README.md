@@ -71,7 +71,7 @@ unless the cell gives both.
 | top placed cells, hold buffers | fewer than 1.0 (40,263, 3,601) | 33,432, 3,343 | 32,182; missed: 4,021 (counted in the database) | 35,263; missed: 5,541 (counted in the database) |
 | mutants, tile and top | sign-off's bars | 27 of 30 and 28 of 30 | 27 of 30 and 29 of 30 | 27 of 30 and 29 of 30 |
 | coverage, tile and top | sign-off's bars | 100% lines and branches; 100% and 99.7% | the same | the same |
-| CI from a fresh clone | within 20 minutes | 915 s (run `ci-1.3`) | 549 s to 640 s (run `ci-1.4b`) | 593 s (run record `split-step`) |
+| CI from a fresh clone | within 20 minutes | 915 s (run `ci-1.3`) | 549 s to 640 s (run `ci-1.4b`) | 593 s on 66340c4, 522 s on 34fe293 (run record `split-step`) |
 
 ## Open
 
