@@ -14,7 +14,10 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 # The tile views carry no OCV derate inside the tile, so a check at a tile pin
 # read about 13 ps of hold more than flat timing gave (run top-rebuild). The
-# tiles' clock pins take 15 ps more hold uncertainty.
+# tiles' clock pins take 15 ps more hold uncertainty. An uncertainty set on a
+# pin replaces the clock's for both checks there, so the pins take the setup
+# value too.
+set_clock_uncertainty -setup 30 [get_pins u_tile*/clk]
 set_clock_uncertainty -hold 23 [get_pins u_tile*/clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
