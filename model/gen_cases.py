@@ -788,6 +788,38 @@ def split_step():
     return case
 
 
+# The core resets of reset_state: the bench's condition and the cycle of the phase from which it may fall
+RESET_STATE_RESETS = tuple((ACTION_RESET_COMMAND, 70 + 13 * n) for n in range(14))
+
+
+def reset_state(resets=RESET_STATE_RESETS, stalls=20):
+    """Core resets in streams of one-strip MATMULs under egress stalls.
+
+    With one strip per MATMUL every read is a last-strip read, so a reset that begins while a tile has a
+    read in its last array stage can leave a result waiting, and the egress spare entries are in use when
+    each reset falls. Every phase after a reset stalls the egress again, so that a beat passes through the
+    spare entries before the next reset. Fourteen resets fall while commands are taken, from cycle 70 of
+    their phase onwards and 13 cycles later in each phase than in the one before. Which state a reset finds
+    depends on the exact cycle, so the bench probe counts the resets that find either state and fails the
+    run when none does.
+    """
+    case = Case("reset_state", 118)
+    case.phase()
+    fill_everything(case, words=64)
+    masks = (ALL, ALL, 1, 2, 4, 8, 3, 12, 5)
+    for n in range(len(resets) + 1):
+        action = resets[n] if n < len(resets) else (0, 0)
+        case.phase(egress=(RANDOM, stalls), action=action, core_reset=n > 0)
+        case.fill(ALL, W, 0, case.random_beats(32), scatter=True)
+        case.fill(ALL, A, 0, case.random_beats(32), scatter=True)
+        case.matmul(ALL, 0, 0, 0, 0, 1)
+        case.fill(ALL, G, 64, case.random_beats(96))
+        for _ in range(30):
+            case.matmul(case.rng.choice(masks), 0, 4 * case.rng.randint(0, 3), 4 * case.rng.randint(0, 3),
+                        case.rng.randint(0, 7), 1, requant=case.rng.random() < 0.2,
+                        channel=case.rng.randint(0, 60), wait=False)
+    return case
+
 # REVISION A1 RUNS
 PERIODIC_ON_BEAT = 4  # egress mode of the A1 bench
 
@@ -825,7 +857,7 @@ def stall_a1():
 
 
 RUNS = [products, requant, fills, backpressure, queues, burst, malformed, core_reset, apb_reset, stall, workload,
-        fill_order, watermark, fill_wait, requant_stream, split_step]
+        fill_order, watermark, fill_wait, requant_stream, split_step, reset_state]
 RUNS_A1 = [stall_a1]
 
 

@@ -16,8 +16,8 @@ done
 
 runs=$(python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-# The watermark, fill wait, requantized stream and split-K step runs are the probe's own and stay out of
-# the sign-off bench
+# The watermark, fill wait, requantized stream, split-K step and reset state runs are the probe's own and
+# stay out of the sign-off bench
 acting=watermark
 waiting=fill_wait
 spaced=requant_stream
@@ -25,7 +25,8 @@ spaced_groups="1:1111:6 2:0011:5 2:1100:5 2:1111:1 3:split-K:6"
 stepped=split_step
 stepped_phases="1 2 3 4"
 written_phases="5 6 7 8 9 10 11 12"
-runs="$runs $acting $waiting $spaced $stepped"
+resetting=reset_state
+runs="$runs $acting $waiting $spaced $stepped $resetting"
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # BUILD
@@ -298,6 +299,41 @@ table_writes() {
   fi
 }
 
+# RESET STATE LINES
+# One line per tile: tile, tile resets, resets that began with a last-strip read in stage 4
+pipeline_resets() {
+  sed -n 's/^PROBE reset pipeline .*u_tile\([0-3]\)\.u_probe_reset_pipeline: \([0-9]*\) tile resets, \([0-9]*\) of them with a last-strip read in stage 4$/\1 \2 \3/p' $1
+}
+
+# One line: egress resets, those that began with the spare read pointer at entry 1, those of them followed
+# by a beat from a spare entry
+spare_resets() {
+  sed -n 's/^PROBE reset spare .*u_egress\.u_probe_reset_spare: \([0-9]*\) egress resets, \([0-9]*\) of them with the read pointer at entry 1, \([0-9]*\) of those followed by a beat from a spare entry$/\1 \2 \3/p' $1
+}
+
+# The run passes with at least one tile reset that began with a last-strip read in stage 4 and at least
+# one egress reset that began with the spare read pointer at entry 1 and was followed by a beat from a
+# spare entry. A run that reaches neither state would pass whether or not the resets clear it.
+resets() {
+  local log=$1 run lines figures parsed spare pipeline taken
+  run=$(basename $log .log)
+  lines=$(grep -c '^PROBE reset' $log)
+  figures=$(pipeline_resets $log | sort -n)
+  spare=$(spare_resets $log)
+  parsed=$(( $(echo "$figures" | grep -c .) + $(echo "$spare" | grep -c .) ))
+  pipeline=$(echo "$figures" | awk '{printf "%s%s", (NR > 1 ? "/" : ""), $3}')
+  taken=$(echo "$spare" | awk '{print $3 + 0}')
+  if ! grep -q '^BENCH PASS' $log; then
+    echo "FAIL $run: the run did not pass (see $log)"
+  elif [ $lines -ne 5 ] || [ $parsed -ne 5 ]; then
+    echo "FAIL $run: $lines reset lines, $parsed of them read, 5 expected"
+  elif ! echo "$figures" | awk '{s += $3} END {exit s == 0}' || [ $taken -eq 0 ]; then
+    echo "FAIL $run: resets with a last-strip read in stage 4 $pipeline on tiles 0 to 3, with the spare read pointer at entry 1 and a spare beat after them $taken; both kinds are needed"
+  else
+    echo "PASS $run: resets with a last-strip read in stage 4 $pipeline on tiles 0 to 3, with the spare read pointer at entry 1 and a spare beat after them $taken, of $(echo "$spare" | awk '{print $1}') egress resets"
+  fi
+}
+
 # Every run passes
 passes() {
   local folder=$1 run
@@ -336,7 +372,8 @@ spoil() {
 # queue is held at a queued strip (fills, from the good runs) must fail the
 # fill wait check. A lane that drops an ahead shift arriving in the last
 # cycle of a row must fail the completion spacing of the requantized stream.
-# Lane queues of four slots must fail both split-K step checks.
+# Lane queues of four slots must fail both split-K step checks. A stage 4 valid bit or a spare read
+# pointer that a reset leaves as it was must fail the reset state run.
 if [ "${1:-}" = --bad ]; then
   # Two of the checks below read the good run of fills, which must be there and have passed, or their
   # failure would pass for a rejection.
@@ -428,8 +465,19 @@ if [ "${1:-}" = --bad ]; then
     [[ $verdict == FAIL* ]] || failed=1
   done
 
+  for edit in "stage4_valid_kept_in_reset:rtl/tile/tsa_tile_sequencer.sv:stage 4 valid bit kept through a reset" \
+      "spare_read_kept_in_reset:rtl/top/tsa_egress.sv:spare read pointer kept through a reset"; do
+    IFS=: read name file what <<< "$edit"
+    spoil $name $file
+    runs=$resetting simulate $out/$name
+    verdict=$(resets $out/$name/$resetting.log)
+    reason=$(grep -m 1 -o -e '[a-z_]*\.sv:[0-9]*: Assertion failed in [^:]*' -e 'phase [0-9]*: [^:]*' $out/$name/$resetting.log | head -n 1)
+    echo "bench probe bad, $what: $verdict${reason:+ ($reason)}"
+    [[ $verdict == FAIL* ]] || failed=1
+  done
+
   if [ $failed -eq 0 ]; then
-    echo "bench probe bad: PASS (all twelve spoiled inputs rejected)"
+    echo "bench probe bad: PASS (all fourteen spoiled inputs rejected)"
   else
     echo "bench probe bad: FAIL (a spoiled input was accepted)"
   fi
@@ -441,13 +489,14 @@ build $out/good $rtl_files
 simulate $out/good
 results=$(watermark $out/good; pairs $out/good/$pair_run.log; waits $out/good/$waiting.log; writes $out/good $runs
   spacing $out/good workload "1:1111:6"; spacing $out/good $spaced "$spaced_groups"
-  split_steps $out/good $stepped "$stepped_phases"; table_writes $out/good $stepped "$written_phases")
+  split_steps $out/good $stepped "$stepped_phases"; table_writes $out/good $stepped "$written_phases"
+  resets $out/good/$resetting.log)
 
 # REVISION A1
 # The A0 bench runs on a copy of the RTL with the A1 patch applied, as make a1-bench does when given that
 # patch alone. In the core reset run the A1 grant opens every cycle of a tile reset to fills, which the
 # strip write check covers.
-a1_runs="$waiting core_reset $stepped"
+a1_runs="$waiting core_reset $stepped $resetting"
 rm -rf $out/a1/rtl
 mkdir -p $out/a1
 cp -r rtl $out/a1/
@@ -459,7 +508,8 @@ build $out/a1 $(printf "$out/a1/%s\n" $rtl_files)
 runs=$a1_runs simulate $out/a1
 results="$results
 $( (passes $out/a1 core_reset; waits $out/a1/$waiting.log; writes $out/a1 $a1_runs
-  split_steps $out/a1 $stepped "$stepped_phases"; table_writes $out/a1 $stepped "$written_phases") | sed 's/^\(PASS\|FAIL\) /\1 A1 /')"
+  split_steps $out/a1 $stepped "$stepped_phases"; table_writes $out/a1 $stepped "$written_phases"
+  resets $out/a1/$resetting.log) | sed 's/^\(PASS\|FAIL\) /\1 A1 /')"
 echo "$results" | sed 's/^/bench probe: /'
 if echo "$results" | grep -q '^FAIL'; then
   echo "bench probe: FAIL"

@@ -257,6 +257,80 @@ module tsa_probe_spacing #(
 
 endmodule
 
+// STATE THAT A CORE RESET MUST CLEAR
+// A tile reset that begins with a read in the array's last stage and ends with that stage's last-strip
+// flag set, which the flag keeps through the reset, would leave a result waiting after the reset if the
+// stage's valid bit were not cleared. The valid bit is read in the first cycle of the reset, when it
+// still holds the read from before the reset, and the flag in the first cycle after it.
+module tsa_probe_reset_pipeline (
+  input logic clk,
+  input logic reset_n,
+  input logic stage4_valid,
+  input logic stage4_last
+);
+
+  int resets = 0;
+  int pipeline_resets = 0;               // begun with a read in stage 4, ended at a last strip
+  bit in_reset = 1'b0;
+  bit begun_valid = 1'b0;
+
+  always @(negedge clk) begin
+    if (!reset_n) begin
+      if (!in_reset) begin
+        resets++;
+        begun_valid = stage4_valid;
+      end
+      in_reset = 1'b1;
+    end else begin
+      if (in_reset && begun_valid && stage4_last) pipeline_resets++;
+      in_reset = 1'b0;
+    end
+  end
+
+  final $display("PROBE reset pipeline %m: %0d tile resets, %0d of them with a last-strip read in stage 4",
+                 resets, pipeline_resets);
+
+endmodule
+
+// An egress reset that begins with the spare entries' read pointer at entry 1, followed by a beat taken
+// from a spare entry before the next reset. The write pointer restarts at entry 0, so that beat comes
+// out of order unless the reset also clears the read pointer. The pointer is read in the first cycle of
+// the reset.
+module tsa_probe_reset_spare (
+  input logic clk,
+  input logic rst_n,
+  input logic spare_read,
+  input logic take_spare
+);
+
+  int resets = 0;
+  int pointer_resets = 0;                // begun with the read pointer at entry 1
+  int taken_after = 0;                   // of those, followed by a beat from a spare entry
+  bit in_reset = 1'b0;
+  bit waiting = 1'b0;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      if (!in_reset) begin
+        resets++;
+        waiting = spare_read;
+        if (spare_read) pointer_resets++;
+      end
+      in_reset = 1'b1;
+    end else begin
+      if (waiting && take_spare) begin
+        taken_after++;
+        waiting = 1'b0;
+      end
+      in_reset = 1'b0;
+    end
+  end
+
+  final $display("PROBE reset spare %m: %0d egress resets, %0d of them with the read pointer at entry 1, %0d of those followed by a beat from a spare entry",
+                 resets, pointer_resets, taken_after);
+
+endmodule
+
 bind tsa_result_fifo tsa_probe_buffer u_probe_buffer (
   .clk          (clk),
   .rst_n        (rst_n),
@@ -318,4 +392,18 @@ bind tsa_tb tsa_probe_spacing u_probe_spacing (
   .cmd_rsp_ready (cmd_rsp_ready),
   .cmd_rsp_data  (cmd_rsp_data),
   .drain_ready   ({dut.u_tile3.drain_ready, dut.u_tile2.drain_ready, dut.u_tile1.drain_ready, dut.u_tile0.drain_ready})
+);
+
+bind tsa_tile tsa_probe_reset_pipeline u_probe_reset_pipeline (
+  .clk          (clk),
+  .reset_n      (reset_n),
+  .stage4_valid (u_sequencer.stage4_valid),
+  .stage4_last  (u_sequencer.stage4_last)
+);
+
+bind tsa_egress tsa_probe_reset_spare u_probe_reset_spare (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .spare_read (spare_read),
+  .take_spare (take_spare)
 );
