@@ -1,14 +1,14 @@
 CI_BUILD ?= build/ci
 TOP ?= build/tsa_top
 CI_FUNCTION := lock,design,bench,coverage,mutants
-CI_STEPS := tile-flow top-early top-function tile-function requant-proofs tile-early tile-floorplan bad-cases \
+CI_STEPS := tile-flow top-early top-uncertainty top-function tile-function requant-proofs tile-early tile-floorplan bad-cases \
   a1-top-function a1-tile-function bench-probe
 
 # LANES
 # The steps run in three lanes side by side, each on its own share of the
 # machine's 15 cores:
 #
-#   tile (8)    tile-flow, top-early
+#   tile (8)    tile-flow, top-early, top-uncertainty
 #   main (4)    top-function, tile-function, requant-proofs, then, once
 #               tile-flow has ended, tile-early, tile-floorplan, bad-cases
 #   A1 (3)      a1-top-function, a1-tile-function, bench-probe
@@ -24,6 +24,7 @@ CI_A1_JOBS ?= 3
 # CI_STEPS keeps this order too, since make prints "Nothing to be done" for a
 # step that a step before it in the list has already run as a prerequisite.
 ci-run-top-early: | ci-run-tile-flow
+ci-run-top-uncertainty: | ci-run-top-early
 ci-run-tile-function: | ci-run-top-function
 ci-run-requant-proofs: | ci-run-tile-function
 ci-run-tile-early: | ci-run-requant-proofs ci-run-tile-flow
@@ -99,6 +100,26 @@ $(CI_TILE_VIEWS)/tsa_tile.lef: $(CI_TILE_VIEWS)/tsa_tile_SS.lib
 ci-top-early: $(foreach corner,SS TT FF,$(CI_TILE_VIEWS)/tsa_tile_$(corner).lib)
 	$(MAKE) --no-print-directory TOP=$(CI_BUILD)/tsa_top TILE_VIEWS=$(CI_TILE_VIEWS) $(CI_BUILD)/tsa_top/1_synth.v
 	$(call ci_signoff,signoff/tsa_top.toml,$(THREADS),top_early,-D tile_views=$(CI_TILE_VIEWS) -D tile_abstract=$(CI_TILE_VIEWS) --early $(CI_BUILD)/tsa_top/1_synth.v)
+
+# TILE PIN UNCERTAINTY
+# The worst setup and hold checks at the tiles' inputs carry the
+# specification's uncertainty, on the synthesized top of top-early in func and
+# shift. A copy of the SDC without the tile pins' setup uncertainty must fail.
+CI_UNCERTAINTY := $(CI_BUILD)/uncertainty
+ci_uncertainty = THREADS=$(THREADS) BUILD=$(CI_UNCERTAINTY) REPORT_DIR=$(CI_UNCERTAINTY) \
+  MACRO_LIBS="$(NLDM)/fakeram_256x128.lib $(CI_TILE_VIEWS)/tsa_tile_SS.lib" \
+  MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(CI_TILE_VIEWS)/tsa_tile.lef" TOP_NETLIST=$(CI_BUILD)/tsa_top/1_synth.v \
+  SIGNOFF_MODE=$(1) SDC_FILE=$(2) openroad -exit -no_init -no_splash flow/top/uncertainty.tcl
+
+ci-top-uncertainty: $(CI_BUILD)/tsa_top/1_synth.v $(CI_TILE_VIEWS)/tsa_tile_SS.lib $(CI_TILE_VIEWS)/tsa_tile.lef
+	mkdir -p $(CI_UNCERTAINTY)
+	for mode in func shift; do $(call ci_uncertainty,$$mode,$(TOP_SDC)) || exit 1; done
+	sed -f tests/cases/ci_bad/tile_pin_hold_alone.sed $(TOP_SDC) > $(CI_UNCERTAINTY)/tile_pin_hold_alone.sdc
+	if cmp -s $(TOP_SDC) $(CI_UNCERTAINTY)/tile_pin_hold_alone.sdc; then \
+	  echo "tile_pin_hold_alone: the edit changed nothing in $(TOP_SDC)"; exit 1; fi
+	if $(call ci_uncertainty,func,$(CI_UNCERTAINTY)/tile_pin_hold_alone.sdc) > $(CI_UNCERTAINTY)/tile_pin_hold_alone.log 2>&1; then \
+	  echo "tile_pin_hold_alone: the check passed (see $(CI_UNCERTAINTY)/tile_pin_hold_alone.log)"; exit 1; fi
+	grep -m 1 'UNCERTAINTY FAIL (func) u_tile0: worst setup check carries 0.00 ps' $(CI_UNCERTAINTY)/tile_pin_hold_alone.log
 
 # FLOORPLAN AND SCAN
 ci-tile-floorplan: $(TILE)/4_1_global.odb $(TILE)/2_floorplan.odb

@@ -185,14 +185,16 @@ The test command, which CI runs:
 It runs `signoff` on the RTL of both levels and of both A1 configurations
 (lock, design, bench, coverage, mutants), the tile through global placement
 with its constraint, macro and supply checks, `signoff --early` on the placed
-tile and on the top's synthesized netlist, the floorplan and scan check
+tile and on the top's synthesized netlist, the check that the worst setup
+and hold checks at the tiles' inputs carry the specification's uncertainty
+on that netlist, with its bad input, the floorplan and scan check
 with its bad inputs, the bench probe with its spoiled inputs (`make
 bench-probe`) and the requantizer, response queue and fill queue proofs
 (`make requant-proofs queue-proofs fill-proofs`).
-The eleven steps run in three lanes side by side, on at most 15 cores. The
+The twelve steps run in three lanes side by side, on at most 15 cores. The
 tile's lane builds the tile through global placement at its pinned 8
-threads, and then the top's early sign-off on a synthesis against the placed
-tile's views. A lane of 4 cores runs the sign-off of both levels' RTL and
+threads, and then the top's early sign-off and the uncertainty check on a
+synthesis against the placed tile's views. A lane of 4 cores runs the sign-off of both levels' RTL and
 the proofs, and then the checks on the placed tile. A lane of 3 cores runs
 the two A1 configurations and the bench probe. `build/ci/steps.txt` lists
 each step's verdict and time, and `build/ci/logs` keeps each step's output.
