@@ -38,7 +38,28 @@ repair_design -slew_margin 10 -cap_margin 10
 # A path from the core reset's fan-out to cmd_ready came out of detailed
 # route 1.5 ps short at SS (run top-1.3), so setup is repaired here too.
 repair_timing -setup -setup_margin 3
+# Flat timing counts the port budgets from the register nearest the mean clock
+# arrival over every register of the flat netlist, the tiles' flops and SRAMs
+# among them, and at FF that mean lay 9.7 ps before the one over the top's own
+# registers that this session finds (run tile-pin-uncertainty: 282.6 against
+# 292.3 ps), so an input path with +7.1 ps of hold here had -2.6 ps there. Hold
+# is repaired with the clk inputs' minimum delays 10 ps earlier, and the SDC's
+# are set back after the repair. The delays take the SDC's own reference
+# (its variable core), and the same key (clock, edge, reference pin) replaces
+# a delay, so none is added or removed.
+set port_hold_margin 10
+if {![info exists ::core] || [lsearch -exact $::core -reference_pin] < 0} {
+  error "ECO: the SDC left no reference pin for the clk port budgets in core"
+}
+set port_reference $::core
+set clk_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tlast m_axis_tready cmd_valid cmd_data* cmd_rsp_ready}]
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend clk_inputs [get_ports "scan_in\[$chain\]"]
+}
+lappend clk_inputs [get_ports scan_en]
+set_input_delay {*}$port_reference -min -add_delay -$port_hold_margin $clk_inputs
 repair_timing -hold -hold_margin 4
+set_input_delay {*}$port_reference -min -add_delay 0 $clk_inputs
 detailed_placement
 foreach name $locked {
   set inst [$block findInst $name]
