@@ -398,7 +398,12 @@ at SS against 239 ps in the delivered model. The delivered tile models read
 the routed tile's SPEF, and the signed-off top of run ``top-eco`` was built
 and judged against them. Since they carry no OCV derate inside the tile,
 the top's SDC gives the tile clock pins 23 ps of hold uncertainty instead of
-8. Flat timing of both levels' routed netlists with their parasitics, which
+8, and the same 30 ps of setup uncertainty as every other endpoint. An
+uncertainty set on a pin replaces the clock's for both checks at that pin,
+so an SoC SDC that gives the tiles' clock pins a hold value must give them a
+setup value too; the top's SDC of releases 1.0 to 1.5 gave the hold value
+alone, so those releases checked setup at the tiles' inputs without
+uncertainty (runs record ``tile-pin-uncertainty``). Flat timing of both levels' routed netlists with their parasitics, which
 does not rest on the views, passes at SS and FF in both modes on that top
 (setup +34.2 ps at SS, hold +7.1 ps at FF), and on the top rebuilt in run
 ``top-repeat`` (setup +31.3 ps at SS, hold +8.0 ps at FF). The delivered top models are
@@ -526,6 +531,15 @@ The released views are those of release 1.5 (commit 40f61db, run
 release by its commit and gives the figures with the run that made them, and
 every release stays buildable from its commit.
 
+- The top's SDC of releases 1.0 to 1.5 gives the tiles' clock pins a hold
+  uncertainty alone, so those releases check setup at the tiles' inputs
+  without uncertainty. Commit c570948 gives the pins 30 ps of setup
+  uncertainty too, and the top built on it, with the ECO stage of commit
+  82644ab, gives SIGNOFF PASS with ``--release`` in both revisions: setup
+  +7.3 ps at SS, hold +4.2 ps at FF, flat timing +7.3 ps and +4.2 ps (the same
+  in A1), 301.77 mW on the workload (run ``tile-pin-uncertainty``). On the
+  ECO stage of c570948 the worst setup check at a tile input had +399.7 ps
+  of slack. No release has been made of this build.
 - Top of 1.5: setup +13.1 ps at SS, hold +4.3 ps at FF, flat timing +6.9 ps
   and +1.7 ps (A1 +8.1 ps and +1.6 ps), static drop 1.27% on VDD and 1.07% on
   VSS, port skew 20.2 ps on ``clk``, 301.7 mW on the workload at TT with four

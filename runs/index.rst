@@ -4,6 +4,9 @@ Runs
 One row per run that decided something. Slacks are at SS (0.63 V, 100 C)
 with 5% OCV and 30 ps of setup uncertainty unless the row says otherwise;
 hold is at the corner named. Clocks are ideal before the clock tree stage.
+From run ``top-views`` to run ``release-1.5``, the top's setup checks at the
+tiles' inputs carried no uncertainty, since the SDC gave the tiles' clock
+pins a hold value alone (runs record ``tile-pin-uncertainty``).
 
 .. list-table::
    :header-rows: 1
@@ -445,3 +448,15 @@ hold is at the corner named. Clocks are ideal before the clock tree stage.
      - SIGNOFF PASS at all four levels with ``--release``
      - 44 stage files the same as run split-step's build
      - ``release-1.5.rst``
+   * - tile-pin-uncertainty
+     - both, A0 and A1
+     - make signoff over an empty build folder with 30 ps setup uncertainty
+       at the tiles' clock pins; ECO stage and the steps after it again with
+       the flat port margin
+     - +7.3 (sign-off)
+     - 0
+     - +4.2 (FF); +4.2 (FF) flat
+     - 0
+     - SIGNOFF PASS at all four levels with ``--release``
+     - 27,082 own cells after synthesis; 5,580 hold buffers
+     - ``tile-pin-uncertainty.rst``
