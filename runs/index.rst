@@ -314,7 +314,6 @@ pins a hold value alone (runs record ``tile-pin-uncertainty``).
      - +12.0 (FF)
      - 0
      -
-     -
      - global route wire 197,775 um against 197,906
      - ``tile-mirroring.rst``
    * - spares

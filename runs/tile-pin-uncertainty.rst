@@ -32,7 +32,7 @@ the SDC before c570948) fails it: ``u_tile0: worst setup check carries 0.00
 ps of uncertainty, not 30 ps``.
 
 Resets that find state in the read pipeline and the spare entries
-----------------------------------------------------------------
+-----------------------------------------------------------------
 
 Two copies of the RTL, each with one line of a reset branch replaced by an
 empty statement, passed every CI test:
